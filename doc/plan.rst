@@ -1,0 +1,450 @@
+Gembloux-PFP design plan
+========================
+
+Gembloux-PFP is the persistent flush point of one PCIe 5.0/CXL root complex.
+It tracks every posted write that its four root ports send towards the
+power-protected memory domain, and completes a zero-length read or flush
+request only once the coherent fabric has acknowledged every earlier posted
+write of the same requester as durable. It follows the epoch scheme of the
+reference slides (Hands-Off Persistence System, sections "Intra-thread
+Dependency (Epoch): Track" and "Self Dependency (Epoch): Enforce"): writes
+join the open epoch of their stream, a flush closes that epoch, and epochs
+drain in order. Here the per-thread timestamp becomes a per-stream ring of
+four epoch slots, and the drain acknowledgement is the fabric's durability
+ack.
+
+The block is built in ASAP7 at 900 MHz (period 1.111 ns) as a top,
+``pfp_top``, holding eight identical hardened slices, ``pfp_slice``.
+Everything seen at the ports and registers is specified in the interface
+document. This document gives the structure that produces that behaviour.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Top
+     - ``pfp_top``
+     - 1
+     - 14,000
+     - none of its own
+   * - Slice
+     - ``pfp_slice``
+     - 8 (``u_slice_0`` to ``u_slice_7``)
+     - 24,000 each
+     - 4 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
+
+Top units: root-port ingress with the hash and the slice budgets (four
+copies), the request crossbar stage above each slice, ack routing, grant and
+completion return with one arbiter per root port, the APB bridge and register
+file, the memory-test controller, the reset synchronizers and reset tree, and
+the clock multiplexers for test.
+
+Slice units: four port queues, the descriptor arbiter, the tag allocator, the
+granted and acked tag sets with the ack picker, the tag table, the stream
+table (four banks), the count update pipeline, the flush queue, the grant and
+completion output queues, the table initialiser, and five memory collars.
+
+Stream and tag records
+----------------------
+
+A stream record is one 64-bit row of a stream-table bank. Bank ``stream[8:7]``,
+row ``stream[6:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0, 23:12, 35:24, 47:36
+     - outstanding-write count of slot 0, 1, 2, 3
+   * - 51:48
+     - head slot, one-hot; bit 48 is stored inverted
+   * - 55:52
+     - closed epochs, thermometer: bit 52+k is 1 when more than k epochs are closed
+   * - 63:56
+     - zero
+
+Bit 48 is stored inverted so that the all-zero row reads as head slot 0 with
+no closed epoch and no count: the empty stream. The open slot is the head
+rotated by the number of closed epochs. A count cannot exceed 256, the number
+of tags in a slice, so 12 bits never overflow.
+
+A tag record is 16 bits: stream in bits 8:0, slot in bits 10:9, zero above.
+The tag table holds four records a row: tag ``t`` is row ``t[7:2]``, lane
+``t[1:0]``, written under the bit mask of its lane.
+
+Epoch rules
+-----------
+
+Every update reads the stream's record, changes it and writes it back.
+
+* Write: the open slot's count rises by one. With four closed epochs there is
+  no open slot, and the youngest closed slot (head + 3) is used. The slot is
+  stored in the write's tag record.
+* Flush: with fewer than four closed epochs, the open slot is closed (the
+  closed count rises) and the flush waits on it. With four closed, the record
+  is unchanged and the flush waits on the youngest closed slot (design
+  review R1).
+* Ack: the count of the tag record's slot falls by one, never below zero.
+
+After each update the drain cascade runs: while the head slot is closed and
+its count is zero, the head moves on by one and the closed count falls by
+one. One update can drain up to four epochs. The update reports the drained
+slots as a mask, and the flush queue marks every waiting flush of that stream
+and slot as complete. A flush whose own epoch drains in its own update is
+complete at once.
+
+Because the update stage decides from the record that it has just computed,
+nothing is held, replayed or reordered when a ring is full.
+
+Pipeline
+--------
+
+Every arrow in the tables below is one register. Slice edge registers count
+as the first entry of their queue, and an empty queue passes a transfer
+straight through.
+
+.. list-table:: Descriptor to tag grant
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Work before it
+   * - 1 north pin register
+     - top ingress
+     - capture when valid and ready
+   * - 2 ingress head
+     - top ingress
+     - hash, decode, malformed check; the head waits for its slice budgets
+   * - 3 crossbar stage
+     - top, above each slice
+     - broadcast along the north strip, select by slice
+   * - 4 port queue entry 0
+     - slice edge
+     - none
+   * - 5 issue
+     - slice arbiter
+     - round robin over the port queues, tag allocation, update slot arbitration
+   * - 6 stream-table read
+     - macro
+     - bank select and collar mux into the read address
+   * - 7 grant queue entry 0
+     - slice edge
+     - update and forwarding; record, tag record and grant written together
+   * - 8 return buffer
+     - top, above each slice
+     - none
+   * - 9 north pin register
+     - top port arbiter
+     - round robin over eight slices
+
+.. list-table:: Last ack to completion
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Work before it
+   * - 1 south pin register
+     - top
+     - capture
+   * - 2 ack bus stage
+     - top, above each slice
+     - select by tag bits 10:8
+   * - 3 ack edge register
+     - slice edge
+     - none
+   * - 4 acked-tag set
+     - slice
+     - granted check, set the acked bit, clear the granted bit
+   * - 5 tag-table read
+     - macro
+     - round-robin pick over 256 acked tags, excluding the row being written
+   * - 6 stream-table read
+     - macro
+     - lane select, update slot arbitration, bank select
+   * - 7 drain event
+     - slice
+     - update, forwarding and drain cascade
+   * - 8 flush-queue ready bits
+     - slice
+     - match of stream and drained slots against every entry
+   * - 9 completion queue entry 0
+     - slice edge
+     - round-robin pick of a ready entry with a completion credit
+   * - 10 return buffer
+     - top
+     - none
+   * - 11 north pin register
+     - top port arbiter
+     - round robin over eight slices
+
+The descriptor path takes 9 cycles against a limit of 10, and the ack path
+11 against 14 (design review R7).
+
+Update loop and its budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice applies one update per cycle. When two updates of one stream follow
+each other, the second reads the macro at the edge at which the first writes
+it, which is undefined. The update stage therefore keeps the record that it
+has just written, with its stream, in a forward register, and the next update
+takes that record when the streams match. An update two cycles later reads
+the macro, which by then holds the written row.
+
+The loop from the stream-table clock through the update back to the write
+pins must close in one period (design review R8). To shorten it, the
+incremented and decremented counts and their zero flags are computed from
+both the macro data and the forward register before the late select, the head
+is one-hot and the closed count a thermometer, so the drain cascade is a
+prefix AND over four slots and a rotate. Stage budget at SS, 0.63 V, 100 C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget (ps)
+   * - macro clock to output, 10% derate
+     - 250
+   * - collar output hold and bank select
+     - 60
+   * - forward select
+     - 30
+   * - count update, zero flags and late select
+     - 140
+   * - drain cascade and head rotate
+     - 90
+   * - wire across the slice
+     - 60
+   * - collar write multiplexer
+     - 35
+   * - macro setup, 10% derate
+     - 55
+   * - clock uncertainty and 5% OCV on 900 ps
+     - 75
+   * - total
+     - 795
+
+The loop is built from LVT and SLVT cells and stays within one period with
+about 300 ps to spare on the estimate. The placed figure is recorded in
+runs/.
+
+Update slot and ack picker
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue stage chooses between the oldest pending ack update and a
+descriptor, alternating when both wait. A write is issued only while its
+grant can be queued (grant queue entries plus writes in flight fit the queue).
+A flush is always issued, since its flush-queue entry was reserved at the top.
+
+The ack picker chooses from the acked-tag set with a rotating priority. The
+tag table is written by the update stage at the edge at which the picker's
+read address is taken. The picker therefore masks the four tags of the row
+that the update stage writes in that cycle and takes another tag, or none
+(design review R2). The model of the macro returns X on a read of the row
+being written, so a fault of this rule shows in simulation.
+
+Top
+---
+
+Ingress and crossbar
+~~~~~~~~~~~~~~~~~~~~
+
+Each root port has a north pin register and an ingress queue of four
+entries. The hash and the malformed check are computed on entry. The oldest
+entry holds the port's budgets for each slice (port queue 4, tags 64,
+flush-queue entries 12) and is forwarded only when its slice has those that it
+needs, which keeps the port's arrival order in every reservation (second
+review, case 1). It then goes onto the port's broadcast bus along the north
+strip, and the crossbar stage register above the slice takes it. Credits
+return from the slice edge through a register in the north strip to the
+budgets. ``rpN_desc_ready`` is registered and falls while fewer than two
+entries would be free.
+
+Return path
+~~~~~~~~~~~
+
+Above each slice the top has, for each root port, a buffer of two grants and
+one of two completions. The port arbiter at each port group takes one grant
+and one completion per cycle from the eight buffers by round robin, drives the
+pin registers, and returns one credit to the slice.
+
+Ack routing
+~~~~~~~~~~~
+
+Each ack port has a south pin register. Above each slice, a register in the
+south strip takes the ack when tag bits 10:8 name that slice.
+
+APB bridge and registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live in the core domain. The bridge crosses by a four-phase
+handshake: the APB side raises a request and holds address, data and
+direction stable; the core side serves it once, raises the acknowledge and
+holds the read data; the APB side completes the access and drops the
+request; the core drops the acknowledge. A new request waits for the
+acknowledge to be low.
+
+The core-side acknowledge and read data are not reset by ``rst_n``; only a
+low request clears the acknowledge. A core reset during an access therefore
+neither corrupts read data that the APB side is sampling nor makes the core
+serve the same request twice. A request that arrives during a core reset
+waits until the reset ends (second review, case 3). The APB side's copy of
+the acknowledge resets to 1 under ``preset_n``, so after an APB reset the
+bridge waits until the core has seen the request fall before it starts a new
+access.
+
+Memory-test controller
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller sits in the west column. On a start it lowers descriptor ready
+at all ports, then waits until the block has been idle for 16 consecutive
+cycles: every ingress pin register and queue empty, every crossbar stage and
+return buffer empty, every budget back at its initial value, and every
+slice's ``status_idle`` high. Counting the ingress stages as busy and holding
+idle for longer than the 10-cycle round trip from a port to a slice's status
+output closes the window in which a descriptor taken just before ready fell
+could reach a slice after the handover (design review R6, second review case
+2). A start that does not reach idle within ``MBIST_TIMEOUT`` cycles is
+abandoned and flagged.
+
+The controller then raises ``mbist_enable`` and broadcasts March C- over
+addresses 0 to 127 with the same pipeline delay to every slice:
+up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). A read
+and the write of the same element to the same row are one cycle apart, and
+the next row's read overlaps the write, so no row is read while it is
+written. Each collar compares its read data with the expected value one cycle
+later, and keeps a sticky fail flag and the first failing row. The 64-row tag
+table's collar ignores rows 64 to 127 (design review R10). At the end the
+controller lowers ``mbist_enable``. The slices initialise their tables again,
+and ready rises once all have done so.
+
+Slice
+-----
+
+Tag allocation
+~~~~~~~~~~~~~~
+
+Tag bits 7:6 are the root port, so each port owns 64 tags in the slice, which
+matches the top's tag budget. The allocator takes the lowest free tag of the
+port's 64. A tag is set granted in the update stage of its write, set acked
+when its ack is accepted, and freed, with a tag credit to its port, in the
+update stage of that ack.
+
+Flush queue
+~~~~~~~~~~~
+
+``FLUSH_QUEUE_DEPTH`` entries (48, a multiple of 4 from 32 to 64), shared by
+the four ports; the top's budget of 12 per port keeps them from overflowing.
+An entry holds the stream, the slot, the port, the handle, the status and a
+ready bit. The drain event of each update is matched against all entries in
+the following cycle.
+
+Table initialisation
+~~~~~~~~~~~~~~~~~~~~
+
+After a reset and after every memory test, the initialiser writes zeros to
+rows 0 to 127 of the four banks and rows 0 to 63 of the tag table, in 128
+cycles, and then raises ``status_init_done``.
+
+Memory collars
+~~~~~~~~~~~~~~
+
+Each macro sits in a wrapper, and each wrapper in a collar. The collar adds
+exactly one multiplexer level to every functional input: a NAND2 on each leg,
+with the test gating folded into the leg selects, and a final NAND2 of an LVT
+or SLVT cell placed at the pin. With ``test_mode`` 1 both legs are off, so
+every macro input is 0 and no macro is written. Read data passes an AND with
+not ``test_mode``, so macro outputs are known in scan. Hold delay, where
+needed, is added ahead of the multiplexer, and the pin net gets no repair
+buffer (design review R9). The stream-table banks' write masks are tied
+high.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``clk``
+     - 1.111 ns
+     - slices and the top's datapath and registers
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns
+     - APB side of the bridge
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - every scan flop while shifting
+
+In ``shift`` mode (``test_mode`` and ``scan_en`` 1) the test clock
+multiplexers drive both domains from ``scan_clk``. In ``memtest`` the
+controller owns the collars and ``core_clk`` runs at 900 MHz.
+
+``rst_n`` and ``preset_n`` are synchronised in their own domains by two-stage
+synchronizers with asynchronous assertion. The core logic uses synchronous
+reset from a pipelined reset tree, because no ASAP7 scan flop has an
+asynchronous reset: one register stage in the west column and one above each
+slice, which drives the slice's ``rst_n`` pin, registered again inside. With
+``test_mode`` 1 the synchronizers are bypassed and the pins drive the resets.
+
+Scan
+----
+
+36 chains: four in each slice on the slice's own ``scan_in[3:0]`` and
+``scan_out[3:0]``, which the top connects to ``scan_in[4s+3:4s]`` and
+``scan_out[4s+3:4s]``, and four in the top on bits 35:32. Flops are replaced
+by scan flops after the floorplan and stitched by location after a first
+global placement, with chain lengths at each level within 10% of each other.
+No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The slices stand in one row from west to east, under a north strip for the
+ingress, crossbar stages, return buffers and port arbiters, above a south
+strip for the ack bus and the memory-test broadcast, and east of a west
+column for the APB bridge, the memory-test controller, the clock
+multiplexers and the reset synchronizers.
+
+The first estimate of a slice is 3,200 um2 of standard cells and 1,360 um2
+of macros (four 8.36 x 33.6 um and one 8.36 x 28.0 um), which at the starting
+utilisation of 54% gives about 8,450 um2, a slice of about 70 x 120 um. With
+channels of 12 um the eight slices span 644 um; a west column of 20 um gives
+a die of about 670 x 134 um, close to 5:1. The outline is fixed at RTL freeze
+from the measured slice area.
+
+In each slice, banks 0 and 1 stand on the west edge with their pins facing
+east, and banks 2 and 3 on the east edge with their pins facing west; the
+update pipeline lies between them. The tag table stands at the south edge
+near the ack pins. Macros touch the slice edge, because rows narrower than
+14 um beside a macro get no taps.
+
+Slices route on M1 to M5, with supply pins on M5. The top routes signals up
+to M7 and uses M8 and M9 for power only. The top's long buses run over the
+slices on M6, with M7 for the drops to the strips.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail, shared as 1.0% inside a slice and
+2.0% at the top, under both functional and memory-test activity, taking
+1.5 mW for each 128x64 macro and 1.0 mW for each 64x64.
+
+Sizing parameter
+----------------
+
+``FLUSH_QUEUE_DEPTH`` (default 48, range 32 to 64, a multiple of 4) is set
+after the first synthesis to bring the slice nearest 24,000 cells.
