@@ -193,11 +193,11 @@ flush waits on that same epoch. Such a flush completes together with the
 flush that closed that epoch, or later.
 
 Consequently a flush is completed only after every posted write that was
-accepted on any port for the same stream before the flush was accepted has
-been acknowledged by the fabric. A write accepted on another port in the same
-cycle as the flush counts as earlier. Writes of a stream accepted after the
-flush may also be waited for. The bench holds the block to the first
-sentence only.
+accepted on the same port for the same stream before the flush was accepted
+has been acknowledged by the fabric. A requester sits behind exactly one root
+port, so this covers every earlier write of the requester. Writes of the
+stream accepted on other ports, or after the flush, may also be waited for,
+which only delays the completion.
 
 Tag grants
 ----------
@@ -248,6 +248,10 @@ Every other ack is dropped and logged in ``ACK_ERROR``:
 * an ack in any cycle before the tables are initialised, which includes the
   first cycles after every core reset and after every memory test.
 
+A tag counts as granted from the update of its write inside the slice, at
+most four cycles before the grant reaches the root port. An ack for it in
+that window is accepted as the ack of that write.
+
 Acks that arrive while ``rst_n`` is asserted are dropped without a log entry.
 A count is never decremented below zero.
 
@@ -274,7 +278,7 @@ its port:
      - posted write
      - the ack of that write has been applied
    * - flush-queue entry
-     - ``FLUSH_QUEUE_DEPTH`` / 4 = 12
+     - ``FLUSH_QUEUE_DEPTH`` / 4 = 16
      - flush or malformed descriptor
      - its completion leaves the slice
 
@@ -338,7 +342,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Write and flush of one stream accepted in the same cycle on two ports
-     - the write counts as earlier than the flush
+     - the flush may complete before the write is acked; the write belongs to another requester
    * - Two descriptors for one slice in the same cycle on different ports
      - the slice takes them in any order; each port's own order is kept
    * - Flush with no outstanding write on its stream

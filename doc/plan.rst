@@ -129,7 +129,7 @@ straight through.
    * - 4 port queue entry 0
      - slice edge
      - none
-   * - 5 issue
+   * - 5 dispatch
      - slice arbiter
      - round robin over the port queues, tag allocation, update slot arbitration
    * - 6 stream-table read
@@ -238,10 +238,13 @@ runs/.
 Update slot and ack picker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The issue stage chooses between the oldest pending ack update and a
-descriptor, alternating when both wait. A write is issued only while its
-grant can be queued (grant queue entries plus writes in flight fit the queue).
-A flush is always issued, since its flush-queue entry was reserved at the top.
+The arbiter takes descriptors in the order in which they reached the slice.
+Among those that arrived in one cycle it takes the writes first, round robin
+over the ports. The dispatch stage chooses between the oldest pending ack
+update and a descriptor, alternating when both wait. A write is dispatched
+only while its grant can be queued (grant queue entries plus writes in flight
+fit the queue). A flush is always dispatched, since its flush-queue entry was
+reserved at the top.
 
 The ack picker chooses from the acked-tag set with a rotating priority. The
 tag table is written by the update stage at the edge at which the picker's
@@ -259,7 +262,7 @@ Ingress and crossbar
 Each root port has a north pin register and an ingress queue of four
 entries. The hash and the malformed check are computed on entry. The oldest
 entry holds the port's budgets for each slice (port queue 4, tags 64,
-flush-queue entries 12) and is forwarded only when its slice has those that it
+flush-queue entries 16) and is forwarded only when its slice has those that it
 needs, which keeps the port's arrival order in every reservation (second
 review, case 1). It then goes onto the port's broadcast bus along the north
 strip, and the crossbar stage register above the slice takes it. Credits
@@ -340,8 +343,8 @@ update stage of that ack.
 Flush queue
 ~~~~~~~~~~~
 
-``FLUSH_QUEUE_DEPTH`` entries (48, a multiple of 4 from 32 to 64), shared by
-the four ports; the top's budget of 12 per port keeps them from overflowing.
+``FLUSH_QUEUE_DEPTH`` entries (64, a multiple of 4 from 32 to 64), shared by
+the four ports; the top's budget of 16 per port keeps them from overflowing.
 An entry holds the stream, the slot, the port, the handle, the status and a
 ready bit. The drain event of each update is matched against all entries in
 the following cycle.
@@ -446,5 +449,8 @@ Static IR drop is at most 3% per rail, shared as 1.0% inside a slice and
 Sizing parameter
 ----------------
 
-``FLUSH_QUEUE_DEPTH`` (default 48, range 32 to 64, a multiple of 4) is set
-after the first synthesis to bring the slice nearest 24,000 cells.
+``FLUSH_QUEUE_DEPTH`` (range 32 to 64, a multiple of 4) was planned at 48 and
+is set after the first synthesis to bring the slice nearest 24,000 cells. The
+first synthesis gave 17,152 cells at 48 entries, so the depth is 64, the top
+of the range, and the planned slice size is corrected to the measured one
+(see the README's figures).

@@ -1,7 +1,7 @@
 package pfp_pkg;
 
   // slice sizing
-  localparam int FLUSH_QUEUE_DEPTH = 48;
+  localparam int FLUSH_QUEUE_DEPTH = 64;
   localparam int PORTS = 4;
   localparam int SLICES = 8;
   localparam int STREAMS_PER_SLICE = 512;

@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through one area:
+ordinary operation, limits, errors and mode changes, and budgets. A second
+review of the plan followed. Every finding below was fixed in the
+specification before the affected unit was written. The last column names the
+test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A stream has three closed epochs and an open one. One port sends flush F, write W and flush F2 in consecutive cycles. The full ring is only visible in the update stage, after later descriptors have been dispatched, so a hold or replay lets F2 overtake W, or lets a fifth flush name the head slot and complete while older slots still count writes.
+     - No hold on a full ring. With four closed epochs a write joins the youngest closed epoch and a flush waits on that same epoch, decided in the update stage from the forwarded record.
+     - pipeline model; bench ``full_ring`` (six flushes with interleaved writes on one stream within one ack latency, and across two aliased requesters)
+   * - R2
+     - high
+     - Tags 4 and 5 are outstanding in tag-table row 1. The picker reads row 1 for the ack of tag 5 in the cycle in which the update stage writes the record of new tag 6 into row 1. The read is undefined, so the ack decrements an unknown stream and slot.
+     - The picker masks the row written at that edge and takes another acked tag, or none, that cycle.
+     - pipeline model; bench ``row_collision``; the macro model returns X on a read of the row being written
+   * - R3
+     - high
+     - A grant is made, the core domain is reset, the tag is granted again, and the old ack drains the new epoch. A spurious ack to a free tag wraps a count from 0 to 4,095. An ack in the first cycle after reset reads an unwritten row.
+     - An ack is accepted only for a granted, unacked tag and only after initialisation. Others are dropped and logged with their tag. No decrement below zero. A core reset is allowed only with the root ports' reset and when no ack of an earlier grant can still arrive.
+     - bench ``ack_errors`` and ``core_reset``
+   * - R4
+     - high
+     - Port 0 sends a0 to slice A then 256 writes to slice B; port 1 sends b0 to slice B then 256 writes to slice A. a0 and b0 wait, every tag goes to later writes, and root ports that keep posted writes in arrival order never send them.
+     - Replaced by the fix of second-review case 1: each port reserves its tags per slice in arrival order, so a write waits only for acks of earlier writes of its own port.
+     - message model; bench ``limits`` with PCIe-ordered root ports
+   * - R5
+     - medium
+     - One device streams writes into one stream. Its slice spends one update on the increment and one on the ack, so it retires half a write per cycle. Two writes per cycle needs traffic over at least five evenly loaded slices.
+     - The interface states the traffic condition and the single-stream rate. The workload spreads many requesters over all slices and ports, with flushes.
+     - bench ``workload`` (``FIGURE write_rate``, at least 1.99); bench ``single_stream`` measures half a write per cycle
+   * - R6
+     - medium
+     - The controller sees every slice idle and starts March C- while a descriptor taken at the north pins a cycle earlier is still in the crossbar. Under steady traffic the block may never become idle.
+     - Fixed start sequence: ready low, wait for idle, then hand over; a start that times out is abandoned and flagged; tables initialised again afterwards.
+     - bench ``mbist`` (start under traffic, start that times out, traffic after the run)
+   * - R7
+     - high
+     - Counting every register of the plan, including the slice's own edge registers, descriptor to grant is 11 cycles against 10.
+     - Empty queues pass transfers straight through and a slice's edge register is the first entry of its queue. The latency tables name every register (9 and 11 cycles).
+     - bench ``latency`` (``FIGURE grant_latency_max`` at most 10, ``FIGURE flush_latency_max`` at most 14)
+   * - R8
+     - high
+     - A write increment and an ack decrement to one stream on consecutive cycles, draining two epochs in one update. The one-cycle loop around the macros was estimated at 1,245 ps with RVT and 1,051 ps with LVT cells against 1,111 ps.
+     - Written stage budget, LVT and SLVT cells in the loop, collar output hold folded into the bank select, one-hot head and thermometer closed count, counts computed ahead of the late select.
+     - placed timing of the loop at SS with scan, clock gates, OCV and uncertainty, recorded in runs/
+   * - R9
+     - medium
+     - The collar mux drives the macro's 5 fF input. An AO22 adds 53 ps (RVT) or 42 ps (LVT) against the limit of 35 ps, and hold repair on the pin net adds more.
+     - NAND-NAND mux with the test gating in its legs, last gate LVT or SLVT at the pin, hold delay ahead of the mux, no repair buffer on the pin net.
+     - own script measuring the added delay of every collar at SS on the placed and routed design
+   * - R10
+     - medium
+     - One broadcast March C- over addresses 0 to 127 aliases address 64 of the 64-row tag table onto row 0 and reports a failure in every slice.
+     - A collar ignores operations at or above its macro's depth.
+     - bench ``mbist`` passes on good macros; bench ``mbist_faults`` reports the right macro and first failing address for faults in a 128x64 and a 64x64 macro
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Requesters A and B sit behind one root port. A writes data, then B writes a flag, which PCIe forbids to pass A's write. A hashes to a slice with every tag outstanding, B to another slice, and B is granted first. The plan required the root port to send B's write at once, which breaks PCIe order; holding it instead could deadlock the block.
+     - Each ingress reserves, in arrival order, the port queue entry, tag or flush-queue entry of its oldest descriptor in the target slice before any later descriptor moves on. Tags are partitioned by port (tag bits 7:6). Root ports may send granted writes in arrival order.
+     - message model; bench ``limits`` (PCIe-ordered root port with one slice's tags exhausted)
+   * - S2
+     - high
+     - The block is quiet when a memory test starts. As ready falls, port 3 accepts a write and two cycles later a flush. Both are still in the pin register and hash stage, where no budget is spent yet, so the controller sees everything idle and hands over the macros. The write's count is lost and the flush completes early or never.
+     - Idle counts the ingress stages as busy and must hold for 16 consecutive cycles, longer than the trip from a port to a slice's status output, after ready is low at every port.
+     - bench ``mbist`` (start under traffic, with descriptors accepted in the cycles around the fall of ready)
+   * - S3
+     - medium
+     - An APB read is sampling the core's read data when a core reset alone clears it, so the read returns a mix of old and cleared bits. A short reset that ends before the bridge drops its request makes the core serve the request twice, and the second acknowledge ends the next access early.
+     - The core-side acknowledge and read data are outside the core reset; only a low request clears the acknowledge. Requests wait for the end of a core reset; new requests wait for the acknowledge to be low. Both single-domain resets are specified.
+     - bench ``core_reset`` (APB access across a core reset, served once) and ``apb_reset``
