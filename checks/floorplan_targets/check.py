@@ -1,0 +1,293 @@
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+LEVELS = {
+    "slice": {
+        "north": ["req*", "grant_*", "cpl_*", "status_*", "clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out"],
+        "south": ["ack*", "mbist_*"],
+        "west": [],
+        "east": [],
+        "chains": 4,
+        "signal_top_layer": 5,
+        "supply_top_layer": 5,
+    },
+    "top": {
+        "north": ["rp*"],
+        "south": ["ack*"],
+        "west": ["apb_*", "clk", "pclk", "scan_clk", "rst_n", "preset_n", "test_mode", "scan_en", "scan_in", "scan_out"],
+        "east": [],
+        "chains": 4,
+        "signal_top_layer": 7,
+        "supply_top_layer": 9,
+    },
+}
+
+# the design plan's macro placement in the slice: bank by collar, edge that the macro touches, orientation
+SLICE_MACROS = {
+    "u_collar_0": ("west", "MY"),
+    "u_collar_1": ("west", "MY"),
+    "u_collar_2": ("east", "R0"),
+    "u_collar_3": ("east", "R0"),
+    "u_collar_4": ("south", "R0"),
+}
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"class": "", "size": (0.0, 0.0)}
+            elif name and words[0] == "CLASS":
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return masters
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [part.split() for part in re.split(r";\s*\n", match.group(1)) if part.strip().startswith("-")]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design = {"units": units, "die": die, "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    for words in statements(text, "COMPONENTS"):
+        component = {"master": words[2], "placed": None, "orient": None, "halo": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                component["placed"] = (float(words[index + 2]) / units, float(words[index + 3]) / units)
+                component["orient"] = words[index + 5]
+            if word == "HALO":
+                component["halo"] = [float(value) / units for value in words[index + 1:index + 5]]
+        design["components"][unescape(words[1])] = component
+    for words in statements(text, "PINS"):
+        pin = {"layer": None, "placed": None, "net": None}
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                pin["layer"] = words[index + 1]
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                pin["placed"] = (float(words[index + 2]) / units, float(words[index + 3]) / units)
+            if word == "NET":
+                pin["net"] = unescape(words[index + 1])
+        design["pins"][unescape(words[1])] = pin
+    for words in statements(text, "NETS"):
+        design["nets"][unescape(words[1])] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", " ".join(words))]
+        design.setdefault("net_layers", set()).update(words[index + 1] for index, word in enumerate(words) if word in ("ROUTED", "NEW"))
+    for words in statements(text, "SPECIALNETS"):
+        design["special_layers"].update(words[index + 1] for index, word in enumerate(words) if word in ("ROUTED", "NEW"))
+    return design
+
+
+def layer_number(layer):
+    match = re.match(r"M(\d+)$", layer or "")
+    return int(match.group(1)) if match else 0
+
+
+def base_name(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def edge_of(point, die):
+    x, y = point
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def cell_area(design, masters, skip_classes=("CORE WELLTAP",)):
+    cells = macros = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        width, height = master["size"]
+        if master["class"].startswith("BLOCK"):
+            macros += width * height
+        elif master["class"] not in skip_classes:
+            cells += width * height
+    return cells, macros
+
+
+def trace_chains(design, masters, chain_count):
+    """Follows each chain from its scan input port through SI and QN pins, and through buffers and inverters."""
+    loads = defaultdict(list)
+    nets_of = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            nets_of[instance][pin] = net
+            loads[net].append((instance, pin))
+    chains = []
+    problems = []
+    def next_stop(net, port, seen):
+        """The next scan input or the scan output port behind this net, across buffers and inverters."""
+        frontier = [net]
+        for _ in range(8):
+            following = []
+            for each in frontier:
+                if ("PIN", port) in loads[each]:
+                    return "port"
+                for instance, pin in loads[each]:
+                    master = design["components"].get(instance, {}).get("master", "")
+                    if pin == "SI" and master.startswith("SDF") and instance not in seen:
+                        return instance
+                    if pin == "A" and re.match(r"(BUF|HB|INV)", master) and nets_of[instance].get("Y"):
+                        following.append(nets_of[instance]["Y"])
+            frontier = following
+        return None
+
+    for chain in range(chain_count):
+        port = f"scan_out[{chain}]"
+        members = []
+        net = design["pins"].get(f"scan_in[{chain}]", {}).get("net")
+        seen = set()
+        while True:
+            stop = next_stop(net, port, seen) if net else None
+            if stop is None:
+                problems.append(f"chain {chain} does not reach {port}")
+                break
+            if stop == "port":
+                break
+            members.append(stop)
+            seen.add(stop)
+            net = nets_of[stop].get("QN")
+        chains.append(members)
+    return chains, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="holds a placed layout to the floorplan and scan targets")
+    parser.add_argument("--level", choices=sorted(LEVELS), required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before taps and repair")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--utilization", type=float, default=54.0, help="starting utilization in percent")
+    parser.add_argument("--utilization-tolerance", type=float, default=1.5, help="points either way")
+    parser.add_argument("--halo", type=float, default=2.0, help="least keep-out around each macro in um")
+    parser.add_argument("--max-routing-layer", default=None, help="the flow's top signal layer")
+    arguments = parser.parse_args()
+
+    level = LEVELS[arguments.level]
+    masters = read_lef(arguments.lef)
+    floorplan = read_def(arguments.floorplan)
+    placed = read_def(arguments.placed)
+    die = placed["die"]
+    misses = []
+    lines = []
+
+    # utilization
+    cells, macros = cell_area(floorplan, masters)
+    core = (floorplan["die"][2] - floorplan["die"][0]) * (floorplan["die"][3] - floorplan["die"][1])
+    starting = 100.0 * (cells + macros) / core
+    lines.append(f"starting utilization {starting:.1f} % (target {arguments.utilization:g} +- {arguments.utilization_tolerance:g})")
+    if abs(starting - arguments.utilization) > arguments.utilization_tolerance:
+        misses.append(f"starting utilization {starting:.1f} % is off {arguments.utilization:g} %")
+    cells, macros = cell_area(placed, masters, skip_classes=())
+    lines.append(f"placed utilization {100.0 * (cells + macros) / core:.1f} % (cells, taps and macros)")
+
+    # macros: inside the die, on their edge, upright as planned, with keep-outs that no cell enters
+    blocks = {name: component for name, component in placed["components"].items()
+              if masters[component["master"]]["class"].startswith("BLOCK")}
+    boxes = {}
+    for name, component in sorted(blocks.items()):
+        width, height = masters[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = component["placed"]
+        boxes[name] = (x, y, x + width, y + height)
+        if x < die[0] or y < die[1] or x + width > die[2] or y + height > die[3]:
+            misses.append(f"macro {name} lies outside the die")
+        halo = component["halo"] or [0, 0, 0, 0]
+        if min(halo) < arguments.halo - 1e-6:
+            misses.append(f"macro {name} has a keep-out of {min(halo):g} um, under {arguments.halo:g}")
+        orient = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}.get(component["orient"], component["orient"])
+        lines.append(f"macro {name} {component['master']} at {x:.3f} {y:.3f} {orient}, keep-out {min(halo):g} um")
+        if arguments.level == "slice":
+            collar = re.search(r"u_collar_\d", name)
+            if not collar or collar.group(0) not in SLICE_MACROS:
+                misses.append(f"macro {name} is not in a known collar")
+                continue
+            edge, wanted = SLICE_MACROS[collar.group(0)]
+            if orient != wanted:
+                misses.append(f"macro {name} is {orient}, the plan has {wanted}")
+            gap = {"west": x - die[0], "east": die[2] - x - width, "south": y - die[1], "north": die[3] - y - height}[edge]
+            if abs(gap) > 1e-6:
+                misses.append(f"macro {name} stands {gap:.3f} um off the {edge} edge")
+    for name, component in placed["components"].items():
+        if name in blocks or not component["placed"]:
+            continue
+        width, height = masters[component["master"]]["size"]
+        x, y = component["placed"]
+        for block, (x0, y0, x1, y1) in boxes.items():
+            halo = blocks[block]["halo"] or [0, 0, 0, 0]
+            if x < x1 + halo[2] and x + width > x0 - halo[0] and y < y1 + halo[3] and y + height > y0 - halo[1]:
+                misses.append(f"cell {name} lies in the keep-out of {block}")
+
+    # pins on their sides, and no signal above the level's top layer
+    top_layer = layer_number(arguments.max_routing_layer) or level["signal_top_layer"]
+    if top_layer > level["signal_top_layer"]:
+        misses.append(f"the flow routes signals up to M{top_layer}, above M{level['signal_top_layer']}")
+    sides = defaultdict(int)
+    for name, pin in placed["pins"].items():
+        if name in ("VDD", "VSS"):
+            if layer_number(pin["layer"]) > level["supply_top_layer"]:
+                misses.append(f"supply pin {name} on {pin['layer']}")
+            continue
+        if not pin["placed"]:
+            misses.append(f"pin {name} is not placed")
+            continue
+        edge = edge_of(pin["placed"], die)
+        sides[edge] += 1
+        wanted = [side for side in ("north", "south", "west", "east")
+                  if any(re.fullmatch(pattern.replace("*", ".*"), base_name(name)) for pattern in level[side])]
+        if wanted and edge not in wanted:
+            misses.append(f"pin {name} is on the {edge} edge, not the {wanted[0]}")
+        if not wanted:
+            misses.append(f"pin {name} has no side in the plan")
+        if layer_number(pin["layer"]) > top_layer:
+            misses.append(f"pin {name} on {pin['layer']}, above M{top_layer}")
+    lines.append("pins " + ", ".join(f"{side} {count}" for side, count in sorted(sides.items())))
+    for layer in sorted(placed.get("net_layers", set())):
+        if layer_number(layer) > top_layer:
+            misses.append(f"a signal net is routed on {layer}")
+    for layer in sorted(placed["special_layers"]):
+        if layer_number(layer) > level["supply_top_layer"]:
+            misses.append(f"a supply net is routed on {layer}")
+    lines.append("supply layers " + " ".join(sorted(placed["special_layers"], key=layer_number)))
+
+    # scan chains
+    chains, problems = trace_chains(placed, masters, level["chains"])
+    misses.extend(problems)
+    lengths = [len(chain) for chain in chains]
+    flops = {name for name, component in placed["components"].items() if component["master"].startswith("SDF")}
+    stitched = [member for chain in chains for member in chain]
+    lines.append(f"scan chains {len(chains)}, lengths {' '.join(map(str, lengths))}, scan flops {len(flops)}")
+    if len(stitched) != len(set(stitched)) or set(stitched) != flops:
+        misses.append(f"the chains hold {len(set(stitched))} of {len(flops)} scan flops, {len(stitched) - len(set(stitched))} twice")
+    if lengths and (not min(lengths) or (max(lengths) - min(lengths)) / max(lengths) > 0.10):
+        misses.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than 10 %")
+
+    print("\n".join(lines))
+    for miss in misses[:50]:
+        print(f"miss: {miss}")
+    print(f"{len(misses)} misses")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

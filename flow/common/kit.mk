@@ -1,0 +1,32 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS = LVT SLVT RVT
+
+# the slow corner, every threshold
+slow_libs = $(foreach vt,$(KIT_VTS),\
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SLOW_LIBS := $(strip $(slow_libs))
+MACRO_LIBS = $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeregfile_64x64.lib
+
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+KIT_ENV = TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
+  MACRO_LIB_FILES="$(MACRO_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+  PLACE_SITE=asap7sc7p5t
+
+# $(call content_stamp,FILES,WORDS): the stamp holds a hash of the files' content and the words, and is rewritten
+# only when that hash changes, so a stage that depends on it runs again on new content, not on new dates
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:

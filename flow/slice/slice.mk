@@ -1,0 +1,137 @@
+SLICE = build/pfp_slice
+SLICE_RTL ?= rtl/common/pfp_pkg.sv $(filter-out rtl/common/pfp_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/slice/*.sv))
+
+SLICE_ENV = DESIGN=pfp_slice SDC=constraints/pfp_slice.func.sdc DONT_USE="$(SLICE_DONT_USE)" REPORTS=$(SLICE)/reports \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(SLICE_TOP_LAYER) $(KIT_ENV)
+SLICE_TOP_LAYER = M5
+
+# flops come in one threshold, that of the clock gates that the RTL instantiates; DFFHQx4 and DFFLQx4 have no
+# scan twin
+SLICE_DONT_USE = *DFFHQx4_* *DFFLQx4_* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL DHL* DLL*
+
+# synthesis, which leaves scan flops to the layout
+SLICE_SYNTH_ENV = $(SLICE_ENV) DONT_USE="$(SLICE_DONT_USE) SDF*" RTL_FILES="$(SLICE_RTL)" BLACKBOXES= SDC_DIR=/opt/signoff \
+  SYNTH_NETLIST=$(SLICE)/synth/pfp_slice.v SYNTH_STAGES=$(SLICE)/synth/stages SYNTH_REPORTS=$(SLICE)/synth/reports
+
+# floorplan
+SLICE_MACRO_HALO = 2
+SLICE_FLOORPLAN_ENV = NETLIST=$(SLICE)/synth/pfp_slice.v OUTPUT=$(SLICE)/floorplan/pfp_slice \
+  LEVEL_FLOORPLAN_TCL=flow/slice/floorplan.tcl CORE_UTILIZATION=54 CORE_ASPECT_RATIO=1.71 \
+  MACRO_HALO=$(SLICE_MACRO_HALO) MACRO_ROWS_HALO=2 MACRO_Y_PITCH=0.048 PIN_LAYER_VERTICAL=M5 PIN_CORNER_MARGIN=2 ACK_PIN_SPAN=10 \
+  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 DONT_TOUCH_CELLS="u_collar_* NAND2* * ICG*"
+
+# power grid
+SLICE_PDN_ENV = INPUT_DB=$(SLICE)/floorplan/pfp_slice.odb OUTPUT=$(SLICE)/pdn/pfp_slice LEVEL_GRID_TCL=flow/slice/grid.tcl \
+  PDN_PIN_LAYER=M5 PDN_STRAP_WIDTH=0.12 PDN_STRAP_SPACING=0.072 PDN_STRAP_PITCH=5.4 PDN_STRAP_OFFSET=0.3 MACRO_HALO=$(SLICE_MACRO_HALO)
+
+# scan flop swap
+SLICE_SCAN_ENV = INPUT_DB=$(SLICE)/pdn/pfp_slice.odb OUTPUT=$(SLICE)/scan/pfp_slice SCAN_ENABLE_PORT=scan_en SCAN_EXCLUDE=
+
+# global placement and scan stitching
+SLICE_PLACE_ENV = INPUT_DB=$(SLICE)/scan/pfp_slice.odb OUTPUT=$(SLICE)/place/pfp_slice PLACE_DENSITY=0.62 \
+  SCAN_IN_PORTS="scan_in[0] scan_in[1] scan_in[2] scan_in[3]" SCAN_OUT_PORTS="scan_out[0] scan_out[1] scan_out[2] scan_out[3]" \
+  SCAN_BAND_HEIGHT=5.4 SCAN_AVOID_LAST= SCAN_OUT_BUFFER=BUFx2_ASAP7_75t_R TIE_CELLS=TIE* TAP_CELL=TAPCELL_ASAP7_75t_R
+
+# timing report at the slow corner
+SLICE_REPORT_ENV = INPUT_DB=$(SLICE)/place/pfp_slice.odb REPORT_NAME=placed REPORT_PATHS=20
+
+.PHONY: synth-slice floorplan-slice pdn-slice scan-slice place-slice
+
+synth-slice: $(SLICE)/synth/pfp_slice.v
+floorplan-slice: $(SLICE)/floorplan/pfp_slice.odb
+pdn-slice: $(SLICE)/pdn/pfp_slice.odb
+scan-slice: $(SLICE)/scan/pfp_slice.odb
+place-slice: $(SLICE)/reports/placed.summary.txt $(SLICE)/pictures/placed.png $(SLICE)/reports/floorplan_targets.txt
+
+# every layout stage opens the design alike, with the functional constraints
+SLICE_OPEN = flow/common/open.tcl flow/common/save.tcl constraints/pfp_slice.func.sdc
+
+$(SLICE)/synth/inputs.sha: FORCE
+	$(call content_stamp,$(SLICE_RTL) tools/synth.tcl constraints/pfp_slice.func.sdc,$(SLICE_SYNTH_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/synth/pfp_slice.v: $(SLICE)/synth/inputs.sha
+	@echo "$@"
+	@rm -rf $(SLICE)/synth/stages $(SLICE)/synth/reports
+	@$(SLICE_SYNTH_ENV) THREADS=$(THREADS) $(call synthesize,$(SLICE)/synth/synth.log)
+	@$(call check_synthesis_log,$(SLICE)/synth/synth.log)
+	@python3 flow/common/netlist_summary.py $@ > $(SLICE)/synth/reports/summary.txt
+	@$(call synthesis_estimate,$(SLICE)/synth/synth.log) >> $(SLICE)/synth/reports/summary.txt
+	@cat $(SLICE)/synth/reports/summary.txt
+
+$(SLICE)/floorplan/inputs.sha: $(SLICE)/synth/pfp_slice.v FORCE
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/floorplan.tcl flow/slice/floorplan.tcl,\
+	  $(SLICE_ENV) $(SLICE_FLOORPLAN_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/floorplan/pfp_slice.odb: $(SLICE)/floorplan/inputs.sha
+	@echo "$@"
+	@$(SLICE_ENV) $(SLICE_FLOORPLAN_ENV) $(call lay_out,flow/common/floorplan.tcl,$(SLICE)/floorplan/floorplan.log)
+	@$(call check_constraints_log,$(SLICE)/floorplan/floorplan.log)
+
+$(SLICE)/pdn/inputs.sha: $(SLICE)/floorplan/pfp_slice.odb FORCE
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/pdn.tcl flow/common/supply_check.tcl flow/slice/grid.tcl,\
+	  $(SLICE_ENV) $(SLICE_PDN_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/pdn/pfp_slice.odb: $(SLICE)/pdn/inputs.sha
+	@echo "$@"
+	@$(SLICE_ENV) $(SLICE_PDN_ENV) $(call lay_out,flow/common/pdn.tcl,$(SLICE)/pdn/pdn.log)
+
+$(SLICE)/scan/inputs.sha: $(SLICE)/pdn/pfp_slice.odb FORCE
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/scan_swap.tcl,$(SLICE_ENV) $(SLICE_SCAN_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/scan/pfp_slice.odb: $(SLICE)/scan/inputs.sha
+	@echo "$@"
+	@$(SLICE_ENV) $(SLICE_SCAN_ENV) $(call lay_out,flow/common/scan_swap.tcl,$(SLICE)/scan/scan.log)
+
+$(SLICE)/place/inputs.sha: $(SLICE)/scan/pfp_slice.odb FORCE
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl,\
+	  $(SLICE_ENV) $(SLICE_PLACE_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/place/pfp_slice.odb: $(SLICE)/place/inputs.sha
+	@echo "$@"
+	@$(SLICE_ENV) $(SLICE_PLACE_ENV) $(call lay_out,flow/common/place.tcl,$(SLICE)/place/place.log)
+
+$(SLICE)/reports/inputs.sha: $(SLICE)/place/pfp_slice.odb FORCE
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/report.tcl,$(SLICE_ENV) $(SLICE_REPORT_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/reports/placed.summary.txt: $(SLICE)/reports/inputs.sha
+	@echo "$@"
+	@$(SLICE_ENV) $(SLICE_REPORT_ENV) $(call lay_out,flow/common/report.tcl,$(SLICE)/reports/placed.log)
+	@$(call check_constraints_log,$(SLICE)/reports/placed.log)
+	@if grep -q . $(SLICE)/reports/placed.setup_check.txt; then cat $(SLICE)/reports/placed.setup_check.txt; exit 1; fi
+	@python3 flow/common/netlist_summary.py $(SLICE)/place/pfp_slice.v > $(SLICE)/reports/placed.cells.txt
+	@cat $@ $(SLICE)/reports/placed.cells.txt
+
+$(SLICE)/pictures/placed.png: $(SLICE)/place/pfp_slice.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(SLICE)/place/pfp_slice.def PICTURE=$@ \
+	  $(call draw,flow/common/picture.tcl,$(SLICE)/pictures/placed.log)
+
+SLICE_TARGETS = python3 checks/floorplan_targets/check.py --level slice --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+  --halo $(SLICE_MACRO_HALO) --max-routing-layer $(SLICE_TOP_LAYER) --floorplan $(SLICE)/floorplan/pfp_slice.def
+
+$(SLICE)/reports/floorplan_targets.txt: $(SLICE)/place/pfp_slice.odb checks/floorplan_targets/check.py
+	@$(SLICE_TARGETS) --placed $(SLICE)/place/pfp_slice.def > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# the check must fail on a layout whose west bank is turned a quarter
+.PHONY: floorplan-targets-selftest
+floorplan-targets-selftest: $(SLICE)/place/pfp_slice.odb
+	sed -E '/^ *- u_collar_0\.\S* fakeregfile_/ s/\) F?N /) W /' $(SLICE)/place/pfp_slice.def > $(SLICE)/reports/rotated.def
+	grep -q -E '^ *- u_collar_0\.\S* fakeregfile_.*\) W ' $(SLICE)/reports/rotated.def
+	if $(SLICE_TARGETS) --placed $(SLICE)/reports/rotated.def > $(SLICE)/reports/rotated.txt; then \
+	  echo "the floorplan check passed a rotated macro"; exit 1; fi
+	grep "miss: macro u_collar_0" $(SLICE)/reports/rotated.txt
+	@echo "the floorplan check failed the rotated macro, as it should"
+
+# equivalence of the placed netlist with the RTL, scan shift held off
+.PHONY: equivalence-slice
+equivalence-slice: $(SLICE)/equivalence/verdict.txt
+
+$(SLICE)/equivalence/verdict.txt: $(SLICE)/place/pfp_slice.odb tools/equivalence.sh tools/drop_outputs.py
+	@echo "$@"
+	@$(SLICE_ENV) THREADS=$(THREADS) RTL_FILES="$(SLICE_RTL)" NETLIST=$(SLICE)/place/pfp_slice.v \
+	  STAGES=$(SLICE)/synth/stages WORK=$(SLICE)/equivalence REMOVED_OUTPUTS=scan_out CLOCKS=clk CONSTANTS="scan_en: 0" \
+	  BUDGET_SECONDS=1800 $(call prove,$(SLICE)/equivalence.log) > $(SLICE)/equivalence.verdict
+	@mv $(SLICE)/equivalence.verdict $@
+	@cat $@
