@@ -18,6 +18,7 @@ include flow/slice/slice.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/top/top.mk
+-include checks/checks.mk
 
 clean-slice:
 	rm -rf build/pfp_slice/synth build/pfp_slice/floorplan build/pfp_slice/pdn build/pfp_slice/scan \

@@ -231,9 +231,10 @@ prefix AND over four slots and a rotate. Stage budget at SS, 0.63 V, 100 C:
    * - total
      - 795
 
-The loop is built from LVT and SLVT cells and stays within one period with
-about 300 ps to spare on the estimate. The placed figure is recorded in
-runs/.
+Flops, clock gates and clock buffers share one threshold, RVT, and the logic
+of the loop between them uses LVT and SLVT cells. The loop stays within one
+period with about 300 ps to spare on the estimate. The placed figure is
+recorded in runs/.
 
 Update slot and ack picker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,9 +432,19 @@ from the measured slice area.
 
 In each slice, banks 0 and 1 stand on the west edge with their pins facing
 east, and banks 2 and 3 on the east edge with their pins facing west; the
-update pipeline lies between them. The tag table stands at the south edge
-near the ack pins. Macros touch the slice edge, because rows narrower than
-14 um beside a macro get no taps.
+update pipeline lies between them. The tag table stands upright at the south
+edge with its pins facing west, next to the ack pins. Macros touch the slice
+edge, because rows narrower than 14 um beside a macro get no taps, and keep
+2 um clear around them. The slice's descriptor, credit, grant, completion and
+status pins, its clock, reset and test pins are on the north edge; the ack and
+memory-test pins are on the south edge. The flow's slice notes list the order.
+
+The first synthesis at full size measured 2,285 um2 of standard cells, so the
+slice outline at 54% is 62.9 x 107.5 um (placed run of the first landing,
+recorded in runs/). The outline is fixed at RTL freeze.
+
+The floorplan check holds the starting utilisation to 54% within one
+point, channels to at most 12 um and the die's aspect ratio to 5 within 0.5.
 
 Slices route on M1 to M5, with supply pins on M5. The top routes signals up
 to M7 and uses M8 and M9 for power only. The top's long buses run over the
@@ -445,6 +456,12 @@ Power
 Static IR drop is at most 3% per rail, shared as 1.0% inside a slice and
 2.0% at the top, under both functional and memory-test activity, taking
 1.5 mW for each 128x64 macro and 1.0 mW for each 64x64.
+
+Thresholds
+----------
+
+At each level at most 32% of the cells are SLVT. Synthesis maps to RVT, LVT
+and SLVT together and takes SLVT only where a path needs it.
 
 Sizing parameter
 ----------------

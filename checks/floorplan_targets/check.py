@@ -177,7 +177,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before taps and repair")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--utilization", type=float, default=54.0, help="starting utilization in percent")
-    parser.add_argument("--utilization-tolerance", type=float, default=1.5, help="points either way")
+    parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="points either way")
     parser.add_argument("--halo", type=float, default=2.0, help="least keep-out around each macro in um")
     parser.add_argument("--max-routing-layer", default=None, help="the flow's top signal layer")
     arguments = parser.parse_args()

@@ -1,0 +1,132 @@
+# level and stage under check
+CHECK_LEVEL ?= slice
+CHECK_STAGE ?= place
+CHECK_DESIGN = pfp_$(CHECK_LEVEL)
+CHECK_LAYOUT = build/$(CHECK_DESIGN)/$(CHECK_STAGE)/$(CHECK_DESIGN)
+CHECK_WORK = build/own_checks/$(CHECK_LEVEL)
+CHECK_BROKEN = build/own_checks/selftest/$(CHECK_LEVEL)
+CHECK_SECONDS = 1800
+CHECK_TIMER = openroad -no_splash -exit -threads $(THREADS)
+CHECK_LEFS_slice = $(CELL_LEFS) $(MACRO_LEFS)
+CHECK_LEFS_top = $(CELL_LEFS) $(SLICE_LEF)
+CHECK_LEFS = $(TECH_LEF) $(CHECK_LEFS_$(CHECK_LEVEL))
+OWN_CHECKS = scan-shift vt-share collar-delay outline
+CHECK_MAKE = $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(CHECK_MAKE) $$check || status=1; done; exit $$status
+
+own-checks-selftest:
+	@status=0; for check in $(OWN_CHECKS); do $(CHECK_MAKE) $$check-selftest || status=1; done; exit $$status
+
+# scan shift through every chain
+SCAN_SHIFT_NETLISTS_slice = $(CHECK_LAYOUT).v
+SCAN_SHIFT_NETLISTS_top = $(CHECK_LAYOUT).v $(SLICE)/$(CHECK_STAGE)/pfp_slice.v
+SCAN_SHIFT_NETLISTS = $(SCAN_SHIFT_NETLISTS_$(CHECK_LEVEL))
+SCAN_SHIFT_CLOCK_slice = clk
+SCAN_SHIFT_CLOCK_top = scan_clk
+SCAN_SHIFT_HOLD_slice = test_mode=1 scan_en=1 rst_n=1
+SCAN_SHIFT_HOLD_top = test_mode=1 scan_en=1 rst_n=1 preset_n=1
+SCAN_SHIFT_CHAINS_slice = 4
+SCAN_SHIFT_CHAINS_top = 36
+SCAN_SHIFT_WORK = $(CHECK_WORK)/scan_shift
+SCAN_SHIFT_MODELS = tb/pfp_fault_pkg.sv $(sort $(wildcard rtl/models/*.v))
+
+scan-shift: $(SCAN_SHIFT_NETLISTS)
+	@mkdir -p $(SCAN_SHIFT_WORK)
+	@rm -f $(SCAN_SHIFT_WORK)/simulation.status $(SCAN_SHIFT_WORK)/simulation.log
+	@python3 checks/scan_shift/scan_shift.py prepare --top $(CHECK_DESIGN) --netlist $(SCAN_SHIFT_NETLISTS) \
+	  --liberty $(SLOW_LIBS) --model $(SCAN_SHIFT_MODELS) --work $(SCAN_SHIFT_WORK) --clock $(SCAN_SHIFT_CLOCK_$(CHECK_LEVEL)) \
+	  --hold $(SCAN_SHIFT_HOLD_$(CHECK_LEVEL)) --chains $(SCAN_SHIFT_CHAINS_$(CHECK_LEVEL)) \
+	  > $(SCAN_SHIFT_WORK)/chains.txt || { cat $(SCAN_SHIFT_WORK)/chains.txt; exit 1; }
+	@cat $(SCAN_SHIFT_WORK)/chains.txt
+	@timeout $(CHECK_SECONDS) $(call simulate,$(SCAN_SHIFT_WORK)/files.f,scan_shift_bench,$(SCAN_SHIFT_WORK)/simulation.log); \
+	  echo $$? > $(SCAN_SHIFT_WORK)/simulation.status
+	@python3 checks/scan_shift/scan_shift.py judge --work $(SCAN_SHIFT_WORK) --name "scan_shift $(CHECK_LEVEL)"
+
+# one flop of the level's own netlist loses its scan enable, so that its chain takes functional data
+scan-shift-selftest: $(SCAN_SHIFT_NETLISTS)
+	@mkdir -p $(CHECK_BROKEN)
+	@netlist=$(firstword $(SCAN_SHIFT_NETLISTS)); \
+	  flop=$$(grep -n '^ *SDF' $$netlist | sed -n 1000p | cut -d: -f1); \
+	  enable=$$(awk -v start=$$flop 'NR > start && /\.SE\(/ { print NR; exit }' $$netlist); \
+	  test -n "$$flop" && test -n "$$enable" && sed "$${enable}s/\.SE([^)]*)/.SE(1'b0)/" $$netlist > $(CHECK_BROKEN)/scan_shift.v && \
+	  echo "scan enable tied low at$$(sed -n "$${flop}p" $$netlist | cut -d'(' -f1)"
+	@if $(CHECK_MAKE) scan-shift SCAN_SHIFT_WORK=$(CHECK_BROKEN)/scan_shift \
+	  SCAN_SHIFT_NETLISTS="$(CHECK_BROKEN)/scan_shift.v $(wordlist 2,9,$(SCAN_SHIFT_NETLISTS))" > $(CHECK_BROKEN)/scan_shift.out 2>&1; then \
+	  cat $(CHECK_BROKEN)/scan_shift.out; echo "the scan shift passed a flop out of shift"; exit 1; fi
+	@grep -E '^(miss|scan_shift)' $(CHECK_BROKEN)/scan_shift.out
+	@test $$(grep -c '^miss: chain' $(CHECK_BROKEN)/scan_shift.out) -eq 1
+	@echo "the scan shift failed the one chain with a flop out of shift, as it should"
+
+# share of SLVT cells
+VT_SHARE_DEF = $(CHECK_LAYOUT).def
+
+vt-share: $(VT_SHARE_DEF)
+	@mkdir -p $(CHECK_WORK)
+	@python3 checks/vt_share/vt_share.py --def $(VT_SHARE_DEF) --lef $(CHECK_LEFS) --limit 32 --name "vt_share $(CHECK_LEVEL)" \
+	  > $(CHECK_WORK)/vt_share.txt; status=$$?; cat $(CHECK_WORK)/vt_share.txt; exit $$status
+
+# every RVT cell of the layout becomes its SLVT twin
+vt-share-selftest: $(VT_SHARE_DEF)
+	@mkdir -p $(CHECK_BROKEN)
+	@sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(VT_SHARE_DEF) > $(CHECK_BROKEN)/vt_share.def
+	@if $(CHECK_MAKE) vt-share VT_SHARE_DEF=$(CHECK_BROKEN)/vt_share.def \
+	  CHECK_WORK=$(CHECK_BROKEN) > $(CHECK_BROKEN)/vt_share.out 2>&1; then \
+	  cat $(CHECK_BROKEN)/vt_share.out; echo "the SLVT share passed a layout of SLVT cells"; exit 1; fi
+	@grep -E '^vt_share .*: FAIL, SLVT' $(CHECK_BROKEN)/vt_share.out
+	@echo "the SLVT share failed the layout of SLVT cells, as it should"
+
+# delay that the collars add to the macro inputs, always in the slice
+COLLAR_DEF = $(SLICE)/$(CHECK_STAGE)/pfp_slice.def
+COLLAR_SPEF =
+COLLAR_WORK = build/own_checks/slice/collar_delay
+
+collar-delay: $(COLLAR_DEF) $(COLLAR_SPEF)
+	@mkdir -p $(COLLAR_WORK)
+	@rm -f $(COLLAR_WORK)/pins.txt $(COLLAR_WORK)/worst_path.txt
+	@TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  DEF=$(COLLAR_DEF) SPEF="$(COLLAR_SPEF)" SDC=constraints/pfp_slice.func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	  TIE_CELLS='TIE*' TABLE=$(COLLAR_WORK)/pins.txt WORST_REPORT=$(COLLAR_WORK)/worst_path.txt \
+	  timeout $(CHECK_SECONDS) $(CHECK_TIMER) checks/collar_delay/collar_delay.tcl > $(COLLAR_WORK)/timing.log 2>&1 \
+	  || tail -5 $(COLLAR_WORK)/timing.log
+	@python3 checks/collar_delay/collar_delay.py --table $(COLLAR_WORK)/pins.txt --limit 35 \
+	  --name "collar_delay slice $(CHECK_STAGE)" > $(COLLAR_WORK)/result.txt; status=$$?; cat $(COLLAR_WORK)/result.txt; exit $$status
+
+# the last gate of one data bit moves to the far corner of the slice, away from its macro pin
+COLLAR_MOVED = u_collar_2\.u_write_data_mux\.g_bit\\\[0\\\]\.u_pin
+
+collar-delay-selftest: $(COLLAR_DEF)
+	@mkdir -p $(CHECK_BROKEN)
+	@sed -E '/^ *- $(COLLAR_MOVED) / s/\( [0-9]+ [0-9]+ \)/( 0 0 )/' $(COLLAR_DEF) > $(CHECK_BROKEN)/collar_delay.def
+	@grep -q -E '^ *- $(COLLAR_MOVED) .*\( 0 0 \)' $(CHECK_BROKEN)/collar_delay.def
+	@if $(CHECK_MAKE) collar-delay COLLAR_DEF=$(CHECK_BROKEN)/collar_delay.def COLLAR_SPEF= \
+	  COLLAR_WORK=$(CHECK_BROKEN)/collar_delay > $(CHECK_BROKEN)/collar_delay.out 2>&1; then \
+	  cat $(CHECK_BROKEN)/collar_delay.out; echo "the collar delay passed a collar gate far from its pin"; exit 1; fi
+	@grep -E '^collar_delay .*: FAIL, worst [0-9.]+ ps at u_collar_2\.u_ram\.u_macro/wdata_in\[0\],' $(CHECK_BROKEN)/collar_delay.out
+	@echo "the collar delay failed the moved gate as the worst, as it should"
+
+# outline of the floorplan
+OUTLINE_DEF = build/$(CHECK_DESIGN)/floorplan/$(CHECK_DESIGN).def
+
+outline: $(OUTLINE_DEF)
+	@mkdir -p $(CHECK_WORK)
+	@python3 checks/outline/outline.py --level $(CHECK_LEVEL) --def $(OUTLINE_DEF) --lef $(CHECK_LEFS) \
+	  --utilization 54 --utilization-tolerance 1 --channel 12 --aspect 5 --aspect-tolerance 0.5 \
+	  --name "outline $(CHECK_LEVEL)" > $(CHECK_WORK)/outline.txt; status=$$?; cat $(CHECK_WORK)/outline.txt; exit $$status
+
+# the slice's rows grow far beyond the die, and the top's fourth slice moves 5 um east
+OUTLINE_BREAK_slice = sed -E '/^ROW / s/ DO [0-9]+ / DO 2000 /'
+OUTLINE_BREAK_top = awk '$$1 == "-" && $$2 == "u_slice_3" { $$7 += 5000 } { print }'
+
+outline-selftest: $(OUTLINE_DEF)
+	@mkdir -p $(CHECK_BROKEN)
+	@$(OUTLINE_BREAK_$(CHECK_LEVEL)) $(OUTLINE_DEF) > $(CHECK_BROKEN)/outline.def
+	@! cmp -s $(OUTLINE_DEF) $(CHECK_BROKEN)/outline.def
+	@if $(CHECK_MAKE) outline OUTLINE_DEF=$(CHECK_BROKEN)/outline.def \
+	  CHECK_WORK=$(CHECK_BROKEN) > $(CHECK_BROKEN)/outline.out 2>&1; then \
+	  cat $(CHECK_BROKEN)/outline.out; echo "the outline check passed a broken floorplan"; exit 1; fi
+	@grep -E '^(miss|outline)' $(CHECK_BROKEN)/outline.out
+	@echo "the outline check failed the broken floorplan, as it should"
