@@ -1,0 +1,5 @@
+source $::env(PLATFORM_RC_TCL)
+
+# the platform gives M8 and M9 no resistance, which stops the analysis of the supply straps there
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
