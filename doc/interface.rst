@@ -252,7 +252,10 @@ A tag counts as granted from the update of its write inside the slice, at
 most four cycles before the grant reaches the root port. An ack for it in
 that window is accepted as the ack of that write.
 
-Acks that arrive while ``rst_n`` is asserted are dropped without a log entry.
+Acks that arrive while ``rst_n`` is asserted, or within 8 cycles of its
+release, are dropped without a log entry. The core reset is synchronised and
+then spread over the die by a pipelined tree, so the logic leaves reset a few
+cycles after the pin.
 A count is never decremented below zero.
 
 Flow control
@@ -365,7 +368,9 @@ Resets
 
 ``rst_n`` and ``preset_n`` are independent. Each is asynchronous at its pin
 and is synchronised in its own domain. Each may be asserted alone at any
-time.
+time, and is held low for at least 8 cycles of its own clock. A core reset
+takes effect in the logic within 8 cycles of the pin's fall and ends within
+8 cycles of its rise.
 
 .. list-table::
    :header-rows: 1

@@ -320,10 +320,10 @@ abandoned and flagged.
 
 The controller then raises ``mbist_enable`` and broadcasts March C- over
 addresses 0 to 127 with the same pipeline delay to every slice:
-up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). A read
-and the write of the same element to the same row are one cycle apart, and
-the next row's read overlaps the write, so no row is read while it is
-written. Each collar compares its read data with the expected value one cycle
+up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). The
+broadcast carries one address, so a row is read in one cycle and written in
+the next, and no row is read while it is written. The march takes 1,280
+cycles. Each collar compares its read data with the expected value one cycle
 later, and keeps a sticky fail flag and the first failing row. The 64-row tag
 table's collar ignores rows 64 to 127 (design review R10). At the end the
 controller lowers ``mbist_enable``. The slices initialise their tables again,
@@ -417,8 +417,8 @@ No chain ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The slices stand in one row from west to east, under a north strip for the
-ingress, crossbar stages, return buffers and port arbiters, above a south
+The slices stand in one row from west to east, under a north strip of about
+14 um for the ingress, crossbar stages, return buffers and port arbiters, above a south
 strip for the ack bus and the memory-test broadcast, and east of a west
 column for the APB bridge, the memory-test controller, the clock
 multiplexers and the reset synchronizers.
@@ -441,7 +441,11 @@ memory-test pins are on the south edge. The flow's slice notes list the order.
 
 The first synthesis at full size measured 2,285 um2 of standard cells, so the
 slice outline at 54% is 62.9 x 107.5 um (placed run of the first landing,
-recorded in runs/). The outline is fixed at RTL freeze.
+recorded in runs/). With channels of 11.9 um, a west column of 20.3 um, a north
+strip of 14.3 um and a south strip of 5.1 um the die is 610.4 x 126.9 um, an
+aspect ratio of 4.8. A north strip of 10 um left the port logic too far from
+its pins and missed timing by 170 to 660 ps at placement. The outline is fixed
+at RTL freeze.
 
 The floorplan check holds the starting utilisation to 54% within one
 point, channels to at most 12 um and the die's aspect ratio to 5 within 0.5.

@@ -14,6 +14,22 @@ module NAND2xp5_ASAP7_75t_SL (
   assign Y = ~(A & B);
 endmodule
 
+module NAND2x1p5_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+  assign Y = ~(A & B);
+endmodule
+
+module NAND2x2_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+  assign Y = ~(A & B);
+endmodule
+
 module INVx2_ASAP7_75t_R (
   input  logic A,
   output logic Y

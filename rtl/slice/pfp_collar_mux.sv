@@ -20,15 +20,16 @@ module pfp_collar_mux #(
     );
   end
 
-  // the final gate sits at the macro pin
+  // the final gate sits at the macro pin and its functional leg beside it, both strong SLVT cells, so that the pair
+  // adds as little as a single gate to the macro's 5 fF input
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    NAND2xp5_ASAP7_75t_L u_leg (
+    NAND2x1p5_ASAP7_75t_SL u_leg (
       .A(functional[i]),
       .B(select_functional),
       .Y(functional_n[i])
     );
 
-    NAND2xp5_ASAP7_75t_SL u_pin (
+    NAND2x2_ASAP7_75t_SL u_pin (
       .A(functional_n[i]),
       .B(test_n[(TEST_WIDTH == 1) ? 0 : i]),
       .Y(pin[i])

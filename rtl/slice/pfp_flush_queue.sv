@@ -139,8 +139,9 @@ module pfp_flush_queue
   end
 
   // completion credits, two per port at reset
+  // a credit that comes back in this cycle can be spent at once, so that two credits cover the return loop
   for (genvar p = 0; p < PORTS; p++) begin : g_credit
-    assign credit_left[p] = (credits[p] != '0);
+    assign credit_left[p] = (credits[p] != '0) | cpl_credit[p];
     assign sent[p] = pick & (chosen_port == 2'(p));
 
     always_ff @(posedge clk) begin

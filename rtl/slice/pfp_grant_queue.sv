@@ -79,8 +79,9 @@ module pfp_grant_queue
   assign room = ({1'b0, count} + {1'b0, writes_in_flight}) < 3'(STORE_DEPTH);
 
   // grant credits, two per port at reset
+  // a credit that comes back in this cycle can be spent at once, so that two credits cover the return loop
   for (genvar p = 0; p < PORTS; p++) begin : g_credit
-    assign credit_left[p] = (credits[p] != '0);
+    assign credit_left[p] = (credits[p] != '0) | grant_credit[p];
 
     always_ff @(posedge clk) begin
       if (reset) begin
