@@ -10,6 +10,8 @@ LEVELS = {
         "west": [],
         "east": [],
         "chains": 4,
+        "first_chain": 0,
+        "starting_utilization": True,
         "signal_top_layer": 5,
         "supply_top_layer": 5,
     },
@@ -19,6 +21,8 @@ LEVELS = {
         "west": ["apb_*", "clk", "pclk", "scan_clk", "rst_n", "preset_n", "test_mode", "scan_en", "scan_in", "scan_out"],
         "east": [],
         "chains": 4,
+        "first_chain": 32,
+        "starting_utilization": False,
         "signal_top_layer": 7,
         "supply_top_layer": 9,
     },
@@ -124,7 +128,7 @@ def cell_area(design, masters, skip_classes=("CORE WELLTAP",)):
     return cells, macros
 
 
-def trace_chains(design, masters, chain_count):
+def trace_chains(design, masters, chain_count, first_chain):
     """Follows each chain from its scan input port through SI and QN pins, and through buffers and inverters."""
     loads = defaultdict(list)
     nets_of = defaultdict(dict)
@@ -137,7 +141,7 @@ def trace_chains(design, masters, chain_count):
     def next_stop(net, port, seen):
         """The next scan input or the scan output port behind this net, across buffers and inverters."""
         frontier = [net]
-        for _ in range(8):
+        for _ in range(64):
             following = []
             for each in frontier:
                 if ("PIN", port) in loads[each]:
@@ -151,7 +155,7 @@ def trace_chains(design, masters, chain_count):
             frontier = following
         return None
 
-    for chain in range(chain_count):
+    for chain in range(first_chain, first_chain + chain_count):
         port = f"scan_out[{chain}]"
         members = []
         net = design["pins"].get(f"scan_in[{chain}]", {}).get("net")
@@ -195,7 +199,8 @@ def main():
     core = (floorplan["die"][2] - floorplan["die"][0]) * (floorplan["die"][3] - floorplan["die"][1])
     starting = 100.0 * (cells + macros) / core
     lines.append(f"starting utilization {starting:.1f} % (target {arguments.utilization:g} +- {arguments.utilization_tolerance:g})")
-    if abs(starting - arguments.utilization) > arguments.utilization_tolerance:
+    # the top's core holds the slices, so only the slice has a starting utilization target
+    if level["starting_utilization"] and abs(starting - arguments.utilization) > arguments.utilization_tolerance:
         misses.append(f"starting utilization {starting:.1f} % is off {arguments.utilization:g} %")
     cells, macros = cell_area(placed, masters, skip_classes=())
     lines.append(f"placed utilization {100.0 * (cells + macros) / core:.1f} % (cells, taps and macros)")
@@ -271,7 +276,7 @@ def main():
     lines.append("supply layers " + " ".join(sorted(placed["special_layers"], key=layer_number)))
 
     # scan chains
-    chains, problems = trace_chains(placed, masters, level["chains"])
+    chains, problems = trace_chains(placed, masters, level["chains"], level["first_chain"])
     misses.extend(problems)
     lengths = [len(chain) for chain in chains]
     flops = {name for name, component in placed["components"].items() if component["master"].startswith("SDF")}

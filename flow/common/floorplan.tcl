@@ -173,6 +173,23 @@ foreach inst $macros {
       $cell setOrient $orient
       $cell setLocation $x $y
       $cell setPlacementStatus FIRM
+
+      # the functional leg of the collar stands next to it, so that the wire between the two gates stays short
+      set leg_net [[$cell findITerm A] getNet]
+      foreach leg_pin [$leg_net getITerms] {
+        set leg [$leg_pin getInst]
+        if {![$leg_pin isOutputSignal] || ![$leg isDoNotTouch] || [$leg getPlacementStatus] eq "FIRM"} {
+          continue
+        }
+        set spot [free_spot $rows taken [expr {([$pin yMin] + [$pin yMax]) / 2}] $edge $east [[$leg getMaster] getWidth] [$site getWidth]]
+        if {$spot eq ""} {
+          error "no free site for the leg beside [$cell getName]"
+        }
+        lassign $spot x y orient
+        $leg setOrient $orient
+        $leg setLocation $x $y
+        $leg setPlacementStatus FIRM
+      }
     }
   }
 }

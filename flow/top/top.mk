@@ -95,7 +95,7 @@ synth-top: $(TOP)/synth/pfp_top.v
 floorplan-top: $(TOP)/floorplan/pfp_top.odb
 pdn-top: $(TOP)/pdn/pfp_top.odb
 scan-top: $(TOP)/scan/pfp_top.odb
-place-top: $(TOP)/reports/placed.summary.txt $(TOP)/pictures/placed.png
+place-top: $(TOP)/reports/placed.summary.txt $(TOP)/pictures/placed.png $(TOP)/reports/floorplan_targets.txt
 
 $(TOP)/synth/inputs.sha: $(SLICE_LIB) $(SLICE_LEF) FORCE
 	$(call content_stamp,$(TOP_RTL) $(SLICE_LIB) $(SLICE_LEF) tools/synth.tcl $(TOP_SDC),$(TOP_SYNTH_ENV) $(TOOL_VERSIONS))
@@ -171,3 +171,11 @@ $(TOP)/pictures/placed.png: $(TOP)/place/pfp_top.odb flow/common/picture.tcl
 clean-top:
 	rm -rf $(TOP)/synth $(TOP)/floorplan $(TOP)/pdn $(TOP)/scan $(TOP)/fences $(TOP)/place $(TOP)/reports \
 	  $(TOP)/pictures $(SLICE_VIEWS)
+
+# floorplan and scan targets of the placed top
+TOP_TARGETS = python3 checks/floorplan_targets/check.py --level top --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF) \
+  --halo $(TOP_MACRO_HALO) --max-routing-layer M7 --floorplan $(TOP)/floorplan/pfp_top.def
+
+$(TOP)/reports/floorplan_targets.txt: $(TOP)/place/pfp_top.odb checks/floorplan_targets/check.py
+	@$(TOP_TARGETS) --placed $(TOP)/place/pfp_top.def > $@ || { cat $@; exit 1; }
+	@cat $@
