@@ -2,19 +2,25 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
 KIT_VTS = LVT SLVT RVT
 
-# the slow corner, every threshold
-slow_libs = $(foreach vt,$(KIT_VTS),\
-  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
-SLOW_LIBS := $(strip $(slow_libs))
+# $(call corner_libs,CORNER): the cells of one corner (SS, TT or FF), every threshold
+corner_libs = $(strip $(foreach vt,$(KIT_VTS),\
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 MACRO_LIBS = $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeregfile_64x64.lib
 
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# extraction rules, one set for every corner, and the cells' layouts
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 KIT_ENV = TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
   MACRO_LIB_FILES="$(MACRO_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \

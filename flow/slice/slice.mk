@@ -135,3 +135,140 @@ $(SLICE)/equivalence/verdict.txt: $(SLICE)/place/pfp_slice.odb tools/equivalence
 	  BUDGET_SECONDS=1800 $(call prove,$(SLICE)/equivalence.log) > $(SLICE)/equivalence.verdict
 	@mv $(SLICE)/equivalence.verdict $@
 	@cat $@
+
+# back end
+# from the clock tree on, each stage times the slow and the fast corner together, and estimates clock wires on M5
+SLICE_CORNER_ENV = CORNERS="SS FF" LIB_FILES_SS="$(SLOW_LIBS)" LIB_FILES_FF="$(FAST_LIBS)" CLOCK_WIRE_LAYER=M5 \
+  RCX_RULES=$(RCX_RULES)
+SLICE_FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# clock tree
+# the macros' clock pins join the register tree one level above its leaves, each macro through a buffer of its
+# own, and hold repair keeps 5 ps in hand for the routed wires
+SLICE_CTS_ENV = INPUT_DB=$(SLICE)/place/pfp_slice.odb OUTPUT=$(SLICE)/cts/pfp_slice $(SLICE_CORNER_ENV) \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R" CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R \
+  CTS_CLUSTER_SIZE=24 CTS_MAX_SKEW=20 CTS_TOOL_OPTIONS=tools/cts_options.tcl \
+  CTS_MACRO_BUFFER=BUFx16f_ASAP7_75t_R CTS_MACRO_LEVEL=1 MACRO_HALO=$(SLICE_MACRO_HALO) SETUP_MARGIN=0 HOLD_MARGIN=5
+
+# global route
+# clocks keep to M4 and M5, and detailed routing waits for a route without overflow and slack within 20 ps of met
+SLICE_GRT_ENV = INPUT_DB=$(SLICE)/cts/pfp_slice.odb OUTPUT=$(SLICE)/grt/pfp_slice $(SLICE_CORNER_ENV) CLOCK_TREE_BUILT=1 \
+  ROUTING_ADJUSTMENT=0.25 MIN_CLOCK_LAYER=M4 SETUP_MARGIN=0 HOLD_MARGIN=0 ROUTE_SLACK_FLOOR=-20 \
+  CONGESTION_REPORT=$(SLICE)/reports/grt.congestion.rpt
+
+# detailed route, antenna check and fill
+SLICE_ROUTE_ENV = INPUT_DB=$(SLICE)/grt/pfp_slice.odb OUTPUT=$(SLICE)/route/pfp_slice $(SLICE_CORNER_ENV) \
+  CLOCK_TREE_BUILT=1 FILL_CELLS="$(SLICE_FILL_CELLS)" ROUTE_DRC_REPORT=$(SLICE)/reports/route.drc.rpt \
+  ANTENNA_REPORT=$(SLICE)/reports/route.antenna.rpt
+
+# final layout, netlist and parasitics, which sign-off and the views read
+SLICE_FINAL_ENV = INPUT_DB=$(SLICE)/route/pfp_slice.odb OUTPUT=$(SLICE)/final/pfp_slice $(SLICE_CORNER_ENV) \
+  CLOCK_TREE_BUILT=1 TAP_CELL=TAPCELL_ASAP7_75t_R FILL_CELLS="$(SLICE_FILL_CELLS)" TIE_CELLS=TIE*
+
+# GDS from the final DEF and the kit's cell layouts, in which the fakeregfiles stay empty black boxes
+SLICE_GDS_ARGS = -rd def_file=$(SLICE)/final/pfp_slice.def -rd gds_out=$(SLICE)/final/pfp_slice.gds \
+  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+  -rd cell_gds_files="$(KIT_GDS)" -rd empty_cells="fakeregfile_*"
+
+.PHONY: cts-slice grt-slice route-slice views-slice
+cts-slice: $(SLICE)/cts/pfp_slice.odb
+grt-slice: $(SLICE)/grt/pfp_slice.odb
+route-slice: $(SLICE)/final/pfp_slice.gds $(SLICE)/pictures/routed.png \
+  $(foreach stage,place cts grt route,$(SLICE)/reports/$(stage).summary.txt)
+
+$(SLICE)/cts/inputs.sha: $(SLICE)/place/pfp_slice.odb FORCE
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/cts.tcl tools/cts_options.tcl,$(SLICE_ENV) $(SLICE_CTS_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/cts/pfp_slice.odb: $(SLICE)/cts/inputs.sha
+	@echo "$@"
+	@$(SLICE_ENV) $(SLICE_CTS_ENV) $(call lay_out,flow/common/cts.tcl,$(SLICE)/cts/cts.log)
+	@$(call check_constraints_log,$(SLICE)/cts/cts.log)
+
+$(SLICE)/grt/inputs.sha: $(SLICE)/cts/pfp_slice.odb FORCE
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/global_route.tcl,$(SLICE_ENV) $(SLICE_GRT_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/grt/pfp_slice.odb: $(SLICE)/grt/inputs.sha
+	@echo "$@"
+	@$(SLICE_ENV) $(SLICE_GRT_ENV) $(call lay_out,flow/common/global_route.tcl,$(SLICE)/grt/grt.log)
+
+$(SLICE)/route/inputs.sha: $(SLICE)/grt/pfp_slice.odb FORCE
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/detail_route.tcl flow/common/supply_check.tcl,\
+	  $(SLICE_ENV) $(SLICE_ROUTE_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/route/pfp_slice.odb: $(SLICE)/route/inputs.sha
+	@echo "$@"
+	@$(SLICE_ENV) $(SLICE_ROUTE_ENV) $(call lay_out,flow/common/detail_route.tcl,$(SLICE)/route/route.log)
+	@if grep -q '^violation type' $(SLICE)/reports/route.drc.rpt; then \
+	  echo "$$(grep -c '^violation type' $(SLICE)/reports/route.drc.rpt) router DRC violations"; exit 1; fi
+
+$(SLICE)/final/inputs.sha: $(SLICE)/route/pfp_slice.odb FORCE
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/final.tcl,$(SLICE_ENV) $(SLICE_FINAL_ENV) $(TOOL_VERSIONS))
+
+$(SLICE)/final/pfp_slice.odb: $(SLICE)/final/inputs.sha
+	@echo "$@"
+	@$(SLICE_ENV) $(SLICE_FINAL_ENV) $(call lay_out,flow/common/final.tcl,$(SLICE)/final/final.log)
+
+$(SLICE)/final/pfp_slice.gds: $(SLICE)/final/pfp_slice.odb flow/common/gds_merge.py
+	@echo "$@"
+	@$(call merge_gds,flow/common/gds_merge.py,$(SLICE_GDS_ARGS),$(SLICE)/final/gds.log)
+
+$(SLICE)/pictures/routed.png: $(SLICE)/final/pfp_slice.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(SLICE)/final/pfp_slice.def PICTURE=$@ \
+	  $(call draw,flow/common/picture.tcl,$(SLICE)/pictures/routed.log)
+
+# reports of each stage in each mode, at the slow and the fast corner
+SLICE_MODES = func memtest shift
+slice_stage_db = $(SLICE)/$(if $(filter route,$(1)),final,$(1))/pfp_slice.odb
+SLICE_REPORT_STAGE_ENV_place = PARASITICS=placement
+SLICE_REPORT_STAGE_ENV_cts = PARASITICS=placement CLOCK_TREE_BUILT=1
+SLICE_REPORT_STAGE_ENV_grt = PARASITICS=global_routing CLOCK_TREE_BUILT=1
+SLICE_REPORT_STAGE_ENV_route = PARASITICS=extracted SPEF=$(SLICE)/final/pfp_slice.spef CLOCK_TREE_BUILT=1
+
+define slice_stage_report
+$(SLICE)/reports/$(1).$(2).txt: $(call slice_stage_db,$(1)) flow/common/stage_report.tcl $(SLICE_OPEN) \
+  constraints/pfp_slice.$(2).sdc
+	@$$(SLICE_ENV) $$(SLICE_CORNER_ENV) $$(SLICE_REPORT_STAGE_ENV_$(1)) INPUT_DB=$$< SDC=constraints/pfp_slice.$(2).sdc \
+	  STAGE=$(1) MODE=$(2) REPORT_NAME=$(1).$(2) $$(call lay_out,flow/common/stage_report.tcl,$(SLICE)/reports/$(1).$(2).log)
+	@$$(call check_constraints_log,$(SLICE)/reports/$(1).$(2).log)
+endef
+$(foreach stage,place cts grt route,$(foreach mode,$(SLICE_MODES),$(eval $(call slice_stage_report,$(stage),$(mode)))))
+
+$(SLICE)/reports/%.summary.txt: $(foreach mode,$(SLICE_MODES),$(SLICE)/reports/%.$(mode).txt) flow/common/stage_table.py
+	@python3 flow/common/stage_table.py --reports $(SLICE)/reports --stage $* --modes $(SLICE_MODES) > $@
+	@cat $@
+
+# views for the top
+# each corner's timing model comes from a session of its own and from the functional constraints without the
+# driving cell, which the model would count into every arc
+SLICE_VIEWS_FINAL = $(SLICE)/views/pfp_slice_routed
+SLICE_VIEW_CORNERS = ss tt ff
+SLICE_VIEW_LIBS_ss = $(SLOW_LIBS)
+SLICE_VIEW_LIBS_tt = $(TYPICAL_LIBS)
+SLICE_VIEW_LIBS_ff = $(FAST_LIBS)
+
+views-slice: $(SLICE_VIEWS_FINAL).lef $(SLICE_VIEWS_FINAL).v \
+  $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS_FINAL)_$(corner).lib)
+
+$(SLICE_VIEWS_FINAL).lef: $(SLICE)/final/pfp_slice.odb flow/common/abstract.tcl
+	@echo "$@"
+	@$(SLICE_ENV) INPUT_DB=$< CLOCK_TREE_BUILT=1 VIEW_LEF=$@ SUPPLY_PIN_LAYER=M5 \
+	  $(call lay_out,flow/common/abstract.tcl,$(SLICE_VIEWS_FINAL).lef.log)
+
+$(SLICE_VIEWS_FINAL).v: $(SLICE)/final/pfp_slice.odb
+	@mkdir -p $(@D)
+	@cp $(SLICE)/final/pfp_slice.v $@
+
+$(SLICE_VIEWS_FINAL).sdc: constraints/pfp_slice.func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+define slice_timing_view
+$(SLICE_VIEWS_FINAL)_$(1).lib: $(SLICE)/final/pfp_slice.odb $(SLICE_VIEWS_FINAL).sdc flow/common/timing_view.tcl $(SLICE_OPEN)
+	@echo "$$@"
+	@$$(SLICE_ENV) LIB_FILES="$$(SLICE_VIEW_LIBS_$(1))" INPUT_DB=$$< SDC=$(SLICE_VIEWS_FINAL).sdc CLOCK_TREE_BUILT=1 \
+	  RCX_RULES=$$(RCX_RULES) VIEW_SPEF=$(SLICE_VIEWS_FINAL)_$(1).spef VIEW_LIB=$$@ VIEW_LIBRARY=pfp_slice_$(1) \
+	  $$(call lay_out,flow/common/timing_view.tcl,$(SLICE_VIEWS_FINAL)_$(1).log)
+	@$$(call check_constraints_log,$(SLICE_VIEWS_FINAL)_$(1).log)
+endef
+$(foreach corner,$(SLICE_VIEW_CORNERS),$(eval $(call slice_timing_view,$(corner))))
