@@ -29,7 +29,7 @@ First review
      - high
      - Tags 4 and 5 are outstanding in tag-table row 1. The picker reads row 1 for the ack of tag 5 in the cycle in which the update stage writes the record of new tag 6 into row 1. The read is undefined, so the ack decrements an unknown stream and slot.
      - The picker masks the row written at that edge and takes another acked tag, or none, that cycle.
-     - pipeline model; bench ``row_collision``; the macro model returns X on a read of the row being written
+     - pipeline model; bench ``tag_row``; the macro model returns X on a read of the row being written
    * - R3
      - high
      - A grant is made, the core domain is reset, the tag is granted again, and the old ack drains the new epoch. A spurious ack to a free tag wraps a count from 0 to 4,095. An ack in the first cycle after reset reads an unwritten row.
@@ -49,7 +49,7 @@ First review
      - medium
      - The controller sees every slice idle and starts March C- while a descriptor taken at the north pins a cycle earlier is still in the crossbar. Under steady traffic the block may never become idle.
      - Fixed start sequence: ready low, wait for idle, then hand over; a start that times out is abandoned and flagged; tables initialised again afterwards.
-     - bench ``mbist`` (start under traffic, start that times out, traffic after the run)
+     - bench ``memory_test`` (start under traffic, start that times out, traffic after the run)
    * - R7
      - high
      - Counting every register of the plan, including the slice's own edge registers, descriptor to grant is 11 cycles against 10.
@@ -69,7 +69,7 @@ First review
      - medium
      - One broadcast March C- over addresses 0 to 127 aliases address 64 of the 64-row tag table onto row 0 and reports a failure in every slice.
      - A collar ignores operations at or above its macro's depth.
-     - bench ``mbist`` passes on good macros; bench ``mbist_faults`` reports the right macro and first failing address for faults in a 128x64 and a 64x64 macro
+     - bench ``memory_test`` passes on good macros; bench ``memory_faults`` reports the right macro and first failing address for faults in a 128x64 and a 64x64 macro
 
 Second review
 -------------
@@ -92,7 +92,7 @@ Second review
      - high
      - The block is quiet when a memory test starts. As ready falls, port 3 accepts a write and two cycles later a flush. Both are still in the pin register and hash stage, where no budget is spent yet, so the controller sees everything idle and hands over the macros. The write's count is lost and the flush completes early or never.
      - Idle counts the ingress stages as busy and must hold for 16 consecutive cycles, longer than the trip from a port to a slice's status output, after ready is low at every port.
-     - bench ``mbist`` (start under traffic, with descriptors accepted in the cycles around the fall of ready)
+     - bench ``memory_test`` (start under traffic, with descriptors accepted in the cycles around the fall of ready)
    * - S3
      - medium
      - An APB read is sampling the core's read data when a core reset alone clears it, so the read returns a mix of old and cleared bits. A short reset that ends before the bridge drops its request makes the core serve the request twice, and the second acknowledge ends the next access early.

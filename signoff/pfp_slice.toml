@@ -1,0 +1,40 @@
+include = "signoff/pfp_slice.limits.toml"
+design = "designs/pfp_slice.json"
+patience = 4
+
+[files]
+synth = "build/pfp_slice/synth/pfp_slice.v"
+def = "build/pfp_slice/final/pfp_slice.def"
+gds = "build/pfp_slice/final/pfp_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfp_slice.func.sdc"]
+
+[[mode]]
+name = "memtest"
+sdc = ["constraints/pfp_slice.memtest.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfp_slice.shift.sdc"]
+
+# the strip registers of the top drive and load every slice port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/pfp_fault_pkg.sv", "rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/pfp_fault_pkg.sv", "rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
