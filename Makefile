@@ -30,3 +30,18 @@ include flow/slice/slice.mk
 clean-slice:
 	rm -rf build/pfp_slice/synth build/pfp_slice/floorplan build/pfp_slice/pdn build/pfp_slice/scan \
 	  build/pfp_slice/place build/pfp_slice/reports build/pfp_slice/pictures build/pfp_slice/equivalence
+
+# what CI runs at every landing: the sign-off tool's function checks on both levels, the slice through placement
+# with its equivalence proof, the early constraint checks of both levels and the floorplan check's self-test
+CI_THREADS = 8
+SIGNOFF_RUN = signoff run -j $(CI_THREADS)
+
+.PHONY: ci
+ci:
+	signoff lock
+	$(SIGNOFF_RUN) signoff/pfp_top.toml --only lock,design,bench,mutants --out build/ci/pfp_top.function
+	$(SIGNOFF_RUN) signoff/pfp_slice.toml --only lock,design,bench,mutants --out build/ci/pfp_slice.function
+	$(MAKE) place-slice equivalence-slice floorplan-targets-selftest THREADS=$(CI_THREADS)
+	$(SIGNOFF_RUN) signoff/pfp_slice.toml --early build/pfp_slice/place/pfp_slice.def --out build/ci/pfp_slice.early
+	$(MAKE) synth-top THREADS=$(CI_THREADS)
+	$(SIGNOFF_RUN) signoff/pfp_top.toml --early build/pfp_top/synth/pfp_top.v --out build/ci/pfp_top.early

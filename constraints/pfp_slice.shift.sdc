@@ -9,11 +9,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the macros have a typical view only, so they get twice the derate of the cells
+# the macros have a typical view only, so they get twice the derate of the cells, and their setup and hold
+# checks grow by 10% on both edges
 set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
-set_timing_derate -early 0.90 -cell_check $typical_only
+set_timing_derate -early 1.10 -cell_check $typical_only
 set_timing_derate -late 1.10 -cell_check $typical_only
 
 # shift mode holds the macro inputs at zero and every scan flop on its scan input

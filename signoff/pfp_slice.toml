@@ -38,3 +38,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# the slice's share of each register-to-register path through its ports, derived in the budgets document
+[[timing.port]]
+name = "*"
+modes = ["func", "memtest"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

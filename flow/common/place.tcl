@@ -15,6 +15,9 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
+if {[info exists ::env(PLACE_LEVEL_TCL)]} {
+  source $::env(PLACE_LEVEL_TCL)
+}
 detailed_placement
 check_placement -verbose
 source [file join [file dirname [info script]] supply_check.tcl]

@@ -31,7 +31,9 @@ SLICE_SCAN_ENV = INPUT_DB=$(SLICE)/pdn/pfp_slice.odb OUTPUT=$(SLICE)/scan/pfp_sl
 # global placement and scan stitching
 SLICE_PLACE_ENV = INPUT_DB=$(SLICE)/scan/pfp_slice.odb OUTPUT=$(SLICE)/place/pfp_slice PLACE_DENSITY=0.62 \
   SCAN_IN_PORTS="scan_in[0] scan_in[1] scan_in[2] scan_in[3]" SCAN_OUT_PORTS="scan_out[0] scan_out[1] scan_out[2] scan_out[3]" \
-  SCAN_BAND_HEIGHT=5.4 SCAN_AVOID_LAST= SCAN_OUT_BUFFER=BUFx2_ASAP7_75t_R TIE_CELLS=TIE* TAP_CELL=TAPCELL_ASAP7_75t_R
+  SCAN_BAND_HEIGHT=5.4 SCAN_AVOID_LAST= SCAN_OUT_BUFFER=BUFx2_ASAP7_75t_R TIE_CELLS=TIE* TAP_CELL=TAPCELL_ASAP7_75t_R \
+  PLACE_LEVEL_TCL=flow/slice/collar_feed.tcl COLLAR_LEG_PATTERN=u_collar_*.u_*_mux.g_bit*.u_leg COLLAR_FEED_DISTANCE=0 \
+  COLLAR_FEED_CELL=BUFx2_ASAP7_75t_SL
 
 # timing report at the slow corner
 SLICE_REPORT_ENV = INPUT_DB=$(SLICE)/place/pfp_slice.odb REPORT_NAME=placed REPORT_PATHS=20
@@ -84,7 +86,7 @@ $(SLICE)/scan/pfp_slice.odb: $(SLICE)/scan/inputs.sha
 	@$(SLICE_ENV) $(SLICE_SCAN_ENV) $(call lay_out,flow/common/scan_swap.tcl,$(SLICE)/scan/scan.log)
 
 $(SLICE)/place/inputs.sha: $(SLICE)/scan/pfp_slice.odb FORCE
-	$(call content_stamp,$< $(SLICE_OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl,\
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl flow/slice/collar_feed.tcl,\
 	  $(SLICE_ENV) $(SLICE_PLACE_ENV) $(TOOL_VERSIONS))
 
 $(SLICE)/place/pfp_slice.odb: $(SLICE)/place/inputs.sha
