@@ -254,6 +254,7 @@ views-slice: $(SLICE_VIEWS_FINAL).lef $(SLICE_VIEWS_FINAL).v \
 
 $(SLICE_VIEWS_FINAL).lef: $(SLICE)/final/pfp_slice.odb flow/common/abstract.tcl
 	@echo "$@"
+	@mkdir -p $(@D)
 	@$(SLICE_ENV) INPUT_DB=$< CLOCK_TREE_BUILT=1 VIEW_LEF=$@ SUPPLY_PIN_LAYER=M5 \
 	  $(call lay_out,flow/common/abstract.tcl,$(SLICE_VIEWS_FINAL).lef.log)
 
