@@ -51,3 +51,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_status[1]"]
+reason = "completion status 2 and 3 are never sent, so the upper status bit is always 0"

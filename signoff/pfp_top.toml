@@ -49,3 +49,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 reason = "asynchronous resets at the pins, each synchronised in its own domain"
+
+[[allow]]
+what = "constant_output"
+names = ["rp*_cpl_status[1]"]
+reason = "completion status 2 and 3 are never sent, so the upper status bit is always 0"
