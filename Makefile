@@ -45,3 +45,18 @@ ci:
 	$(SIGNOFF_RUN) signoff/pfp_slice.toml --early build/pfp_slice/place/pfp_slice.def --out build/ci/pfp_slice.early
 	$(MAKE) synth-top THREADS=$(CI_THREADS)
 	$(SIGNOFF_RUN) signoff/pfp_top.toml --early build/pfp_top/synth/pfp_top.v --out build/ci/pfp_top.early
+
+# the small pictures under runs/, which are committed: the slice routed and the top placed and routed
+.PHONY: runs-pictures
+runs-pictures:
+	@mkdir -p runs/pictures
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=build/pfp_slice/final/pfp_slice.def \
+	  PICTURE=runs/pictures/pfp_slice_routed.png PICTURE_RESOLUTION=0.1 \
+	  $(call draw,flow/common/picture.tcl,build/pfp_slice/pictures/runs.log)
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) build/pfp_slice/views/pfp_slice_routed.lef" DEF=build/pfp_top/place/pfp_top.def \
+	  PICTURE=runs/pictures/pfp_top_placed.png PICTURE_RESOLUTION=0.5 \
+	  $(call draw,flow/common/picture.tcl,build/pfp_top/pictures/runs.log)
+	if [ -f build/pfp_top/final/pfp_top.def ]; then \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) build/pfp_slice/views/pfp_slice_routed.lef" DEF=build/pfp_top/final/pfp_top.def \
+	    PICTURE=runs/pictures/pfp_top_routed.png PICTURE_RESOLUTION=0.5 \
+	    $(call draw,flow/common/picture.tcl,build/pfp_top/pictures/runs_routed.log); fi
