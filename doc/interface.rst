@@ -250,7 +250,9 @@ Every other ack is dropped and logged in ``ACK_ERROR``:
 
 A tag counts as granted from the update of its write inside the slice, at
 most four cycles before the grant reaches the root port. An ack for it in
-that window is accepted as the ack of that write.
+that window is accepted as the ack of that write. A duplicate ack is dropped
+only while its tag has not been granted again, so the fabric must never
+repeat an ack that may already have been applied.
 
 Acks that arrive while ``rst_n`` is asserted, or within 8 cycles of its
 release, are dropped without a log entry. The core reset is synchronised and

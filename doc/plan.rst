@@ -243,8 +243,8 @@ The arbiter takes descriptors in the order in which they reached the slice.
 Among those that arrived in one cycle it takes the writes first, round robin
 over the ports. The dispatch stage chooses between the oldest pending ack
 update and a descriptor, alternating when both wait. A write is dispatched
-only while its grant can be queued (grant queue entries plus writes in flight
-fit the queue). A flush is always dispatched, since its flush-queue entry was
+only while its grant can be queued (the four entries of the grant queue hold
+the queued grants and the writes in flight). A flush is always dispatched, since its flush-queue entry was
 reserved at the top.
 
 The ack picker chooses from the acked-tag set with a rotating priority. The
@@ -337,9 +337,11 @@ Tag allocation
 
 Tag bits 7:6 are the root port, so each port owns 64 tags in the slice, which
 matches the top's tag budget. The allocator takes the lowest free tag of the
-port's 64. A tag is set granted in the update stage of its write, set acked
-when its ack is accepted, and freed, with a tag credit to its port, in the
-update stage of that ack.
+port's 64. A tag leaves the free set when the dispatch stage takes its write,
+is set granted in the update stage of that write, set acked when its ack is
+accepted, and freed, with a tag credit to its port, in the update stage of
+that ack. The picker clears the acked bit of the tag that it takes, so one ack
+is applied once.
 
 Flush queue
 ~~~~~~~~~~~
@@ -347,8 +349,9 @@ Flush queue
 ``FLUSH_QUEUE_DEPTH`` entries (64, a multiple of 4 from 32 to 64), shared by
 the four ports; the top's budget of 16 per port keeps them from overflowing.
 An entry holds the stream, the slot, the port, the handle, the status and a
-ready bit. The drain event of each update is matched against all entries in
-the following cycle.
+ready bit. The drain event of each update is matched in the following cycle
+against every entry written before that cycle, so a flush that the same
+update placed on a full ring is not marked by a drain that came before it.
 
 Table initialisation
 ~~~~~~~~~~~~~~~~~~~~
