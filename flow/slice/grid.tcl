@@ -6,6 +6,12 @@ add_pdn_stripe -grid core -layer M5 -width $::env(PDN_STRAP_WIDTH) -spacing $::e
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
+# edge ties
+# the rails on the north and south edges are VSS and lie half outside the die, so their M2 to M5 via stacks are
+# dropped. Single-track M3 straps at twice the M5 pitch tie them to the VSS rails of the rows inside.
+add_pdn_stripe -grid core -layer M3 -width 0.018 -pitch 10.8 -offset 2.997 -nets VSS -extend_to_boundary
+add_pdn_connect -grid core -layers {M2 M3}
+
 # the macros' supply pins are horizontal M4 bars under the M5 straps
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $::env(MACRO_HALO)
 add_pdn_connect -grid macros -layers {M4 M5}
