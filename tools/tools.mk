@@ -33,3 +33,6 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(THREADS) --build-thre
 
 # $(call synthesis_estimate,LOG): the cells and the slack that synthesis estimates for the layout
 synthesis_estimate = sed -n 's/^Note: \[FLOW-040\] /estimate: /p' $(1)
+
+# the simulator in four states, for the bench's four-state runs and the reset check
+FOUR_STATE_SIM = $(SIMULATOR) sim --threads 2
