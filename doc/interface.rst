@@ -159,11 +159,12 @@ Stream hash
 
 The 16-bit requester ID ``rid`` maps to a 12-bit stream number::
 
-   stream[11:8] = rid[11:8] ^ rid[3:0]
-   stream[7:0]  = rid[7:0]  ^ rid[15:8]
+   stream[11:8] = rid[15:12] ^ rid[3:0]
+   stream[7:0]  = rid[7:0]   ^ rid[15:8]
 
-Stream bits 11:9 select the slice and bits 8:0 the stream within it. Two
-requesters with the same stream number share one epoch ring. This can delay a
+Every one of the 4,096 streams is reached. Stream bits 11:9 select the slice
+and bits 8:0 the stream within it. Two requesters with the same stream
+number share one epoch ring. This can delay a
 flush of either, and never completes one early.
 
 Completion status
@@ -254,8 +255,9 @@ that window is accepted as the ack of that write. A duplicate ack is dropped
 only while its tag has not been granted again, so the fabric must never
 repeat an ack that may already have been applied.
 
-Acks that arrive while ``rst_n`` is asserted, or within 8 cycles of its
-release, are dropped without a log entry. The core reset is synchronised and
+Acks that arrive while ``rst_n`` is asserted, and those of the 8 cycles
+after its release, may be dropped without a log entry; later dropped acks are
+logged. The core reset is synchronised and
 then spread over the die by a pipelined tree, so the logic leaves reset a few
 cycles after the pin.
 A count is never decremented below zero.
@@ -319,7 +321,8 @@ the rate of its two ack ports, when:
 Latency
 ~~~~~~~
 
-Without contention:
+Without contention, that is with no other descriptor of the port within 4
+cycles and no other request to the slice on the path:
 
 .. list-table::
    :header-rows: 1
@@ -508,6 +511,8 @@ address is 0 for a macro that passed.
 
 APB transfers follow the AMBA APB protocol with wait states. ``apb_pready``
 is 0 while ``preset_n`` is asserted and while the core domain is in reset.
+``apb_pslverr`` and ``apb_prdata`` are 0 after an APB reset and change only
+at the end of an access.
 
 Slice ports
 -----------

@@ -77,7 +77,10 @@ module pfp_apb_bridge (
   end
 
   always_ff @(posedge apb_clk) begin
-    if (finish) begin
+    if (!apb_rst_n) begin
+      prdata <= '0;
+      pslverr <= 1'b0;
+    end else if (finish) begin
       prdata <= rdata_q;
       pslverr <= error_q;
     end
