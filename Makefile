@@ -32,7 +32,8 @@ clean-slice:
 	  build/pfp_slice/place build/pfp_slice/reports build/pfp_slice/pictures build/pfp_slice/equivalence
 
 # what CI runs at every landing: the sign-off tool's function checks on both levels, the slice through placement
-# with its equivalence proof, the early constraint checks of both levels and the floorplan check's self-test
+# with its equivalence proof, the early constraint checks of both levels and the floorplan check's self-test; the
+# top's early check reads the slice's routed views, so the slice is routed too
 CI_THREADS = 8
 SIGNOFF_RUN = signoff run -j $(CI_THREADS)
 
@@ -43,7 +44,7 @@ ci:
 	$(SIGNOFF_RUN) signoff/pfp_slice.toml --only lock,design,bench,mutants --out build/ci/pfp_slice.function
 	$(MAKE) place-slice equivalence-slice floorplan-targets-selftest THREADS=$(CI_THREADS)
 	$(SIGNOFF_RUN) signoff/pfp_slice.toml --early build/pfp_slice/place/pfp_slice.def --out build/ci/pfp_slice.early
-	$(MAKE) synth-top THREADS=$(CI_THREADS)
+	$(MAKE) route-slice views-slice synth-top THREADS=$(CI_THREADS)
 	$(SIGNOFF_RUN) signoff/pfp_top.toml --early build/pfp_top/synth/pfp_top.v --out build/ci/pfp_top.early
 
 # the small pictures under runs/, which are committed: the slice routed and the top placed and routed

@@ -43,10 +43,10 @@ set_output_delay {*}$outside -min 0 [get_ports {rp*_desc_ready rp*_tag* rp*_cpl*
 set_input_delay {*}$outside -max 555 [get_ports {ack*_valid ack*_tag*}]
 set_input_delay {*}$outside -min 0 [get_ports {ack*_valid ack*_tag*}]
 
-# scan chains, which carry no functional data
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# scan chains, which carry no functional data; they get the budget of an outside register half a period away
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # APB

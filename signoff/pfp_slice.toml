@@ -56,3 +56,11 @@ output_ns = [0.0, 5.0]
 what = "constant_output"
 names = ["cpl_status[1]"]
 reason = "completion status 2 and 3 are never sent, so the upper status bit is always 0"
+
+# the activity that gives power and IR drop: the bench's workload run, or its memory-test run as a second variant
+# (-D activity=memory_test)
+[vars]
+activity = "workload"
+
+[power]
+workload = "test=$activity"

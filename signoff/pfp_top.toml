@@ -54,3 +54,26 @@ reason = "asynchronous resets at the pins, each synchronised in its own domain"
 what = "constant_output"
 names = ["rp*_cpl_status[1]"]
 reason = "completion status 2 and 3 are never sent, so the upper status bit is always 0"
+
+# the activity that gives power and IR drop: the bench's workload run, or its memory-test run as a second variant
+# (-D activity=memory_test)
+[vars]
+activity = "workload"
+
+[power]
+workload = "test=$activity"
+
+# the scan ports carry nothing in the functional modes, where an outside register half a period away drives and
+# takes them
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "memtest"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# every port while shifting, at half the scan clock's period on either side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

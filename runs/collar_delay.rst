@@ -1,0 +1,59 @@
+Collar delay at the slow corner
+===============================
+
+The design review's finding R9 limits what each memory collar adds to a
+functional macro input to 35 ps at SS. The own check ``collar-delay`` measures,
+for every macro input, the delay from the collar's functional leg input to the
+macro pin, on the placed slice with estimated wires.
+
+First run
+---------
+
+The collar was a NAND2xp5 LVT leg and a NAND2xp5 SLVT pin gate, and only the
+pin gate was fixed beside the macro pin. Every one of the 410 timed pins
+failed, worst 158.8 ps at ``u_collar_2.u_ram.u_macro/wen_in``::
+
+   u_collar_2.u_enable_mux.g_bit[0].u_leg/Y (NAND2xp5_ASAP7_75t_L)   8.5 fF  76.1 ps
+   u_collar_2.u_enable_mux.g_bit[0].u_pin/Y (NAND2xp5_ASAP7_75t_SL)  5.4 fF  75.4 ps
+
+The placer had put the leg near its driver, so the leg drove a long wire to
+the pin gate, and the weak pin gate then drove the 5.4 fF macro pin with a
+slow input edge.
+
+Fixes and figures
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Worst (ps)
+     - Median (ps)
+   * - first run, xp5 legs and pin gates
+     - 7e4cf9b
+     - 158.8
+     - 67.6
+   * - leg NAND2x1p5 SLVT beside a NAND2x2 SLVT pin gate
+     - 441ad1a
+     - 55.4
+     - 52.5
+   * - a BUFx2 SLVT feed beside each leg whose driver is over 8 um away
+     - (not landed)
+     - 44.6
+     - 37.5
+   * - a feed beside every leg
+     - ff4fe0b
+     - 39.9
+     - 37.6
+   * - as above with a NAND2x2 leg
+     - (not landed)
+     - 41.2
+     - 36.6
+
+With sharp edges at both gates the pin gate's rising output into the macro
+pin still takes 28 to 32 ps at 0.63 V, and the leg 8 to 10 ps, so the pair
+stays 2 to 5 ps over the limit. The update loop lost 2 ps at placement to
+the feeds. The target stays open in signoff/pending with the best figure,
+39.9 ps worst and 37.6 ps median, and has not yet been measured on the routed
+slice with extracted parasitics.
