@@ -50,3 +50,73 @@ design follow the table.
      - 0
      - 0
      - 2,828
+   * - slice-place-2
+     - 7e4cf9b
+     - slice
+     - global placement, own checks
+     - as slice-place-1
+     - 0
+     - as slice-place-1
+     - not run
+     - not run
+     - SLVT 10.4% of 20,503 cells; collar delay 158.8 ps
+   * - collar-4
+     - ff4fe0b
+     - slice
+     - global placement, collar check
+     - +49.0
+     - 0
+     - +17.5
+     - not run
+     - not run
+     - collar delay 39.9 ps worst (runs/collar_delay.rst)
+   * - slice-signoff-1
+     - a45d23f
+     - slice
+     - whole sign-off
+     - +17.6
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 2,866
+   * - slice-signoff-2
+     - ad37c15
+     - slice
+     - whole sign-off
+     - +38.7
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 2,860
+
+Records
+-------
+
+* runs/collar_delay.rst: the collar delay of design review R9, from 158.8 ps
+  to 39.9 ps.
+* runs/slice_signoff_1.rst: the first whole sign-off of the slice, its
+  failures and their fixes.
+* runs/mutants.rst: the mutants that the bench does not catch yet.
+
+slice-signoff-2 followed the fix of the slice's edge ground rails (M3 straps
+tying the half-outside VSS rails to the grid): IR drop on VSS went from 2.57%
+to 0.64% against 1.0%, with routing clean. It passed 25 checks and failed only
+the mutant bar (22 of 30 against 26) and the record. Excerpt::
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   FAIL  mutants      1 of 2 items passed
+           fail all: 73.333 % (at least 85), 22 of 30 caught
+   figures: setup_slack_ns=0.038725 hold_slack_ns=0.004323 power_mw=38.658 cell_area_um2=2860.1
+
+The hold slack at FF fell from 12 ps to 4.3 ps with the new placement that
+the grid change brought; flat timing across both levels, which may read a few
+picoseconds worse, has not run yet.
+
+The pictures in runs/pictures are made by ``make runs-pictures`` from the
+layouts of the run named in their file name.
