@@ -150,7 +150,9 @@ flush below.
 
 A descriptor with an unknown opcode or a non-zero reserved field is
 malformed. It is logged in ``DESC_ERROR``, gets no tag, and is completed as a
-flush of the stream that its requester-ID field hashes to, with status 1. No
+flush of the stream that its requester-ID field hashes to, with status 1. It
+closes and drains an epoch exactly as a flush does, so with no outstanding
+write on its stream it completes at once. No
 requester therefore waits for ever, and nothing completes before the writes
 that preceded it on that stream are durable.
 
