@@ -634,6 +634,46 @@
       release_held(held);
       wait_quiet(1000);
     end
+
+    // one lane of a row stays granted while its other three lanes are written for a stream that differs in bits 7:0
+    for (int lane = 0; lane < 4; lane++) begin
+      held.delete();
+      trial.delete();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        port = (slice + lane) % PORTS;
+        first[slice] = new_requester(slice);
+        second[slice] = first[slice] ^ 16'h0ff0;
+        for (int index = 0; index < 4; index++) begin
+          held.push_back(send(port, OPCODE_WRITE, index == lane ? first[slice] : new_requester(slice)));
+        end
+      end
+      wait_all_granted(held, 400);
+      foreach (held[position]) begin
+        if (position % 4 != lane) begin
+          fabric.ack_write(held[position], position % 2, edge_index + 1 + position / 4);
+        end
+      end
+      wait_edges(60);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        port = (slice + lane) % PORTS;
+        for (int index = 0; index < 3; index++) begin
+          trial.push_back(send(port, OPCODE_WRITE, second[slice]));
+        end
+      end
+      wait_all_granted(trial, 400);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        trial.push_back(held[4 * slice + lane]);
+      end
+      release_held(trial);
+      trial.delete();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        port = (slice + lane) % PORTS;
+        trial.push_back(send(port, OPCODE_FLUSH, first[slice]));
+        trial.push_back(send(port, OPCODE_FLUSH, second[slice]));
+      end
+      wait_all_completed(trial, 400);
+      wait_quiet(1000);
+    end
     check_error_registers();
   endtask
 
@@ -1249,6 +1289,7 @@
     pfp_request blocked;
     pfp_request extra_flush;
     pfp_request other_port;
+    logic [15:0] entry_streams[$];
     longint accepts_before;
     longint first_ack;
     longint first_completion;
@@ -1276,6 +1317,7 @@
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int port = 0; port < PORTS; port++) begin
         requester = new_requester(slice);
+        entry_streams.push_back(requester);
         held.push_back(send(port, OPCODE_WRITE, requester));
         for (int index = 0; index < FLUSH_ENTRIES_PER_PORT; index++) begin
           flushes.push_back(send(port, index % 2 == 0 ? OPCODE_FLUSH : OPCODE_READ, requester));
@@ -1291,6 +1333,35 @@
     wait_quiet(2000);
     held.delete();
     flushes.delete();
+
+    // every flush-queue entry again, each holding a malformed descriptor
+    foreach (entry_streams[position]) begin
+      held.push_back(send(position % PORTS, OPCODE_WRITE, entry_streams[position]));
+      for (int index = 0; index < FLUSH_ENTRIES_PER_PORT; index++) begin
+        flushes.push_back(send(position % PORTS, 4'(3 + index % 13), entry_streams[position]));
+      end
+    end
+    foreach (flushes[position]) begin
+      wait_accepted(flushes[position], 2000);
+    end
+    wait_edges(40);
+    release_held(held);
+    wait_all_completed(flushes, 2000);
+    wait_quiet(2000);
+    held.delete();
+    flushes.delete();
+    check_error_registers();
+    clear_errors();
+
+    // each slot of those streams drains once more while most of their old entries stay free
+    for (int slot = 0; slot < 4; slot++) begin
+      foreach (entry_streams[position]) begin
+        flushes.push_back(send(position % PORTS, OPCODE_FLUSH, entry_streams[position]));
+      end
+      wait_all_completed(flushes, 2000);
+      flushes.delete();
+    end
+    wait_quiet(2000);
 
     // all 256 tags of slice 4
     for (int port = 0; port < PORTS; port++) begin
@@ -1343,6 +1414,18 @@
       held.push_back(behind[position]);
     end
     release_held(held);
+
+    // while slice 4 applies those acks, all four ports fill its port queues with flushes
+    flushes.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      streams[port] = new_requester(4);
+    end
+    for (int index = 0; index < FLUSH_ENTRIES_PER_PORT; index++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        flushes.push_back(send(port, OPCODE_FLUSH, streams[port], 32'd0, edge_index + 1 + port));
+      end
+    end
+    wait_all_completed(flushes, 2000);
     wait_quiet(2000);
 
     // every flush-queue entry of slice 6 waiting, then one more flush of port 0
