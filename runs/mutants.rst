@@ -1,34 +1,38 @@
-Mutants
-=======
-
 The sign-off tool draws 30 mutants over all modules and 20 more in control
 logic, and the bench's twelve runs must catch 26 and 14 of them. The slice's
 draw (its RTL, simulated in the top's bench with the mutant in every slice)
-was measured in its second whole sign-off run on commit ad37c15; the top's
-draw was measured while the bench was written.
+was first measured in its second whole sign-off run on commit ad37c15, and
+again with ``--only design,bench,mutants`` after the limits and tag-row runs
+were sharpened (b691b2f). The top's draw mutates single instances.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Bench
      - General draw
      - Control draw
    * - slice
+     - ad37c15
      - 22 of 30 (bar 26)
      - passed
+   * - slice
+     - b691b2f
+     - 26 of 30, passed
+     - passed
    * - top
-     - 23 of 30 (bar 26)
+     - b691b2f
+     - 23 of 30 (bar 26), open
      - passed
 
-Survivors of the slice's general draw, each of which still needs a sharper
-test from the ports:
+The slice's first survivors and what took them:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Mutant
-     - Why no run sees it
+     - Why the first runs missed it
    * - ``pfp_flush_queue.sv:95``, the error bit of one flush-queue entry stuck at 0
      - malformed descriptors never reach the high entries of a slice's flush queue
    * - ``pfp_flush_queue.sv:116``, the clear of one entry's written bit
@@ -46,7 +50,22 @@ test from the ports:
    * - ``pfp_stream_ram.sv:11``, bank 3's write clock inverted
      - in a zero-delay simulation a write on the falling edge is seen by the next read as well
 
-The bench's own notes list the top's seven survivors: a count bit above the
-256-tag maximum, the March row order, the picker's order, the idle term of
-port 1's ingress, the tag table's clearing data, the APB acknowledge
-synchronizer's test-mode bypass, and one bit of slice 5's granted-tag logic.
+The flush-queue, arrival-order and tag-table mask mutants are caught since
+b691b2f: the limits run fills every flush-queue entry of every slice with
+malformed descriptors and floods one slice from all four ports, and the
+tag-row run holds each lane of a row while the other three are rewritten for
+another stream. The other four still survive.
+
+Survivors of the top's general draw at b691b2f, each still owed a sharper
+test:
+
+* ``pfp_tag_tracker.sv:86`` in slice 5, bit 0 of the ack0 tag compare in the
+  granted check;
+* ``pfp_slice.sv:134`` in slice 5, bit 3 of the registered memory-test address;
+* ``pfp_round_robin.sv:18`` in slice 1, the ack picker's rotation;
+* ``pfp_ingress.sv:140`` in port 1, the ingress idle term under reset;
+* ``pfp_record_prepare.sv:16`` in slice 1, bit 10 of an incremented count,
+  above the 256 that the tags allow;
+* ``pfp_tag_collar.sv:104`` in slice 6, the clearing data of the tag table;
+* ``pfp_reset_sync.sv:19``, the test-mode bypass of the APB acknowledge
+  synchronizer's reset.

@@ -57,8 +57,8 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
-- the mutant bars: the bench catches 22 (slice) and 23 (top) of 30 in the
-  general draw against 26; the survivors are in
+- the top's mutant bar: the bench catches 23 of 30 in its general draw
+  against 26 (the slice's draw passes at 26); the survivors are in
   [runs/mutants.rst](runs/mutants.rst);
 - the collar delay of design review R9: 39.9 ps against 35 ps;
 - the top's clock tree, routing, GDS and its whole sign-off run, flat timing
@@ -67,7 +67,7 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
 - RTL freeze has not been declared.
 
 The figures come from the commits named in runs/README.rst; the latest is
-ad37c15.
+b691b2f.
 
 ## Building and testing
 
