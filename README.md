@@ -82,12 +82,18 @@ check, and the early constraint checks of both levels. Other targets:
 | Target | Result |
 |---|---|
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, through routing and GDS, and its hand-off views |
-| `make place-top`, `make route-top` | the top through placement, and through routing and GDS |
+| `make place-top` | the top through placement |
 | `make bench` | the testbench's twelve runs on the RTL |
+| `make four-state-reset` | the four-state reset check, with its self-test `four-state-reset-selftest` |
 | `make model` | the two protocol models (outside CI) |
-| `make own-checks` | scan shift, SLVT share, collar delay and outline |
-| `make flat-timing` | flat timing across both levels |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks |
+| `make own-checks` | scan shift, SLVT share, collar delay and outline, each with a self-test |
+| `make runs-pictures` | the small pictures under runs/ |
+
+The top's clock tree, routing and GDS, flat timing across both levels and a
+`make signoff` that rebuilds every level and runs the sign-off command are not
+in place yet. The slice's whole sign-off is run as
+`signoff run signoff/pfp_slice.toml`, and the memory-test power variant with
+`-D activity=memory_test`.
 
 `build/` is made by the flow; a link to a folder outside the checkout works
 too. `THREADS` sets the threads of each run.
