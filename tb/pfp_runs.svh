@@ -946,7 +946,7 @@
     wait_until_ready(READY_AFTER_RESET_MAX + 50);
     check_register("STATUS", REG_STATUS, status_value(1, 0, 0, 0, 0));
 
-    // traffic again, then a long reset with a register write issued inside it and late acks
+    // traffic again, then a long reset with a register write sent inside it and late acks
     traffic.enabled = 1'b1;
     wait_edges(800);
     late.delete();
@@ -974,7 +974,7 @@
     join_none
     wait_edges(80);
     if (write_done) begin
-      fail("register write issued during the core reset ended before the reset did");
+      fail("register write sent during the core reset ended before the reset did");
     end
     @(posedge clk);
     fabric.place(1, late[1], edge_index + 1);
@@ -999,7 +999,7 @@
     end
     wait (write_done);
     if (write_end <= release_edge) begin
-      fail("register write issued during the core reset ended before the reset did");
+      fail("register write sent during the core reset ended before the reset did");
     end
     wait_completed(flush, 400);
     check_register("MBIST_TIMEOUT", REG_MBIST_TIMEOUT, 32'h0000_0345);
