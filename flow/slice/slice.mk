@@ -146,16 +146,17 @@ SLICE_FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75
 
 # clock tree
 # the macros' clock pins join the register tree one level above its leaves, each macro through a buffer of its
-# own, and hold repair keeps 5 ps in hand for the routed wires
+# own. Hold repair keeps 15 ps in hand behind the tree and 10 ps on the routed wires, since hold inside the slice
+# reads a few picoseconds worse in flat timing across the levels than in the slice alone
 SLICE_CTS_ENV = INPUT_DB=$(SLICE)/place/pfp_slice.odb OUTPUT=$(SLICE)/cts/pfp_slice $(SLICE_CORNER_ENV) \
   CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R" CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R \
   CTS_CLUSTER_SIZE=24 CTS_MAX_SKEW=20 CTS_TOOL_OPTIONS=tools/cts_options.tcl \
-  CTS_MACRO_BUFFER=BUFx16f_ASAP7_75t_R CTS_MACRO_LEVEL=1 MACRO_HALO=$(SLICE_MACRO_HALO) SETUP_MARGIN=0 HOLD_MARGIN=5
+  CTS_MACRO_BUFFER=BUFx16f_ASAP7_75t_R CTS_MACRO_LEVEL=1 MACRO_HALO=$(SLICE_MACRO_HALO) SETUP_MARGIN=0 HOLD_MARGIN=15
 
 # global route
 # clocks keep to M4 and M5, and detailed routing waits for a route without overflow and slack within 20 ps of met
 SLICE_GRT_ENV = INPUT_DB=$(SLICE)/cts/pfp_slice.odb OUTPUT=$(SLICE)/grt/pfp_slice $(SLICE_CORNER_ENV) CLOCK_TREE_BUILT=1 \
-  ROUTING_ADJUSTMENT=0.25 MIN_CLOCK_LAYER=M4 SETUP_MARGIN=0 HOLD_MARGIN=0 ROUTE_SLACK_FLOOR=-20 \
+  ROUTING_ADJUSTMENT=0.25 MIN_CLOCK_LAYER=M4 SETUP_MARGIN=0 HOLD_MARGIN=10 ROUTE_SLACK_FLOOR=-20 \
   CONGESTION_REPORT=$(SLICE)/reports/grt.congestion.rpt
 
 # detailed route, antenna check and fill
