@@ -16,7 +16,7 @@ LEVELS = {
         "supply_top_layer": 5,
     },
     "top": {
-        "north": ["rp*"],
+        "north": ["rp*", "scan_in", "scan_out"],
         "south": ["ack*"],
         "west": ["apb_*", "clk", "pclk", "scan_clk", "rst_n", "preset_n", "test_mode", "scan_en", "scan_in", "scan_out"],
         "east": [],
@@ -129,7 +129,7 @@ def cell_area(design, masters, skip_classes=("CORE WELLTAP",)):
 
 
 def trace_chains(design, masters, chain_count, first_chain):
-    """Follows each chain from its scan input port through SI and QN pins, and through buffers and inverters."""
+    """Follows each chain from its scan input port through SI and QN pins, and through buffers, inverters and lockup latches."""
     loads = defaultdict(list)
     nets_of = defaultdict(dict)
     for net, connections in design["nets"].items():
@@ -152,6 +152,8 @@ def trace_chains(design, masters, chain_count, first_chain):
                         return instance
                     if pin == "A" and re.match(r"(BUF|HB|INV)", master) and nets_of[instance].get("Y"):
                         following.append(nets_of[instance]["Y"])
+                    if pin == "D" and master.startswith("DLL") and nets_of[instance].get("Q"):
+                        following.append(nets_of[instance]["Q"])
             frontier = following
         return None
 

@@ -10,6 +10,7 @@ tech_file = globals()["tech_file"]
 lef_files = globals()["lef_files"].split()
 cell_gds_files = globals()["cell_gds_files"].split()
 empty_cells = globals().get("empty_cells", "").split()
+block_gds_files = globals().get("block_gds_files", "").split()
 
 # the layout from the DEF, every cell an empty placeholder, with the layer map of the platform
 technology = db.Technology()
@@ -33,6 +34,26 @@ for path in cell_gds_files:
         target.clear()
         target.copy_tree(source)
         filled.add(source.name)
+
+# a hardened block's layout goes into its placeholder with its own wiring and vias, and its instances of kit
+# cells then point at the top's copies of those cells, so that each cell is defined once
+for path in block_gds_files:
+    library = db.Layout()
+    library.read(path)
+    source = library.top_cell()
+    target = layout.cell(source.name)
+    if target is None:
+        continue
+    target.clear()
+    target.copy_tree(source)
+    for instance in list(target.each_inst()):
+        name = layout.cell(instance.cell_index).name
+        kit_cell = layout.cell(name.split("$")[0])
+        if kit_cell is not None and kit_cell.name in filled and kit_cell.name != name:
+            instance.cell_index = kit_cell.cell_index()
+    layout.delete_cells([cell.cell_index() for cell in layout.each_cell()
+                         if cell.parent_cells() == 0 and cell.cell_index() != top.cell_index()])
+    filled.add(source.name)
 
 # every placed cell has a layout, unless it may stay a black box
 missing = []

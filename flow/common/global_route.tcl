@@ -2,7 +2,14 @@ source [file join [file dirname [info script]] open.tcl]
 set_propagated_clock [all_clocks]
 
 # routing resources
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+# one share for every layer, or pairs of a layer range and its share
+if {[llength $::env(ROUTING_ADJUSTMENT)] == 1} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+} else {
+  foreach {layers share} $::env(ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -13,7 +20,9 @@ global_route -congestion_report_file $::env(CONGESTION_REPORT)
 # repair on the routed wires, and the routes of the cells that moved
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+if {![info exists ::env(ROUTED_DESIGN_REPAIR)] || $::env(ROUTED_DESIGN_REPAIR)} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -13,6 +13,82 @@ foreach inst [$block getInsts] {
 }
 set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lindex $entry 2 }]
 
+# flops in columns of the band's width, west to east or back, each column read north or south in turn
+proc column_snake {insts west_to_east} {
+  global band_height
+  set entries {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $band_height}]
+    set key [expr {$west_to_east ? $column : -$column}]
+    lappend entries [list $key [expr {$column % 2 ? -$y : $y}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] { lindex $entry 2 }]
+}
+
+# the chains' flops
+# a loop chain takes a share of the flops by height, runs east through its lower half and back west through its
+# upper half, so that both its ends lie at the west edge beside its ports
+set chain_ins $::env(SCAN_IN_PORTS)
+set chain_outs $::env(SCAN_OUT_PORTS)
+set chains [llength $chain_ins]
+set total [llength $order]
+set chain_members {}
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "loop"} {
+  set by_height [lmap entry [lsort -integer -index 1 [lmap inst $order {
+    list $inst [lindex [$inst getLocation] 1]
+  }]] { lindex $entry 0 }]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set share [lrange $by_height [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set half [expr {[llength $share] / 2}]
+    lappend chain_members [concat [column_snake [lrange $share 0 $half-1] 1] [column_snake [lrange $share $half end] 0]]
+  }
+} else {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend chain_members [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+  }
+}
+
+# clock branches
+# the first root's branch is the main one, which holds each chain's first and last flops and so its ports, and the
+# flops of the other branches follow one another right after the chain's first flop. Where the chain passes between
+# branches, a lockup latch on the launching branch's clock holds the data for half a period, so that the two trees'
+# skew cannot break hold while shifting.
+proc clock_root {inst} {
+  set roots $::env(SCAN_CLOCK_ROOTS)
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[$driver getName] in $roots} {
+      return [lsearch $roots [$driver getName]]
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "no clock root found for [$inst getName]"
+}
+if {[info exists ::env(SCAN_CLOCK_ROOTS)]} {
+  set chain_members [lmap members $chain_members {
+    set main [lmap inst $members { expr {[clock_root $inst] == 0 ? $inst : [continue]} }]
+    set others [lmap inst $members { expr {[clock_root $inst] != 0 ? $inst : [continue]} }]
+    concat [lrange $main 0 0] $others [lrange $main 1 end]
+  }]
+}
+
 # a flop whose output nothing reads gets a net for the chain
 proc scan_output_net {block flop} {
   set pin [$flop findITerm QN]
@@ -22,17 +98,13 @@ proc scan_output_net {block flop} {
   return [$pin getNet]
 }
 
-set chain_ins $::env(SCAN_IN_PORTS)
-set chain_outs $::env(SCAN_OUT_PORTS)
-set chains [llength $chain_ins]
-set total [llength $order]
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
 file mkdir $::env(REPORTS)
 set report [open $::env(REPORTS)/scan_chains.txt w]
 puts $report [format "%-6s %7s  %-44s %s" chain length first last]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+  set members [lindex $chain_members $chain]
 
   # no chain ends on a flop that must not drive a scan output, such as a synchronizer's first stage
   set index [expr {[llength $members] - 1}]
@@ -53,9 +125,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # scan input port to the first flop, and each flop to the next
   set in_net [[$block findBTerm [lindex $chain_ins $chain]] getNet]
   [[lindex $members 0] findITerm SI] connect $in_net
+  set lockups 0
   for {set index 1} {$index < [llength $members]} {incr index} {
     set previous [lindex $members [expr {$index - 1}]]
-    [[lindex $members $index] findITerm SI] connect [scan_output_net $block $previous]
+    set link [scan_output_net $block $previous]
+    if {[info exists ::env(SCAN_CLOCK_ROOTS)] && [clock_root $previous] != [clock_root [lindex $members $index]]} {
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)] \
+        scan_lockup_${chain}_[incr lockups]]
+      [$latch findITerm D] connect $link
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set link [odb::dbNet_create $block [$latch getName]_q]
+      [$latch findITerm Q] connect $link
+      $latch setLocation {*}[$previous getLocation]
+      $latch setPlacementStatus PLACED
+    }
+    [[lindex $members $index] findITerm SI] connect $link
   }
 
   # the last flop drives the scan output; the RTL tied that port to 0, and its constant driver goes

@@ -1,37 +1,24 @@
 TOP = build/pfp_top
 TOP_RTL ?= rtl/common/pfp_pkg.sv $(filter-out rtl/common/pfp_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC ?= constraints/pfp_top.func.sdc
+TOP_SDC_DIR ?= constraints
+TOP_SDC ?= $(TOP_SDC_DIR)/pfp_top.func.sdc
 
 # slice views
-# the top sees the slice through an abstract of its floorplan with the supply grid, and a timing model of the
-# placed slice at the slow corner, written from its constraints without the driving cell, which write_timing_model
-# would count into every arc
-SLICE_VIEWS = $(SLICE)/views
-SLICE_LEF = $(SLICE_VIEWS)/pfp_slice.lef
-SLICE_LIB = $(SLICE_VIEWS)/pfp_slice_ss.lib
+# the top sees the routed slice through its abstract, its timing model at the slow corner and, from the clock tree
+# on, at the fast corner too, all written by the slice's flow. The abstract closes the slice's layers 23 nm past its
+# outline, over the pins on its edges, which the router could then reach only by vias from above, leaving about a
+# thousand shorts there, so the top reads a copy with the obstructions cut back to the outline.
+SLICE_LEF = $(TOP)/views/pfp_slice_routed.lef
+SLICE_LIB = $(SLICE_VIEWS_FINAL)_ss.lib
+SLICE_FAST_LIB = $(SLICE_VIEWS_FINAL)_ff.lib
 
 .PHONY: slice-views
-slice-views: $(SLICE_LEF) $(SLICE_LIB)
+slice-views: views-slice $(SLICE_LEF)
 
-$(SLICE_VIEWS)/abstract.sha: $(SLICE)/pdn/pfp_slice.odb FORCE
-	$(call content_stamp,$< $(SLICE_OPEN) flow/top/slice_abstract.tcl,$(SLICE_ENV) $(TOOL_VERSIONS))
-
-$(SLICE_LEF): $(SLICE_VIEWS)/abstract.sha
-	@echo "$@"
-	@$(SLICE_ENV) INPUT_DB=$(SLICE)/pdn/pfp_slice.odb SLICE_LEF=$@ \
-	  $(call lay_out,flow/top/slice_abstract.tcl,$(SLICE_VIEWS)/abstract.log)
-
-$(SLICE_VIEWS)/timing.sha: $(SLICE)/place/pfp_slice.odb FORCE
-	$(call content_stamp,$< $(SLICE_OPEN) flow/top/slice_timing.tcl,\
-	  $(SLICE_ENV) $(TOOL_VERSIONS))
-
-$(SLICE_LIB): $(SLICE_VIEWS)/timing.sha
-	@echo "$@"
-	grep -v '^set_driving_cell' constraints/pfp_slice.func.sdc > $(SLICE_VIEWS)/pfp_slice.model.sdc
-	@$(SLICE_ENV) INPUT_DB=$(SLICE)/place/pfp_slice.odb SDC=$(SLICE_VIEWS)/pfp_slice.model.sdc SLICE_LIB=$@ \
-	  SLICE_LIB_NAME=pfp_slice_ss $(call lay_out,flow/top/slice_timing.tcl,$(SLICE_VIEWS)/timing.log)
-	$(call check_constraints_log,$(SLICE_VIEWS)/timing.log)
+$(SLICE_LEF): $(SLICE_VIEWS_FINAL).lef flow/top/clip_abstract.py
+	@mkdir -p $(@D)
+	python3 flow/top/clip_abstract.py $< $@
 
 TOP_ENV = DESIGN=pfp_top SDC=$(TOP_SDC) DONT_USE="$(TOP_DONT_USE)" REPORTS=$(TOP)/reports \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_SIGNAL_LAYER) $(KIT_ENV) \
@@ -47,10 +34,12 @@ TOP_SYNTH_ENV = $(TOP_ENV) THREADS=$(THREADS) RTL_FILES="$(TOP_RTL)" BLACKBOXES=
   SYNTH_NETLIST=$(TOP)/synth/pfp_top.v SYNTH_STAGES=$(TOP)/synth/stages SYNTH_REPORTS=$(TOP)/synth/reports
 
 # floorplan
-# the die follows from the slice's size in flow/top/outline.tcl. The north strip is 14 um high, since the port
-# units, the bus stages and the repeaters of the buses take about 4,000 um2 there, which a 10 um strip cannot hold
-# near the port groups.
-TOP_OUTLINE_ENV = SLICE_COUNT=8 WEST_COLUMN=20 CHANNEL=12 EAST_MARGIN=4 SOUTH_STRIP=5 NORTH_STRIP=14
+# the die follows from the slice's size in flow/top/outline.tcl. The north strip is 21.8 um high, the most that the
+# aspect ratio of 5 within 0.5 allows. The port units, the bus stages and the repeaters of the buses take about
+# 4,000 um2 there, which a 10 um strip cannot hold near the port groups, and the buses that cross the slices need the
+# strip's horizontal tracks beside M6: with a 14 um strip the global route overflowed by some thousand tracks around
+# the port groups.
+TOP_OUTLINE_ENV = SLICE_COUNT=8 WEST_COLUMN=20 CHANNEL=12 EAST_MARGIN=4 SOUTH_STRIP=5 NORTH_STRIP=21.8
 TOP_MACRO_HALO = 1
 TOP_PORT_GROUP_SLICES = 2 3 4 5
 TOP_FLOORPLAN_ENV = NETLIST=$(TOP)/synth/pfp_top.v OUTPUT=$(TOP)/floorplan/pfp_top LEVEL_FLOORPLAN_TCL=flow/top/floorplan.tcl \
@@ -59,10 +48,11 @@ TOP_FLOORPLAN_ENV = NETLIST=$(TOP)/synth/pfp_top.v OUTPUT=$(TOP)/floorplan/pfp_t
   TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 DONT_TOUCH_CELLS="u_*_clock_mux.* *"
 
 # power grid
-# each strap is width, spacing, pitch and offset in microns
+# each strap is width, spacing, pitch and offset in microns. The M6 straps stand 10.8 um apart, twice the pitch of
+# the slices' M5 straps that they meet, which leaves the buses over the slices 8% more tracks on M6.
 TOP_PDN_ENV = INPUT_DB=$(TOP)/floorplan/pfp_top.odb OUTPUT=$(TOP)/pdn/pfp_top LEVEL_GRID_TCL=flow/top/grid.tcl \
   PDN_PIN_LAYER=M9 MACRO_HALO=$(TOP_MACRO_HALO) \
-  PDN_STRAPS_M5="0.12 0.072 5.4 0.3" PDN_STRAPS_M6="0.288 0.096 5.4 1.5" PDN_STRAPS_M7="0.544 0.128 10.8 2.0" \
+  PDN_STRAPS_M5="0.12 0.072 5.4 0.3" PDN_STRAPS_M6="0.288 0.096 10.8 1.5" PDN_STRAPS_M7="0.544 0.128 10.8 2.0" \
   PDN_STRAPS_M8="1.6 1.0 21.6 4.0" PDN_STRAPS_M9="1.6 1.0 21.6 6.0" \
   PDN_CUT_PITCH_M6_M7="0.34 0.08" PDN_CUT_PITCH_M8_M9=0.114
 
@@ -71,19 +61,26 @@ TOP_PDN_ENV = INPUT_DB=$(TOP)/floorplan/pfp_top.odb OUTPUT=$(TOP)/pdn/pfp_top LE
 TOP_SCAN_ENV = INPUT_DB=$(TOP)/pdn/pfp_top.odb OUTPUT=$(TOP)/scan/pfp_top SCAN_ENABLE_PORT=scan_en SCAN_EXCLUDE=
 
 # fences
-# each unit's registers are placed in a fence of their own and fixed there
-TOP_FENCES_ENV = INPUT_DB=$(TOP)/scan/pfp_top.odb OUTPUT=$(TOP)/fences/pfp_top MACRO_HALO=$(TOP_MACRO_HALO) PLACE_DENSITY=0.62 \
+# each unit's registers are placed in a fence of their own and fixed there. At the density of the later placement
+# they piled up against the outer edges of the port fences, towards the columns that they feed, to 70% and more, and
+# detailed routing left about 1,800 violations there; at 0.4 they spread over their fence.
+TOP_FENCE_DENSITY = 0.4
+TOP_FENCES_ENV = INPUT_DB=$(TOP)/scan/pfp_top.odb OUTPUT=$(TOP)/fences/pfp_top MACRO_HALO=$(TOP_MACRO_HALO) \
+  PLACE_DENSITY=$(TOP_FENCE_DENSITY) \
   NORTH_FENCE_DEPTH=4 SOUTH_FENCE_DEPTH=2.7 ACK_FENCE_WIDTH=40 PORT_GROUP_SLICES="$(TOP_PORT_GROUP_SLICES)" \
   NORTH_STRIP_UNITS="u_request_stage u_return_stage" SOUTH_STRIP_UNITS=u_south_stage \
   PORT_UNITS="u_ingress u_grant_arbiter u_cpl_arbiter" ACK_PIN_UNITS="ack_valid_q ack_tag_q" \
   WEST_COLUMN_UNITS="u_apb_bridge u_registers u_mbist_controller u_core_clock_mux u_apb_clock_mux u_core_reset_sync u_apb_reset_sync core_rst_n"
 
 # global placement and scan stitching
-# a chain may not end on a synchronizer's first stage, whose output is not settled
+# a chain may not end on a synchronizer's first stage, whose output is not settled. The top's four chains each take
+# a quarter of the flops by height and run east and back as loops, so that their ends meet their ports on the west
+# edge. The APB flops in a chain follow its first flop, with a lockup latch at each change of clock.
 TOP_PLACE_ENV = INPUT_DB=$(TOP)/fences/pfp_top.odb OUTPUT=$(TOP)/place/pfp_top PLACE_DENSITY=0.62 \
   SCAN_IN_PORTS="scan_in[32] scan_in[33] scan_in[34] scan_in[35]" \
   SCAN_OUT_PORTS="scan_out[32] scan_out[33] scan_out[34] scan_out[35]" \
   SCAN_BAND_HEIGHT=5.4 SCAN_AVOID_LAST=*.first_q* SCAN_OUT_BUFFER=BUFx2_ASAP7_75t_R TIE_CELLS=TIE* \
+  SCAN_ORDER=loop SCAN_CLOCK_ROOTS="u_core_clock_mux.u_mux u_apb_clock_mux.u_mux" SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
   TAP_CELL=TAPCELL_ASAP7_75t_R
 
 # timing report at the slow corner
@@ -169,8 +166,8 @@ $(TOP)/pictures/placed.png: $(TOP)/place/pfp_top.odb flow/common/picture.tcl
 	  $(call draw,flow/common/picture.tcl,$(TOP)/pictures/placed.log)
 
 clean-top:
-	rm -rf $(TOP)/synth $(TOP)/floorplan $(TOP)/pdn $(TOP)/scan $(TOP)/fences $(TOP)/place $(TOP)/reports \
-	  $(TOP)/pictures $(SLICE_VIEWS)
+	rm -rf $(TOP)/views $(TOP)/synth $(TOP)/floorplan $(TOP)/pdn $(TOP)/scan $(TOP)/fences $(TOP)/place $(TOP)/cts \
+	  $(TOP)/grt $(TOP)/route $(TOP)/final $(TOP)/reports $(TOP)/pictures $(TOP)/flat_timing
 
 # floorplan and scan targets of the placed top
 TOP_TARGETS = python3 checks/floorplan_targets/check.py --level top --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF) \
@@ -179,3 +176,128 @@ TOP_TARGETS = python3 checks/floorplan_targets/check.py --level top --lef $(TECH
 $(TOP)/reports/floorplan_targets.txt: $(TOP)/place/pfp_top.odb checks/floorplan_targets/check.py
 	@$(TOP_TARGETS) --placed $(TOP)/place/pfp_top.def > $@ || { cat $@; exit 1; }
 	@cat $@
+
+# back end
+# from the clock tree on, each stage times the slow and the fast corner together, each with the slice's timing view
+# of that corner, and estimates clock wires on M5
+TOP_CORNER_ENV = CORNERS="SS FF" LIB_FILES_SS="$(SLOW_LIBS) $(SLICE_LIB)" LIB_FILES_FF="$(FAST_LIBS) $(SLICE_FAST_LIB)" \
+  MACRO_LIB_FILES= CLOCK_WIRE_LAYER=M5 RCX_RULES=$(RCX_RULES) SLICE_TIMING_VIEW_SS=$(SLICE_LIB) \
+  SLICE_TIMING_VIEW_FF=$(SLICE_FAST_LIB)
+TOP_FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_BACK_OPEN = $(TOP_OPEN) $(SLICE_LIB) $(SLICE_FAST_LIB)
+
+# clock tree
+# the trunk runs from the multiplexer in the west column to the middle of the north strip, with a repeater every
+# 120 um. There it splits into a line tree to the slice pins and one to a tap over each slice, which with a run back
+# west feeds the top's registers through the tree builder's leaves. Each delay buffer holds a tap back by about
+# 31 ps at the slow corner. Repair behind the tree keeps 30 ps of setup in hand, which the buses lose on their
+# routed wires, and hold is then repaired once more under the shift constraints.
+TOP_CTS_SETUP_MARGIN = 30
+TOP_CTS_ENV = INPUT_DB=$(TOP)/place/pfp_top.odb OUTPUT=$(TOP)/cts/pfp_top $(TOP_CORNER_ENV) \
+  CORE_CLOCK_MUX=u_core_clock_mux.u_mux APB_CLOCK_MUX=u_apb_clock_mux.u_mux APB_CLOCK_MUX_FUNCTIONAL_PIN=A1 \
+  CORE_CLOCK=core_clk APB_CLOCK=apb_clk \
+  CLOCK_TRUNK_BUFFER=BUFx16f_ASAP7_75t_R CLOCK_TRUNK_STEP=120 CLOCK_STRIP_OFFSET=6 CLOCK_PIN_OFFSET=1.5 \
+  CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_R CLOCK_DELAY_STEP=31 \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R" CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R \
+  CTS_CLUSTER_SIZE=24 CTS_MAX_SKEW=20 CTS_TOOL_OPTIONS=tools/cts_options.tcl SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) HOLD_MARGIN=5 \
+  SHIFT_SDC=$(TOP_SDC_DIR)/pfp_top.shift.sdc
+
+# global route
+# signals and clocks keep to M2 to M7, under the supply straps of M8 and M9. The upper layers carry the long buses
+# over the slices and are held back by nothing, M2 and M3 keep 10% for the pins in the strips. The electrical
+# repair on the routed wires is left out, because it buffers every bus anew by its routed length, over 20,000 cells
+# that overflowed the strips, and the buses meet their slew limits as placed. Detailed routing waits for a route
+# without overflow and slack within 20 ps of met.
+TOP_GRT_ENV = INPUT_DB=$(TOP)/cts/pfp_top.odb OUTPUT=$(TOP)/grt/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
+  ROUTING_ADJUSTMENT="M2-M3 0.1 M4-M7 0" MIN_CLOCK_LAYER=M4 ROUTED_DESIGN_REPAIR=0 SETUP_MARGIN=0 HOLD_MARGIN=0 \
+  ROUTE_SLACK_FLOOR=-20 CONGESTION_REPORT=$(TOP)/reports/grt.congestion.rpt
+
+# detailed route, antenna check and fill
+TOP_ROUTE_ENV = INPUT_DB=$(TOP)/grt/pfp_top.odb OUTPUT=$(TOP)/route/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
+  FILL_CELLS="$(TOP_FILL_CELLS)" ROUTE_DRC_REPORT=$(TOP)/reports/route.drc.rpt \
+  ANTENNA_REPORT=$(TOP)/reports/route.antenna.rpt
+
+# final layout, netlist and parasitics, which sign-off and the flat timing read
+TOP_FINAL_ENV = INPUT_DB=$(TOP)/route/pfp_top.odb OUTPUT=$(TOP)/final/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
+  TAP_CELL=TAPCELL_ASAP7_75t_R FILL_CELLS="$(TOP_FILL_CELLS)"
+
+# GDS from the final DEF, the kit's cell layouts and the slice's own GDS, which brings its routing and cells. The
+# reader looks for a relative LEF path beside the DEF, so the abstract's copy goes by its full path.
+TOP_GDS_ARGS = -rd def_file=$(TOP)/final/pfp_top.def -rd gds_out=$(TOP)/final/pfp_top.gds \
+  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(abspath $(SLICE_LEF))" \
+  -rd cell_gds_files="$(KIT_GDS)" -rd block_gds_files=$(SLICE)/final/pfp_slice.gds -rd empty_cells="fakeregfile_*"
+
+.PHONY: cts-top grt-top route-top
+cts-top: $(TOP)/cts/pfp_top.odb
+grt-top: $(TOP)/grt/pfp_top.odb
+route-top: $(TOP)/final/pfp_top.gds $(TOP)/pictures/routed.png \
+  $(foreach stage,place cts grt route,$(TOP)/reports/$(stage).summary.txt)
+
+$(TOP)/cts/inputs.sha: $(TOP)/place/pfp_top.odb FORCE
+	$(call content_stamp,$< $(TOP_BACK_OPEN) $(TOP_SDC_DIR)/pfp_top.shift.sdc flow/top/clock_tree.tcl \
+	  flow/top/clock_timing.tcl tools/cts_options.tcl,$(TOP_ENV) $(TOP_CTS_ENV) $(TOOL_VERSIONS))
+
+$(TOP)/cts/pfp_top.odb: $(TOP)/cts/inputs.sha
+	@echo "$@"
+	@$(TOP_ENV) $(TOP_CTS_ENV) $(call lay_out,flow/top/clock_tree.tcl,$(TOP)/cts/cts.log)
+	@$(call check_constraints_log,$(TOP)/cts/cts.log)
+	@grep -E '^(tap|slice registers|APB registers|worst)' $(TOP)/cts/cts.log
+
+$(TOP)/grt/inputs.sha: $(TOP)/cts/pfp_top.odb FORCE
+	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/common/global_route.tcl,$(TOP_ENV) $(TOP_GRT_ENV) $(TOOL_VERSIONS))
+
+$(TOP)/grt/pfp_top.odb: $(TOP)/grt/inputs.sha
+	@echo "$@"
+	@$(TOP_ENV) $(TOP_GRT_ENV) $(call lay_out,flow/common/global_route.tcl,$(TOP)/grt/grt.log)
+	@grep -E '^worst' $(TOP)/grt/grt.log
+
+$(TOP)/route/inputs.sha: $(TOP)/grt/pfp_top.odb FORCE
+	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/common/detail_route.tcl flow/common/supply_check.tcl,\
+	  $(TOP_ENV) $(TOP_ROUTE_ENV) $(TOOL_VERSIONS))
+
+$(TOP)/route/pfp_top.odb: $(TOP)/route/inputs.sha
+	@echo "$@"
+	@$(TOP_ENV) $(TOP_ROUTE_ENV) $(call lay_out,flow/common/detail_route.tcl,$(TOP)/route/route.log)
+	@if grep -q '^violation type' $(TOP)/reports/route.drc.rpt; then \
+	  echo "$$(grep -c '^violation type' $(TOP)/reports/route.drc.rpt) router DRC violations"; rm $@; exit 1; fi
+
+$(TOP)/final/inputs.sha: $(TOP)/route/pfp_top.odb FORCE
+	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/top/final.tcl,$(TOP_ENV) $(TOP_FINAL_ENV) $(TOOL_VERSIONS))
+
+$(TOP)/final/pfp_top.odb: $(TOP)/final/inputs.sha
+	@echo "$@"
+	@$(TOP_ENV) $(TOP_FINAL_ENV) $(call lay_out,flow/top/final.tcl,$(TOP)/final/final.log)
+
+$(TOP)/final/pfp_top.gds: $(TOP)/final/pfp_top.odb $(SLICE)/final/pfp_slice.gds flow/common/gds_merge.py
+	@echo "$@"
+	@$(call merge_gds,flow/common/gds_merge.py,$(TOP_GDS_ARGS),$(TOP)/final/gds.log)
+	@cat $(TOP)/final/gds.log
+
+$(TOP)/pictures/routed.png: $(TOP)/final/pfp_top.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)" DEF=$(TOP)/final/pfp_top.def PICTURE=$@ \
+	  $(call draw,flow/common/picture.tcl,$(TOP)/pictures/routed.log)
+
+# reports of each stage in each mode, at the slow and the fast corner
+TOP_MODES = func memtest shift
+top_stage_db = $(TOP)/$(if $(filter route,$(1)),final,$(1))/pfp_top.odb
+TOP_REPORT_STAGE_ENV_place = PARASITICS=placement
+TOP_REPORT_STAGE_ENV_cts = PARASITICS=placement CLOCK_TREE_BUILT=1
+TOP_REPORT_STAGE_ENV_grt = PARASITICS=global_routing CLOCK_TREE_BUILT=1
+TOP_REPORT_STAGE_ENV_route = PARASITICS=extracted SPEF=$(TOP)/final/pfp_top.spef CLOCK_TREE_BUILT=1
+
+define top_stage_report
+$(TOP)/reports/$(1).$(2).txt: $(call top_stage_db,$(1)) flow/common/stage_report.tcl flow/top/stage_report.tcl \
+  flow/top/clock_timing.tcl $(TOP_BACK_OPEN) $(TOP_SDC_DIR)/pfp_top.$(2).sdc
+	@$$(TOP_ENV) $$(TOP_CORNER_ENV) $$(TOP_REPORT_STAGE_ENV_$(1)) INPUT_DB=$$< SDC=$(TOP_SDC_DIR)/pfp_top.$(2).sdc \
+	  STAGE=$(1) MODE=$(2) REPORT_NAME=$(1).$(2) $$(call lay_out,flow/top/stage_report.tcl,$(TOP)/reports/$(1).$(2).log)
+	@$$(call check_constraints_log,$(TOP)/reports/$(1).$(2).log)
+endef
+$(foreach stage,place cts grt route,$(foreach mode,$(TOP_MODES),$(eval $(call top_stage_report,$(stage),$(mode)))))
+
+$(TOP)/reports/%.summary.txt: $(foreach mode,$(TOP_MODES),$(TOP)/reports/%.$(mode).txt) flow/common/stage_table.py
+	@python3 flow/common/stage_table.py --reports $(TOP)/reports --stage $* --modes $(TOP_MODES) > $@
+	@if [ -f $(TOP)/reports/$*.func.slices.txt ]; then echo; cat $(TOP)/reports/$*.func.slices.txt; fi >> $@
+	@cat $@
+# flat timing across the levels
+-include checks/flat_timing/flat_timing.mk
