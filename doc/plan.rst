@@ -397,7 +397,13 @@ Clocks, resets and modes
      - every scan flop while shifting
 
 In ``shift`` mode (``test_mode`` and ``scan_en`` 1) the test clock
-multiplexers drive both domains from ``scan_clk``. In ``memtest`` the
+multiplexers drive both domains from ``scan_clk``. The APB multiplexer's test
+input is the core multiplexer's output, so that while shifting the APB tree
+hangs on the core clock's trunk. Balanced with a delay line of its own from
+the pin, the APB tree matched the core registers at the slow corner but came
+65 ps early at the fast one, since cells and wires share the two paths'
+delays differently, and hold repair while shifting then lengthened the
+bridge's crossings past their functional bound. In ``memtest`` the
 controller owns the collars and ``core_clk`` runs at 900 MHz.
 
 ``rst_n`` and ``preset_n`` are synchronised in their own domains by two-stage
@@ -416,6 +422,15 @@ Scan
 by scan flops after the floorplan and stitched by location after a first
 global placement, with chain lengths at each level within 10% of each other.
 No chain ends on a synchronizer's first stage.
+
+Each slice's scan pins stand at the top's north edge over the channel east of
+the slice, beside the slice's own scan pins, because in the functional modes
+they keep a port's budget. The top's four chains each take a quarter of its
+flops by height and run east and back west as a loop, so that both ends lie
+at the west edge beside their pins. A chain's APB flops follow its first
+flop, and a lockup latch stands at each change between the core and the APB
+clock, so that the skew between the two trees cannot break hold while
+shifting.
 
 Floorplan
 ---------

@@ -172,6 +172,8 @@ module pfp_top
   logic        mbist_expect;
 
   // test clock multiplexers
+  // in test mode the APB domain takes the core clock, which is then the scan clock, so that both domains share the
+  // core clock's trunk while shifting and keep their skew alike at every corner
   pfp_clock_mux u_core_clock_mux (
     .clk_functional (clk),
     .clk_test       (scan_clk),
@@ -181,7 +183,7 @@ module pfp_top
 
   pfp_clock_mux u_apb_clock_mux (
     .clk_functional (pclk),
-    .clk_test       (scan_clk),
+    .clk_test       (core_clk),
     .select_test    (test_mode),
     .clk_out        (apb_clk)
   );
