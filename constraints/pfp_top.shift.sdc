@@ -23,15 +23,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 # scan chains
-set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # functional ports and resets, timed against the scan clock while shifting
 set functional_inputs [get_ports {rp*_desc_valid rp*_desc_data* ack*_valid ack*_tag* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* rst_n preset_n}]
-set_input_delay {*}$outside -max 5000 $functional_inputs
+set_input_delay {*}$outside -max 4000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set functional_outputs [get_ports {rp*_desc_ready rp*_tag* rp*_cpl* apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$outside -max 5000 $functional_outputs
+set_output_delay {*}$outside -max 4000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

@@ -94,4 +94,7 @@ Hold and the other modes
 
 The least port delay is 0 ps at both levels, which leaves the whole hold
 check to the level that receives the data. In the shift mode every port of the
-slice gets half of the 10 ns scan clock period on each side.
+slice gets half of the 10 ns scan clock period on each side. At the top,
+every port gets 4 ns on each side, which leaves 2 ns to the paths that test
+mode opens straight from a pin to a pin, such as ``preset_n`` through the
+reset bypass to ``apb_pready``.

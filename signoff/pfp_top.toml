@@ -51,6 +51,11 @@ from = ["rst_n", "preset_n"]
 reason = "asynchronous resets at the pins, each synchronised in its own domain"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from the APB clock's flops to the core clock's"
+
+[[allow]]
 what = "constant_output"
 names = ["rp*_cpl_status[1]"]
 reason = "completion status 2 and 3 are never sent, so the upper status bit is always 0"
@@ -71,9 +76,10 @@ modes = ["func", "memtest"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# every port while shifting, at half the scan clock's period on either side
+# every port while shifting, at 40% of the scan clock's period on either side, which leaves 2 ns to the paths that
+# test mode opens straight from a pin to a pin, such as preset_n through the reset bypass to apb_pready
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
