@@ -16,6 +16,7 @@ help:
 	@echo "own-checks-selftest   each own check seen to fail on a broken input"
 	@echo "bench            the testbench's runs on the RTL"
 	@echo "model            the protocol models"
+	@echo "signoff          both levels rebuilt to GDS, the sign-off command on each, and the own checks on the final layouts"
 	@echo "ci               what CI runs at every landing"
 	@echo "THREADS=$(THREADS) sets the threads of each run"
 
@@ -31,21 +32,44 @@ clean-slice:
 	rm -rf build/pfp_slice/synth build/pfp_slice/floorplan build/pfp_slice/pdn build/pfp_slice/scan \
 	  build/pfp_slice/place build/pfp_slice/reports build/pfp_slice/pictures build/pfp_slice/equivalence
 
-# what CI runs at every landing: the sign-off tool's function checks on both levels, the slice through placement
-# with its equivalence proof, the early constraint checks of both levels and the floorplan check's self-test; the
-# top's early check reads the slice's routed views, so the slice is routed too
+# what CI runs at every landing: the sign-off tool's function checks on both levels with coverage, the slice
+# through placement with its equivalence proof, the early constraint checks of both levels and the floorplan check's
+# self-test; the top's early check reads the slice's routed views, so the slice is routed too. The mutant draws
+# take about 25 minutes and run with the whole sign-off.
 CI_THREADS = 8
 SIGNOFF_RUN = signoff run -j $(CI_THREADS)
 
 .PHONY: ci
 ci:
 	signoff lock
-	$(SIGNOFF_RUN) signoff/pfp_top.toml --only lock,design,bench,mutants --out build/ci/pfp_top.function
-	$(SIGNOFF_RUN) signoff/pfp_slice.toml --only lock,design,bench,mutants --out build/ci/pfp_slice.function
+	$(SIGNOFF_RUN) signoff/pfp_top.toml --only lock,design,bench,coverage --out build/ci/pfp_top.function
+	$(SIGNOFF_RUN) signoff/pfp_slice.toml --only lock,design,bench,coverage --out build/ci/pfp_slice.function
 	$(MAKE) place-slice equivalence-slice floorplan-targets-selftest THREADS=$(CI_THREADS)
 	$(SIGNOFF_RUN) signoff/pfp_slice.toml --early build/pfp_slice/place/pfp_slice.def --out build/ci/pfp_slice.early
 	$(MAKE) route-slice views-slice synth-top THREADS=$(CI_THREADS)
 	$(SIGNOFF_RUN) signoff/pfp_top.toml --early build/pfp_top/synth/pfp_top.v --out build/ci/pfp_top.early
+
+# sign-off: both levels rebuilt to GDS, the sign-off command on each with the functional workload and, for the
+# drop, the memory-test workload, then the project's own checks on the final layouts. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_THREADS = 8
+SIGNOFF_WHOLE = signoff run -j $(SIGNOFF_THREADS)
+SIGNOFF_STEPS = "$(SIGNOFF_WHOLE) signoff/pfp_slice.toml" \
+  "$(SIGNOFF_WHOLE) signoff/pfp_slice.toml -D activity=memory_test --only ir --out build/signoff/pfp_slice.memory_test" \
+  "$(SIGNOFF_WHOLE) signoff/pfp_top.toml" \
+  "$(SIGNOFF_WHOLE) signoff/pfp_top.toml -D activity=memory_test --only ir --out build/signoff/pfp_top.memory_test" \
+  "$(MAKE) own-checks CHECK_LEVEL=slice CHECK_STAGE=final THREADS=$(SIGNOFF_THREADS)" \
+  "$(MAKE) own-checks CHECK_LEVEL=top CHECK_STAGE=final THREADS=$(SIGNOFF_THREADS)" \
+  "$(MAKE) four-state-reset THREADS=$(SIGNOFF_THREADS)" \
+  "$(MAKE) flat-timing THREADS=$(SIGNOFF_THREADS)"
+
+.PHONY: signoff
+signoff:
+	$(MAKE) route-slice views-slice route-top THREADS=$(SIGNOFF_THREADS)
+	@mkdir -p build/signoff
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; if ! bash -c "$$step"; then echo "== failed: $$step"; status=1; fi; \
+	done; exit $$status
 
 # the small pictures under runs/, which are committed: the slice routed and the top placed and routed
 .PHONY: runs-pictures
