@@ -79,9 +79,9 @@ vt-share-selftest: $(VT_SHARE_DEF)
 	@grep -E '^vt_share .*: FAIL, SLVT' $(CHECK_BROKEN)/vt_share.out
 	@echo "the SLVT share failed the layout of SLVT cells, as it should"
 
-# delay that the collars add to the macro inputs, always in the slice
+# delay that the collars add to the macro inputs, always in the slice, on the extracted parasitics once routed
 COLLAR_DEF = $(SLICE)/$(CHECK_STAGE)/pfp_slice.def
-COLLAR_SPEF =
+COLLAR_SPEF = $(if $(filter final,$(CHECK_STAGE)),$(SLICE)/final/pfp_slice.spef)
 COLLAR_WORK = build/own_checks/slice/collar_delay
 
 collar-delay: $(COLLAR_DEF) $(COLLAR_SPEF)
@@ -108,8 +108,10 @@ collar-delay-selftest: $(COLLAR_DEF)
 	@grep -E '^collar_delay .*: FAIL, worst [0-9.]+ ps at u_collar_2\.u_ram\.u_macro/wdata_in\[0\],' $(CHECK_BROKEN)/collar_delay.out
 	@echo "the collar delay failed the moved gate as the worst, as it should"
 
-# outline of the floorplan
-OUTLINE_DEF = build/$(CHECK_DESIGN)/floorplan/$(CHECK_DESIGN).def
+# outline of the slice's starting floorplan, and of the top at the stage under check
+OUTLINE_DEF_slice = $(SLICE)/floorplan/pfp_slice.def
+OUTLINE_DEF_top = $(CHECK_LAYOUT).def
+OUTLINE_DEF = $(OUTLINE_DEF_$(CHECK_LEVEL))
 
 outline: $(OUTLINE_DEF)
 	@mkdir -p $(CHECK_WORK)

@@ -34,21 +34,31 @@ Checks
      - the slice's utilisation at the starting floorplan, and the top's channels between slices and die aspect ratio
      - 54% within 1 point at the slice, channels of at most 12 um and an aspect ratio of 5 within 0.5 at the top
      - ``outline``
+   * - Flat timing
+     - setup and hold of the routed top with the eight routed slices in place, in every mode at SS and FF
+     - no negative slack, and parasitics on every net that has a load
+     - ``flat-timing``
 
-``make own-checks`` runs all four. Each target has a self-test, named
+``make own-checks`` runs the first four. Each target has a self-test, named
 ``scan-shift-selftest`` and so on, that gives the check a broken input in
 ``build/own_checks/selftest`` and passes only when the check fails on it.
-``make own-checks-selftest`` runs the four self-tests.
+``make own-checks-selftest`` runs the four self-tests. The flat timing reads
+the final layouts of both levels and runs on its own, with its self-test
+``flat-timing-selftest``.
 
 Running
 -------
 
 The checks read the placed slice by default. ``CHECK_LEVEL=top`` selects the
 top, and ``CHECK_STAGE`` the stage folder whose netlist and DEF are read, such
-as ``route`` once the routed layouts exist. The collar delay always reads the
-slice, with wires estimated from the placement, or with the extracted
-parasitics of the file that ``COLLAR_SPEF`` names. Reports go to
-``build/own_checks/<level>``.
+as ``final`` once the routed layouts exist. At the top, the scan shift reads
+the slice's netlist of the same stage. The final netlists leave out taps and
+fillers, and the final DEFs hold them, where the SLVT share and the outline
+skip them. The collar delay always reads the slice. It estimates wires from
+the placement, and at the final stage it reads the extracted parasitics of the
+routed slice, unless ``COLLAR_SPEF`` names another file. The outline reads the
+slice's starting floorplan at every stage, and the top's layout of the stage
+under check. Reports go to ``build/own_checks/<level>``.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +73,7 @@ parasitics of the file that ``COLLAR_SPEF`` names. Reports go to
      - ``place``
      - stage folder of the netlist and DEF
    * - ``COLLAR_SPEF``
-     - empty
+     - the routed slice's at ``final``, else empty
      - extracted parasitics of the slice
    * - ``THREADS``
      - 4
@@ -105,8 +115,10 @@ three thresholds, the macros' Liberty and the slice's functional constraints.
 The derates are removed, because the update loop's budget counts them in a
 step of their own. Clock pins, pins tied to a constant, such as the stream
 banks' write masks, and bits whose functional input is a constant are left
-out and counted. A macro input that is driven by anything else than its
-collar's last gate is a miss.
+out and counted. A functional input counts as constant also when buffers
+stand between it and its tie cell. A macro input that is driven by anything
+else than its collar's last gate is a miss. The result line gives the worst and
+the median pin.
 
 Outline
 -------
@@ -115,3 +127,43 @@ The slice's utilisation is the area of its cells and macros, without taps,
 over the core, which is the box around the rows of the floorplan. At the top,
 the channel between two neighbouring slices is the gap between their
 outlines, and the slices must stand in one row.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the routed top with the slice's final netlist in
+place of each of the eight instances. Each mode and corner runs in a session
+of its own, so that the slow and the fast corner never mix. A session reads
+the cells of its corner and the macros' typical view, links both netlists,
+reads the top's parasitics and then the slice's for each instance under its
+path. It reads the top's constraints of the mode after the clock tree, with
+the clocks propagated, and the macro derates that the slice's constraints
+set. The port budgets then count from the mean clock arrival over every
+register of the chip, the slices' included. A second session times the slice
+alone under its own constraints of the mode. Each session takes under half a
+minute at four threads.
+
+The check fails on any negative slack, setup or hold, on a missing input, on
+a cell without a Liberty view, and on a driver without parasitics whose net
+has a load. Drivers on nets without a load, such as the unused carry outputs
+of full adders, have no parasitics in the extracted files and are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/pfp_top/flat_timing``
+     - Contents
+   * - ``summary.txt``
+     - worst and total negative slack of each mode and corner, the worst
+       paths between registers, and the worst paths inside one slice
+       against the same paths in the slice alone
+   * - ``MODE.CORNER.setup.txt``, ``MODE.CORNER.hold.txt``
+     - the five worst paths of each path group
+   * - ``MODE.CORNER.annotation.txt``
+     - the drivers without parasitics
+   * - ``slice/``
+     - the same files for the slice alone
+
+The self-test cuts the core clock to 700 ps, leaves ``u_slice_7`` without
+parasitics, and names a missing parasitics file. It passes only when the
+check fails on each of the three.

@@ -1,4 +1,5 @@
 import argparse
+import statistics
 import sys
 from collections import defaultdict
 
@@ -56,7 +57,9 @@ def main():
     for miss in misses:
         print(f"miss: {miss}")
     worst, pin, _ = measured[0]
-    figure = f"worst {worst:.1f} ps at {pin}, {len(over)} of {len(measured)} pins over {arguments.limit:g} ps"
+    median = statistics.median(entry[0] for entry in measured)
+    figure = f"worst {worst:.1f} ps at {pin}, median {median:.1f} ps, {len(over)} of {len(measured)} pins over " \
+             f"{arguments.limit:g} ps"
     if misses:
         return fail(figure)
     print(f"{arguments.name}: PASS, {figure}")

@@ -41,6 +41,30 @@ proc added_delay {from to transition} {
   return [list [expr {$last - $start}] $stages]
 }
 
+# whether a net is driven by a tie cell, directly or through cells of one input
+proc tied {net} {
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    if {[string match $::env(TIE_CELLS) [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set table [open $::env(TABLE) w]
 set measured 0
@@ -85,17 +109,8 @@ foreach macro [$block getInsts] {
       continue
     }
 
-    # a functional input tied to a constant has no path to time
-    set leg_net [[[$block findInst $leg] findITerm A] getNet]
-    set constant 0
-    if {$leg_net ne "NULL"} {
-      foreach other [$leg_net getITerms] {
-        if {[$other isOutputSignal] && [string match $::env(TIE_CELLS) [[[$other getInst] getMaster] getName]]} {
-          set constant 1
-        }
-      }
-    }
-    if {$constant} {
+    # a functional input tied to a constant has no path to time, also behind the buffers that repair put after the tie
+    if {[tied [[[$block findInst $leg] findITerm A] getNet]]} {
       puts $table "constant $pin $driver_name"
       continue
     }
