@@ -28,10 +28,15 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# functional ports and resets, timed against the scan clock while shifting
-set functional_inputs [get_ports {rp*_desc_valid rp*_desc_data* ack*_valid ack*_tag* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* rst_n preset_n}]
+# functional ports, timed against the scan clock while shifting
+set functional_inputs [get_ports {rp*_desc_valid rp*_desc_data* ack*_valid ack*_tag* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay {*}$outside -max 4000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set functional_outputs [get_ports {rp*_desc_ready rp*_tag* rp*_cpl* apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$outside -max 4000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
+
+# the resets stay asynchronous while shifting, and the tester holds them still, so each is bounded by one scan
+# period and has no hold check
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
+set_false_path -hold -from [get_ports {rst_n preset_n}]
