@@ -98,3 +98,37 @@ Second review
      - An APB read is sampling the core's read data when a core reset alone clears it, so the read returns a mix of old and cleared bits. A short reset that ends before the bridge drops its request makes the core serve the request twice, and the second acknowledge ends the next access early.
      - The core-side acknowledge and read data are outside the core reset; only a low request clears the acknowledge. Requests wait for the end of a core reset; new requests wait for the acknowledge to be low. Both single-domain resets are specified.
      - bench ``core_reset`` (APB access across a core reset, served once) and ``apb_reset``
+
+Review of the test clock change
+-------------------------------
+
+The APB multiplexer's test input was moved from the ``scan_clk`` pin to the
+core multiplexer's output after the top's first routed trial, and lockup
+latches were added where the top's chains change clock. The change was
+reviewed in the same way, against the statement of work and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - medium
+     - Without case analysis on ``test_mode`` in the functional modes, the core clock reaches every APB register through the test input, and the bridge's crossings are timed and hold-repaired as 900 MHz paths.
+     - None needed: the functional and memory-test constraints hold ``test_mode`` at 0 by case analysis, which stops the core clock at the multiplexer.
+     - sign-off timing and crossings of the top in ``func`` and ``memtest``
+   * - T2
+     - medium
+     - In the RTL alone the test input is the core tree's root, so the APB tree must match the whole core insertion delay with cells that scale differently over corners; in capture (``test_mode`` 1, ``scan_en`` 0) the bridge's crossings then see that skew.
+     - The layout hangs the test input on the run west of the core trunk, ahead of the tap's own buffer, and sets the APB tree's delay buffers for the smaller worst skew at SS and FF. Capture is not one of the three timed modes; the skew is reported by the clock tree stage.
+     - the top's clock tree report (APB registers against core registers at SS and FF); flat timing in ``shift``
+   * - T3
+     - low
+     - ``test_mode`` falls while ``clk`` and ``pclk`` run; the and-or multiplexer can pass a runt pulse, which now reaches both trees.
+     - The interface specification requires ``test_mode`` to change only under both resets, held 8 cycles of their own clocks after it falls.
+     - interface specification, section Modes
+

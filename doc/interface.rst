@@ -422,7 +422,11 @@ Modes
      - ``scan_clk`` drives both domains
 
 While ``test_mode`` is 1 every macro input is held at 0, so no macro is
-written, and every macro output is seen as 0.
+written, and every macro output is seen as 0. Both domains run on
+``scan_clk`` whenever ``test_mode`` is 1, in shift and in capture alike. The
+test clock multiplexers are not glitch-free, so ``test_mode`` changes only
+while ``rst_n`` and ``preset_n`` are asserted, and both resets stay asserted
+for at least 8 cycles of their own clocks after it falls.
 
 Memory test
 -----------

@@ -396,8 +396,8 @@ Clocks, resets and modes
      - 10 ns
      - every scan flop while shifting
 
-In ``shift`` mode (``test_mode`` and ``scan_en`` 1) the test clock
-multiplexers drive both domains from ``scan_clk``. The APB multiplexer's test
+With ``test_mode`` 1, in shift and in capture, the test clock multiplexers
+drive both domains from ``scan_clk``. The APB multiplexer's test
 input is the core multiplexer's output, so that while shifting the APB tree
 hangs on the core clock's trunk. Balanced with a delay line of its own from
 the pin, the APB tree matched the core registers at the slow corner but came
