@@ -45,7 +45,7 @@ TOP_PORT_GROUP_SLICES = 2 3 4 5
 TOP_FLOORPLAN_ENV = NETLIST=$(TOP)/synth/pfp_top.v OUTPUT=$(TOP)/floorplan/pfp_top LEVEL_FLOORPLAN_TCL=flow/top/floorplan.tcl \
   $(TOP_OUTLINE_ENV) MACRO_HALO=$(TOP_MACRO_HALO) MACRO_ROWS_HALO=$(TOP_MACRO_HALO) \
   PIN_LAYER_VERTICAL=M5 PIN_LAYER_HORIZONTAL=M4 PIN_EDGE_MARGIN=3 PORT_GROUP_SLICES="$(TOP_PORT_GROUP_SLICES)" ACK_PIN_SPAN=20 \
-  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 DONT_TOUCH_CELLS="u_*_clock_mux.* *"
+  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 DONT_TOUCH_CELLS="u_*_clock_mux.* * u_*_reset_sync.u_* *"
 
 # power grid
 # each strap is width, spacing, pitch and offset in microns. The M6 straps stand 10.8 um apart, twice the pitch of

@@ -6,6 +6,7 @@ module pfp_reset_sync (
 );
 
   logic [1:0] stage_q;
+  logic       select_functional;
 
   // asynchronous assertion and synchronous release, in two flops kept out of scan
   always_ff @(posedge clk or negedge async_rst_n) begin
@@ -16,6 +17,19 @@ module pfp_reset_sync (
     end
   end
 
-  assign rst_n = test_mode ? async_rst_n : stage_q[1];
+  // test bypass, kept as one and-or cell, so that test_mode held at 0 cuts the pin off in the functional modes and
+  // synthesis cannot fold the pin into the logic that the reset gates
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A (test_mode),
+    .Y (select_functional)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (async_rst_n),
+    .A2 (test_mode),
+    .B1 (stage_q[1]),
+    .B2 (select_functional),
+    .Y  (rst_n)
+  );
 
 endmodule
