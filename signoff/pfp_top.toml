@@ -50,15 +50,50 @@ scheme = "reset"
 from = ["rst_n", "preset_n"]
 reason = "asynchronous resets at the pins, each synchronised in its own domain"
 
+# the APB bridge's four-phase handshake: the request and the acknowledge are each synchronised into the other
+# domain, and the address, write data and read data are held still while the synchronised request or acknowledge
+# that selects them is high
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_q", "u_apb_bridge.ack_q"]
+reason = "the handshake's request and acknowledge, each through two flops in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+reason = "the core domain's reset state, which holds pready low in the APB domain, through two flops there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_wdata", "u_apb_bridge.access_word", "u_apb_bridge.access_write"]
+reason = "held by the APB side from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.rdata_q", "u_apb_bridge.error_q"]
+reason = "held by the core side from before the acknowledge rises until the request falls"
+
+# the slice drives bit 1 of each completion status as a constant 0, since status 2 and 3 are never sent, so its
+# timing view has no arc for that pin and the pin looks asynchronous
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.cpl_status"]
+reason = "a constant 0 from every slice, with no arc in the slice's timing view"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from the APB clock's flops to the core clock's"
 
 [[allow]]
-what = "constant_output"
-names = ["rp*_cpl_status[1]"]
-reason = "completion status 2 and 3 are never sent, so the upper status bit is always 0"
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, and the byte address's bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable bit above bit 15: MBIST_TIMEOUT holds bits 15:0 and CONTROL bits 1:0"
 
 # the activity that gives power and IR drop: the bench's workload run, or its memory-test run as a second variant
 # (-D activity=memory_test)
