@@ -253,11 +253,15 @@ SLICE_VIEW_LIBS_ff = $(FAST_LIBS)
 views-slice: $(SLICE_VIEWS_FINAL).lef $(SLICE_VIEWS_FINAL).v \
   $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS_FINAL)_$(corner).lib)
 
-$(SLICE_VIEWS_FINAL).lef: $(SLICE)/final/pfp_slice.odb flow/common/abstract.tcl
+# the abstract closes each layer 23 nm past the outline, over the pins on the edges, which the level above could
+# then reach only by vias from above and which its router and checks read as shorts there, so the view's
+# obstructions are cut back to the outline
+$(SLICE_VIEWS_FINAL).lef: $(SLICE)/final/pfp_slice.odb flow/common/abstract.tcl flow/common/clip_abstract.py
 	@echo "$@"
 	@mkdir -p $(@D)
-	@$(SLICE_ENV) INPUT_DB=$< CLOCK_TREE_BUILT=1 VIEW_LEF=$@ SUPPLY_PIN_LAYER=M5 \
+	@$(SLICE_ENV) INPUT_DB=$< CLOCK_TREE_BUILT=1 VIEW_LEF=$(SLICE_VIEWS_FINAL).unclipped.lef SUPPLY_PIN_LAYER=M5 \
 	  $(call lay_out,flow/common/abstract.tcl,$(SLICE_VIEWS_FINAL).lef.log)
+	@python3 flow/common/clip_abstract.py $(SLICE_VIEWS_FINAL).unclipped.lef $@
 
 $(SLICE_VIEWS_FINAL).v: $(SLICE)/final/pfp_slice.odb
 	@mkdir -p $(@D)

@@ -6,19 +6,13 @@ TOP_SDC ?= $(TOP_SDC_DIR)/pfp_top.func.sdc
 
 # slice views
 # the top sees the routed slice through its abstract, its timing model at the slow corner and, from the clock tree
-# on, at the fast corner too, all written by the slice's flow. The abstract closes the slice's layers 23 nm past its
-# outline, over the pins on its edges, which the router could then reach only by vias from above, leaving about a
-# thousand shorts there, so the top reads a copy with the obstructions cut back to the outline.
-SLICE_LEF = $(TOP)/views/pfp_slice_routed.lef
+# on, at the fast corner too, all written by the slice's flow
+SLICE_LEF = $(SLICE_VIEWS_FINAL).lef
 SLICE_LIB = $(SLICE_VIEWS_FINAL)_ss.lib
 SLICE_FAST_LIB = $(SLICE_VIEWS_FINAL)_ff.lib
 
 .PHONY: slice-views
-slice-views: views-slice $(SLICE_LEF)
-
-$(SLICE_LEF): $(SLICE_VIEWS_FINAL).lef flow/top/clip_abstract.py
-	@mkdir -p $(@D)
-	python3 flow/top/clip_abstract.py $< $@
+slice-views: views-slice
 
 TOP_ENV = DESIGN=pfp_top SDC=$(TOP_SDC) DONT_USE="$(TOP_DONT_USE)" REPORTS=$(TOP)/reports \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_SIGNAL_LAYER) $(KIT_ENV) \
@@ -166,7 +160,7 @@ $(TOP)/pictures/placed.png: $(TOP)/place/pfp_top.odb flow/common/picture.tcl
 	  $(call draw,flow/common/picture.tcl,$(TOP)/pictures/placed.log)
 
 clean-top:
-	rm -rf $(TOP)/views $(TOP)/synth $(TOP)/floorplan $(TOP)/pdn $(TOP)/scan $(TOP)/fences $(TOP)/place $(TOP)/cts \
+	rm -rf $(TOP)/synth $(TOP)/floorplan $(TOP)/pdn $(TOP)/scan $(TOP)/fences $(TOP)/place $(TOP)/cts \
 	  $(TOP)/grt $(TOP)/route $(TOP)/final $(TOP)/reports $(TOP)/pictures $(TOP)/flat_timing
 
 # floorplan and scan targets of the placed top

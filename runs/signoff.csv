@@ -1,0 +1,18 @@
+name,figure,value
+pfp_slice,bench_flush_latency_max,11
+pfp_slice,bench_grant_latency_max,9
+pfp_slice,bench_mbist_cycles,1451
+pfp_slice,bench_single_stream_rate,0.5
+pfp_slice,bench_write_rate,2.0001
+pfp_slice,cell_area_um2,2869.88
+pfp_slice,core_area_um2,6886.86
+pfp_slice,die_area_um2,6886.86
+pfp_slice,excepted_endpoints,0
+pfp_slice,exceptions,4
+pfp_slice,hold_slack_ns,0.008746
+pfp_slice,period_ns,1.111
+pfp_slice,power_mw,38.7301
+pfp_slice,setup_slack_ns,0.038931
+pfp_slice,synth_cells,18754
+pfp_slice,timed_endpoints,23379
+pfp_slice,wire_length_um,134196
