@@ -54,6 +54,26 @@ Fixes and figures
 With sharp edges at both gates the pin gate's rising output into the macro
 pin still takes 28 to 32 ps at 0.63 V, and the leg 8 to 10 ps, so the pair
 stays 2 to 5 ps over the limit. The update loop lost 2 ps at placement to
-the feeds. The target stays open in signoff/pending with the best figure,
-39.9 ps worst and 37.6 ps median, and has not yet been measured on the routed
-slice with extracted parasitics.
+the feeds. The target stays open in signoff/pending.
+
+Routed slice
+------------
+
+On the routed slice of commit ffec7ad, with its extracted parasitics, the
+check read 45.2 ps worst and 37.3 ps median, with 408 of 410 pins over
+35 ps. The worst pin, ``u_collar_3.u_ram.u_macro/wdata_in[52]``, has no feed
+buffer left: the timing repair after the clock tree rebuilt the logic ahead
+of the leg and took the feed with it, so an OAI21xp33 drives the leg with a
+98 ps edge::
+
+   remap4885/Y (OAI21xp33_ASAP7_75t_R)                          97.8 ps slew  67.1 ps
+   u_collar_3.u_write_data_mux.g_bit[52].u_leg/Y (NAND2x1p5 SLVT)              30.2 ps
+   u_collar_3.u_write_data_mux.g_bit[52].u_pin/Y (NAND2x2 SLVT)               14.3 ps
+
+Keeping the feeds as built would bring the worst pins back towards the placed
+figure, which still misses by about 5 ps. The Liberty tables give the bound
+of the structure: with 20 ps edges, the NAND2x2 SLVT pin gate rises in
+24 ps into 6 fF and the NAND2x1p5 leg in 16 ps into 2 fF, 40 ps together. An
+AOI22x1 SLVT with an INVx4 SLVT at the pin reads about 33 ps from the same
+tables, within 2 ps of the limit once the 5% derate and the wire are added;
+it has not been tried.
