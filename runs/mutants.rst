@@ -3,7 +3,9 @@ logic, and the bench's twelve runs must catch 26 and 14 of them. The slice's
 draw (its RTL, simulated in the top's bench with the mutant in every slice)
 was first measured in its second whole sign-off run on commit ad37c15, and
 again with ``--only design,bench,mutants`` after the limits and tag-row runs
-were sharpened (b691b2f). The top's draw mutates single instances.
+were sharpened (b691b2f). The top's draw mutates single instances. Both
+draws were measured again on the RTL of 4778c9b, which is that of b691b2f,
+after the ack-errors run was given a repeated ack for every tag.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +25,14 @@ were sharpened (b691b2f). The top's draw mutates single instances.
    * - top
      - b691b2f
      - 23 of 30 (bar 26), open
+     - passed
+   * - slice
+     - 4778c9b
+     - 26 of 30, passed
+     - passed
+   * - top
+     - 4778c9b
+     - 24 of 30 (bar 26), open
      - passed
 
 The slice's first survivors and what took them:
@@ -56,16 +66,47 @@ malformed descriptors and floods one slice from all four ports, and the
 tag-row run holds each lane of a row while the other three are rewritten for
 another stream. The other four still survive.
 
-Survivors of the top's general draw at b691b2f, each still owed a sharper
-test:
+The top's general draw at b691b2f left seven survivors. The ack-errors run
+now takes the first of them. It acknowledges every tag of every slice once on
+each ack port, in two rounds, and then sends each ack again, which the slice
+must drop and log. With the mutant, the ack0 ack of tag 0x76 in slice 5 also
+clears the granted bit of tag 0x77, so the fabric's ack for tag 0x77 is
+dropped and shows in ``ACK_ERROR``. The other six change nothing that the
+interface specification defines, or nothing that the bench can produce.
+Each was also simulated in all twelve runs, and no printed line differed from
+the run without a mutant except where the table says so.
 
-* ``pfp_tag_tracker.sv:86`` in slice 5, bit 0 of the ack0 tag compare in the
-  granted check;
-* ``pfp_slice.sv:134`` in slice 5, bit 3 of the registered memory-test address;
-* ``pfp_round_robin.sv:18`` in slice 1, the ack picker's rotation;
-* ``pfp_ingress.sv:140`` in port 1, the ingress idle term under reset;
-* ``pfp_record_prepare.sv:16`` in slice 1, bit 10 of an incremented count,
-  above the 256 that the tags allow;
-* ``pfp_tag_collar.sv:104`` in slice 6, the clearing data of the tag table;
-* ``pfp_reset_sync.sv:19``, the test-mode bypass of the APB acknowledge
-  synchronizer's reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run sees it
+   * - ``pfp_slice.sv:134`` in slice 5, bit 3 of the registered memory-test
+       address inverted
+     - The collars use the inverted address for reads, writes and the logged
+       failing row alike, so the March visits the rows in another order and
+       logs the row that failed. With one stuck cell the result is the same.
+       Two failing rows in one macro that differ in bit 3 would show another
+       first failing address, but the macro models' fault hook holds one cell.
+   * - ``pfp_round_robin.sv:18`` in slice 1, bit 2 of ``last`` inverted in the
+       compare for picker request 248
+     - Equivalent. ``248 > last`` depends only on bits 7:3 of ``last``.
+   * - ``pfp_ingress.sv:140`` in port 1, the ingress idle flag held at 1
+     - The memory-test controller still needs 16 idle cycles of the crossbar
+       stages and the slices. A descriptor leaves the ingress within two
+       cycles unless a budget holds it, and a missing budget keeps its slice
+       busy. ``MBIST_CYCLES`` read the same in every run.
+   * - ``pfp_record_prepare.sv:16`` in slice 1, bit 10 of the incremented count
+       of slot 2 stuck at 0
+     - Unreachable. A count never exceeds 256, the tags of a slice, so bit 10
+       of the count plus one is always 0.
+   * - ``pfp_tag_collar.sv:104`` in slice 6, the clearing data of the tag table
+     - The initialiser then writes the update stage's record instead of zeros.
+       Only acked tags are picked, and the grant of a tag writes its lane
+       before it can be acked, so no lane is read before it is written.
+   * - ``pfp_reset_sync.sv:19``, the APB reset synchronizer bypassed
+     - The bridge leaves the APB reset at the rise of ``preset_n`` instead of
+       two ``pclk`` edges later. In simulation that only removes wait states
+       after an APB reset, which the interface specification does not bound.
+       The apb-reset run ended 54 core cycles sooner and passed.

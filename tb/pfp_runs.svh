@@ -687,8 +687,10 @@
     pfp_request other;
     pfp_request again;
     pfp_request flush;
+    pfp_request held[$];
+    logic [15:0] owners[SLICES][PORTS];
     longint at;
-    watchdog_edges = 14000;
+    watchdog_edges = 20000;
     fabric.hold = 1'b1;
     scoreboard.flush_limit = 200;
 
@@ -808,6 +810,38 @@
     fabric.place(1, {3'd0, 2'd0, 6'd63}, edge_index + 2);
     fabric.place(0, {3'd7, 2'd2, 6'd1}, edge_index + 3);
     check_error_registers();
+
+    // every tag acknowledged on ack0 in one round and on ack1 in the other, then repeated on the other port
+    for (int round = 0; round < 2; round++) begin
+      clear_errors();
+      held.delete();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          owners[slice][port] = new_requester(slice);
+        end
+      end
+      for (int index = 0; index < TAGS_PER_PORT; index++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          for (int port = 0; port < PORTS; port++) begin
+            held.push_back(send(port, OPCODE_WRITE, owners[slice][port]));
+          end
+        end
+      end
+      wait_all_granted(held, 3000);
+      foreach (held[position]) begin
+        fabric.ack_write(held[position], (position + round) % 2, edge_index + 1 + position / 2);
+      end
+      wait_quiet(3000);
+      at = edge_index + 2;
+      foreach (held[position]) begin
+        fabric.place((position + round + 1) % 2, 11'(held[position].tag), at + position / 2);
+      end
+      wait_edges(held.size() / 2 + 4);
+      if (scoreboard.ack_error_count != TAGS) begin
+        fail($sformatf("bench: %0d repeated acks counted, expected %0d", scoreboard.ack_error_count, TAGS));
+      end
+      check_error_registers();
+    end
 
     // the count saturates
     clear_errors();
