@@ -32,6 +32,29 @@ def kinds_of(cells, scan_in_pin, scan_enable_pin):
             if table in ([0, 1], [1, 0]):
                 kinds[name] = ("through", inputs[0], {outputs[0]: table == [1, 0]})
             continue
+        latches = [state for state in cell.states if state["kind"] == "latch"]
+        if len(latches) == 1 and len(cell.states) == 1:
+            data = liberty.parse_function(latches[0]["data_in"])
+            sources = sorted(liberty.names_in(data))
+            if len(sources) == 1 and "clear" not in latches[0] and "preset" not in latches[0]:
+                # a lockup latch passes its data on within the same shift cycle, and the simulation times it
+                variables = latches[0]["variables"]
+                inversions = {}
+                for pin in outputs:
+                    tree = liberty.parse_function(cell.output_function(pin))
+                    table = []
+                    for value in (0, 1):
+                        assignment = {variables[0]: value}
+                        if len(variables) > 1:
+                            assignment[variables[1]] = 1 - value
+                        table.append(liberty.evaluate(tree, assignment))
+                    if table in ([0, 1], [1, 0]):
+                        inversions[pin] = table == [1, 0]
+                data_table = [liberty.evaluate(data, {sources[0]: value}) for value in (0, 1)]
+                if inversions and data_table in ([0, 1], [1, 0]):
+                    kinds[name] = ("through", sources[0],
+                                   {pin: inverts ^ (data_table == [1, 0]) for pin, inverts in inversions.items()})
+            continue
         flops = [state for state in cell.states if state["kind"] == "ff"]
         if len(flops) != 1 or len(cell.states) != 1 or scan_in_pin not in inputs or scan_enable_pin not in inputs:
             continue
