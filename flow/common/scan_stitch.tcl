@@ -81,10 +81,32 @@ proc clock_root {inst} {
   }
   error "no clock root found for [$inst getName]"
 }
+# a flop that must not end a chain launches no lockup latch either, so it moves away from the end of its run
+proc avoided {inst} {
+  foreach pattern $::env(SCAN_AVOID_LAST) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc clear_end {run} {
+  for {set index [expr {[llength $run] - 1}]} {$index >= 0} {incr index -1} {
+    if {![avoided [lindex $run $index]]} {
+      return [concat [lreplace $run $index $index] [list [lindex $run $index]]]
+    }
+  }
+  return $run
+}
 if {[info exists ::env(SCAN_CLOCK_ROOTS)]} {
   set chain_members [lmap members $chain_members {
     set main [lmap inst $members { expr {[clock_root $inst] == 0 ? $inst : [continue]} }]
     set others [lmap inst $members { expr {[clock_root $inst] != 0 ? $inst : [continue]} }]
+    if {[llength $others]} {
+      set head [lindex [clear_end [lreverse $main]] end]
+      set main [concat [list $head] [lsearch -all -inline -not -exact $main $head]]
+      set others [clear_end $others]
+    }
     concat [lrange $main 0 0] $others [lrange $main 1 end]
   }]
 }
