@@ -160,7 +160,7 @@ $(TOP)/pictures/placed.png: $(TOP)/place/pfp_top.odb flow/common/picture.tcl
 	  $(call draw,flow/common/picture.tcl,$(TOP)/pictures/placed.log)
 
 clean-top:
-	rm -rf $(TOP)/synth $(TOP)/floorplan $(TOP)/pdn $(TOP)/scan $(TOP)/fences $(TOP)/place $(TOP)/cts \
+	rm -rf $(TOP)/synth $(TOP)/floorplan $(TOP)/pdn $(TOP)/scan $(TOP)/fences $(TOP)/place $(TOP)/cts $(TOP)/eco \
 	  $(TOP)/grt $(TOP)/route $(TOP)/final $(TOP)/reports $(TOP)/pictures $(TOP)/flat_timing
 
 # floorplan and scan targets of the placed top
@@ -211,8 +211,15 @@ TOP_ROUTE_ENV = INPUT_DB=$(TOP)/grt/pfp_top.odb OUTPUT=$(TOP)/route/pfp_top $(TO
   FILL_CELLS="$(TOP_FILL_CELLS)" ROUTE_DRC_REPORT=$(TOP)/reports/route.drc.rpt \
   ANTENNA_REPORT=$(TOP)/reports/route.antenna.rpt
 
+# ECO on the routed layout: the few nets whose routed wires break a slew or load limit get a stronger driver, or a
+# buffer beside it, on the extracted wires, and only the nets of the changed cells are routed again. The electrical
+# repair at global routing is left out (above), and a whole repair here, which also sharpens every edge into the
+# slices, added 1,031 cells and left the router about 60 violations after an hour.
+TOP_ECO_ENV = INPUT_DB=$(TOP)/route/pfp_top.odb OUTPUT=$(TOP)/eco/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
+  ECO_BUFFER=BUFx6f_ASAP7_75t_R FILL_CELLS="$(TOP_FILL_CELLS)" ROUTE_DRC_REPORT=$(TOP)/reports/eco.drc.rpt
+
 # final layout, netlist and parasitics, which sign-off and the flat timing read
-TOP_FINAL_ENV = INPUT_DB=$(TOP)/route/pfp_top.odb OUTPUT=$(TOP)/final/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
+TOP_FINAL_ENV = INPUT_DB=$(TOP)/eco/pfp_top.odb OUTPUT=$(TOP)/final/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
   TAP_CELL=TAPCELL_ASAP7_75t_R FILL_CELLS="$(TOP_FILL_CELLS)"
 
 # GDS from the final DEF, the kit's cell layouts and the slice's own GDS, which brings its routing and cells. The
@@ -255,7 +262,18 @@ $(TOP)/route/pfp_top.odb: $(TOP)/route/inputs.sha
 	@if grep -q '^violation type' $(TOP)/reports/route.drc.rpt; then \
 	  echo "$$(grep -c '^violation type' $(TOP)/reports/route.drc.rpt) router DRC violations"; rm $@; exit 1; fi
 
-$(TOP)/final/inputs.sha: $(TOP)/route/pfp_top.odb FORCE
+$(TOP)/eco/inputs.sha: $(TOP)/route/pfp_top.odb FORCE
+	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/top/eco.tcl flow/common/supply_check.tcl,\
+	  $(TOP_ENV) $(TOP_ECO_ENV) $(TOOL_VERSIONS))
+
+$(TOP)/eco/pfp_top.odb: $(TOP)/eco/inputs.sha
+	@echo "$@"
+	@$(TOP_ENV) $(TOP_ECO_ENV) $(call lay_out,flow/top/eco.tcl,$(TOP)/eco/eco.log)
+	@grep -E '^eco:' $(TOP)/eco/eco.log
+	@if grep -q '^violation type' $(TOP)/reports/eco.drc.rpt; then \
+	  echo "$$(grep -c '^violation type' $(TOP)/reports/eco.drc.rpt) router DRC violations after the ECO"; rm $@; exit 1; fi
+
+$(TOP)/final/inputs.sha: $(TOP)/eco/pfp_top.odb FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/top/final.tcl,$(TOP_ENV) $(TOP_FINAL_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/final/pfp_top.odb: $(TOP)/final/inputs.sha

@@ -1,0 +1,119 @@
+source [file join [file dirname [info script]] .. common open.tcl]
+set_propagated_clock [all_clocks]
+
+# extracted wires of the routed layout at each corner
+file mkdir [file dirname $::env(OUTPUT)]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUTPUT).routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OUTPUT).routed.spef
+}
+
+# pins whose slew or load breaks a limit on the routed wires, at any corner
+proc limit_misses {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    with_output_to_variable text { report_check_types -scenes $corner -max_slew -max_capacitance -violators -digits 4 }
+    puts $text
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+        if {$pin ni $pins} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# the driver of each such net takes the strongest cell of its kind and threshold, or a buffer beside it, and the
+# nets of the cells that changed are routed again; the rest of the layout stays as routed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set misses [limit_misses]
+puts "eco: [llength $misses] pins over a slew or load limit"
+remove_fillers
+global_route -start_incremental
+set nets {}
+foreach name $misses {
+  set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+  if {[get_full_name $net] ni [lmap known $nets {get_full_name $known}]} {
+    lappend nets $net
+  }
+}
+set resized 0
+foreach net $nets {
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^([A-Z]+[0-9]*?[A-Z]*[0-9]*)(x[p0-9]\w*)_(ASAP7_75t_\w+)$} $master -> family size library]} {
+      continue
+    }
+    set strongest $master
+    set strongest_area [[$inst getMaster] getWidth]
+    foreach candidate [get_lib_cells */${family}x*_$library] {
+      set candidate_name [get_name $candidate]
+      set candidate_master [[ord::get_db] findMaster $candidate_name]
+      set banned 0
+      foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $candidate_name]} {
+          set banned 1
+        }
+      }
+      if {!$banned && $candidate_master ne "NULL" && [$candidate_master getWidth] > $strongest_area} {
+        set strongest $candidate_name
+        set strongest_area [$candidate_master getWidth]
+      }
+    }
+    if {$strongest ne $master && [replace_cell [get_cells -of_objects $driver] [get_lib_cells */$strongest]]} {
+      incr resized
+      puts "eco: [$inst getName] from $master to $strongest"
+    } elseif {$strongest eq $master} {
+      # a delay cell or a cell at its largest gets a buffer beside it that drives the wire
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_buffer -net_name eco_net
+      incr resized
+      puts "eco: a buffer behind [$inst getName]"
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# every net of a resized or moved cell loses its wires, and the incremental global route gives it new guides
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $resized drivers resized or buffered, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# detailed route of the touched nets, then fill and supplies again
+file mkdir [file dirname $::env(ROUTE_DRC_REPORT)]
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+source [file join [file dirname [info script]] .. common supply_check.tcl]
+
+source [file join [file dirname [info script]] .. common save.tcl]
