@@ -453,7 +453,9 @@ the core cycles from the write of ``MBIST_START`` to the setting of
 ``STATUS.MBIST_DONE``; the limit is 4,000.
 
 Macro numbers within a slice: 0 to 3 are the stream-table banks (stream bits
-8:7), 4 is the tag table.
+8:7), 4 is the tag table. A macro's first failing address is the row of the
+first read in the March C- sequence that returned a wrong value, so of two
+rows stuck at 1 it is the lower one, found by the first ascending element.
 
 Registers
 ---------

@@ -11,4 +11,7 @@ package pfp_fault_pkg;
   int fault_bit = 0;
   bit fault_value = 1'b0;
 
+  // a second row with the same stuck bit in the same macro, -1 for none
+  int fault_second_row = -1;
+
 endpackage

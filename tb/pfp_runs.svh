@@ -1271,15 +1271,17 @@
   // stuck cells in single macros
 
   task automatic faulty_test(input int slice, input int macro, input int row, input int bit_index, input bit value, input bit detected,
-                             input bit all_addresses);
+                             input bit all_addresses, input int second_row = -1);
     pfp_fault_pkg::fault_slice = slice;
     pfp_fault_pkg::fault_macro = macro;
     pfp_fault_pkg::fault_row = row;
     pfp_fault_pkg::fault_bit = bit_index;
     pfp_fault_pkg::fault_value = value;
+    pfp_fault_pkg::fault_second_row = second_row;
     memory_test(1'b0, 0);
     pfp_fault_pkg::fault_slice = -1;
     pfp_fault_pkg::fault_macro = -1;
+    pfp_fault_pkg::fault_second_row = -1;
     if (detected) begin
       check_register("STATUS", REG_STATUS, status_value(1, 0, 1, 0, 0));
       check_mbist_results(slice, macro, row, all_addresses);
@@ -1307,6 +1309,11 @@
     faulty_test(4, 4, 63, 15, 1'b1, 1'b1, 1'b0);
     faulty_test(6, 0, 77, 50, 1'b0, 1'b1, 1'b0);
     faulty_test(0, 4, 33, 9, 1'b0, 1'b1, 1'b0);
+
+    // two rows stuck at 1 in one macro: the first read of March C- that fails is that of the lower row, in the
+    // first ascending element
+    faulty_test(5, 1, 5, 7, 1'b1, 1'b1, 1'b0, 13);
+    faulty_test(3, 4, 34, 60, 1'b1, 1'b1, 1'b0, 42);
     check_error_registers();
   endtask
 

@@ -41,7 +41,7 @@ module fakeregfile_128x64 (
   function automatic [63:0] stored(input [6:0] row);
     stored = memory[row];
     if (slice_number >= 0 && slice_number == fault_slice && macro_number == fault_macro
-        && fault_row == integer'(row) && fault_bit >= 0 && fault_bit < 64) begin
+        && (fault_row == integer'(row) || fault_second_row == integer'(row)) && fault_bit >= 0 && fault_bit < 64) begin
       stored[fault_bit] = fault_value;
     end
   endfunction
