@@ -459,11 +459,20 @@ memory-test pins are on the south edge. The flow's slice notes list the order.
 
 The first synthesis at full size measured 2,285 um2 of standard cells, so the
 slice outline at 54% is 62.9 x 107.5 um (placed run of the first landing,
-recorded in runs/). With channels of 11.9 um, a west column of 20.3 um, a north
-strip of 14.3 um and a south strip of 5.1 um the die is 610.4 x 126.9 um, an
-aspect ratio of 4.8. A north strip of 10 um left the port logic too far from
-its pins and missed timing by 170 to 660 ps at placement. The outline is fixed
-at RTL freeze.
+recorded in runs/). A north strip of 10 um left the port logic too far from
+its pins and missed timing by 170 to 660 ps at placement, and one of 14 um
+overflowed the global route around the port groups by some thousand tracks,
+because the buses that cross the slices need the strip's horizontal tracks.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+With the frozen RTL the slice's starting utilization is 53.9% of a core of
+62.86 x 107.46 um, in a slice of 63.45 x 108.54 um (own outline check on
+slice-signoff-3's floorplan). Eight slices at a pitch of 75.168 um leave
+channels of 11.718 um. A west column of 20.304 um, an east margin of 4 um, a
+south strip of 5.13 um and a north strip of 21.8 um give a die of
+613.98 x 135.54 um, an aspect ratio of 4.53. These figures are fixed.
 
 The floorplan check holds the starting utilisation to 54% within one
 point, channels to at most 12 um and the die's aspect ratio to 5 within 0.5.
@@ -493,3 +502,13 @@ is set after the first synthesis to bring the slice nearest 24,000 cells. The
 first synthesis gave 17,152 cells at 48 entries, so the depth is 64, the top
 of the range, and the planned slice size is corrected to the measured one
 (see the README's figures).
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen as of commit f1fc417, after the first routed
+runs of both levels and their whole sign-off runs had called for the last
+changes: the APB domain's test clock taken from the core clock multiplexer,
+and each reset synchronizer's test bypass kept as one cell. The outline above
+is fixed with it. From here an RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI at every landing.

@@ -90,6 +90,86 @@ design follow the table.
      - 0
      - 0
      - 2,860
+   * - slice-route-2
+     - ffec7ad
+     - slice
+     - detailed route, fill, GDS, views
+     - +28.1
+     - 0
+     - +12.1 (FF)
+     - 33 gcell edges over the adjusted capacity
+     - 0
+     - 2,869.9
+   * - slice-signoff-3
+     - ffec7ad
+     - slice
+     - whole sign-off (27 passed, record open)
+     - +38.9
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 2,869.9
+   * - top-route-1
+     - before 3760679
+     - top
+     - detailed route, fill, GDS
+     - -344.5
+     - -10,386.7
+     - -89.4 (shift, SS)
+     - 19 gcell edges
+     - 0
+     - 5,193.8
+   * - top-route-2
+     - bd1b9d6
+     - top
+     - detailed route, fill, GDS, flat timing
+     - +8.9
+     - 0
+     - +7.1 (FF)
+     - 19 gcell edges
+     - 0
+     - 5,258.0
+   * - top-route-3
+     - fa7cf0c
+     - top
+     - global route, stopped
+     - -137.4
+     - -3,473.5
+     - +1.6 (FF)
+     - 22 gcell edges
+     - not run
+     - not recorded
+   * - top-route-4
+     - cec63a3
+     - top
+     - detailed route, fill, GDS, flat timing
+     - +39.2
+     - 0
+     - +3.5 (FF)
+     - 22 gcell edges
+     - 0
+     - 5,300.2
+   * - top-signoff-1
+     - cec63a3
+     - top
+     - whole sign-off (23 passed)
+     - +47.3
+     - 0
+     - +2.7 (FF)
+     - 0
+     - DRC not finished
+     - 5,300.2
+   * - top-route-5
+     - 8193d52
+     - top
+     - detailed route, ECO, fill, GDS, flat timing
+     - +21.7
+     - 0
+     - +5.9 (FF)
+     - 22 gcell edges
+     - 0
+     - 5,333.2
 
 Records
 -------
@@ -99,6 +179,8 @@ Records
 * runs/slice_signoff_1.rst: the first whole sign-off of the slice, its
   failures and their fixes.
 * runs/mutants.rst: the mutants that the bench does not catch yet.
+* runs/top_route.rst: the top's routes, what each found and what followed.
+* runs/top_signoff.rst: the top's whole sign-off runs.
 
 slice-signoff-2 followed the fix of the slice's edge ground rails (M3 straps
 tying the half-outside VSS rails to the grid): IR drop on VSS went from 2.57%

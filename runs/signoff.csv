@@ -16,3 +16,21 @@ pfp_slice,setup_slack_ns,0.038931
 pfp_slice,synth_cells,18754
 pfp_slice,timed_endpoints,23379
 pfp_slice,wire_length_um,134196
+pfp_top,bench_flush_latency_max,11
+pfp_top,bench_grant_latency_max,9
+pfp_top,bench_mbist_cycles,1451
+pfp_top,bench_single_stream_rate,0.5
+pfp_top,bench_write_rate,2.0001
+pfp_top,cell_area_um2,5300.19
+pfp_top,core_area_um2,83218.8
+pfp_top,die_area_um2,83218.8
+pfp_top,excepted_endpoints,782
+pfp_top,exceptions,14
+pfp_top,hold_slack_ns,0.002653
+pfp_top,max_delays_ns,11.111
+pfp_top,period_ns,1.111
+pfp_top,power_mw,325.907
+pfp_top,setup_slack_ns,0.047292
+pfp_top,synth_cells,19273
+pfp_top,timed_endpoints,36538
+pfp_top,wire_length_um,647316

@@ -71,3 +71,29 @@ global route laid much of this path on M4 (125 um of one net's 250), and a
 BUFx2 drove 80 um in 168 ps. The repair at global routing reached -43.8 ps,
 then ended worse in full timing and was taken back. Placement now prices
 signals on M4 to M7 (cec63a3).
+
+Fourth and fifth routes
+-----------------------
+
+Run top-route-4, with signals priced on M4 to M7, went through global
+routing at +28.2 ps and routed with no router violation: +39.2 ps of setup
+at SS and +3.5 ps of hold at FF in every mode, 39,971 cells, 72.9% of the
+core. Flat timing passed in every mode. Its whole sign-off is
+runs/top_signoff.rst.
+
+Run top-route-5 added the ECO stage on the routed layout and kept lockup
+latches away from synchronizer first stages. The ECO found two pins over the
+slew limit on one net, the long wire behind a hold cell, and put a BUFx6f
+beside the hold cell; two nets were routed again. The top's report::
+
+   Mode  Corner  Setup WNS  Hold WNS  Skew
+   func      SS       21.7      27.7  98.9
+   func      FF      280.5       5.9  55.1
+   shift     SS     4643.9      27.7  98.9
+   shift     FF     4800.9       5.9  55.1
+
+with 41,560 cells (22,007 buffers, 4,605 for hold) and no router violation.
+Flat timing across both levels passed in every mode: setup +20.5 ps at SS,
+hold +1.1 ps at FF (a port path; +5.9 ps between registers), and the slices'
+own paths read the same flat as alone. The scan shift check shifted all 36
+chains of the final netlists, through the eight lockup latches.

@@ -1,6 +1,6 @@
 include = "signoff/pfp_top.limits.toml"
 design = "design.json"
-patience = 6
+patience = 12
 
 [files]
 synth = "build/pfp_top/synth/pfp_top.v"
