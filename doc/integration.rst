@@ -68,7 +68,10 @@ Pin order
 The north edge carries the root-port groups 0, 1, 2 and 3 from west to east,
 each in the order descriptors, tags, completions, with each bus in bit order.
 The ack ports sit in the middle of the south edge. APB, then clocks and
-resets, then the test pins run along the west edge from north to south. Each
+resets, then ``test_mode``, ``scan_en`` and the top's own scan pins
+``scan_in[35:32]`` and ``scan_out[35:32]`` run along the west edge from north
+to south. Each slice's scan pins, ``scan_in[4s+3:4s]`` then
+``scan_out[4s+3:4s]``, stand on the north edge just east of slice ``s``. Each
 slice has its descriptor, credit, grant, completion, status, clock, reset and
 test pins on its north edge, and its ack and memory-test pins on its south
 edge, as the flow's slice notes list.
@@ -112,9 +115,13 @@ Scan chains
    * - 32 to 35
      - ``scan_in[35:32]``, ``scan_out[35:32]``
      - top
-     - 1,367 or 1,368
+     - 1,351 or 1,352
 
 Chains shift on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1. The
 scan flops have only an inverted output, so a chain may invert its data; the
-scan shift check derives each chain's polarity from the netlist. Figures are
-from the placed layouts of the first landing.
+scan shift check derives each chain's polarity from the netlist. Each slice's
+scan pins stand on the top's north edge over the channel east of the slice;
+the top's own chains start and end on the west edge, and each passes two
+lockup latches (``scan_lockup_<chain>_<n>``, DLLx1) where it enters and
+leaves the APB flops. Figures are from the final netlists of run
+top-route-5, where the scan shift check shifted all 36 chains.
