@@ -170,6 +170,46 @@ design follow the table.
      - 22 gcell edges
      - 0
      - 5,333.2
+   * - slice-signoff-4
+     - 9015ad0
+     - slice
+     - whole sign-off, SIGNOFF PASS (28 checks)
+     - +38.9
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 2,869.9
+   * - slice-ir-memtest
+     - 9015ad0
+     - slice
+     - sign-off's drop check under the memory-test run
+     - IR drop VDD 0.660%, VSS 0.643% (limit 1.0%)
+     -
+     -
+     -
+     -
+     -
+   * - top-signoff-2
+     - 7f7df09
+     - top
+     - whole sign-off, SIGNOFF OPEN (28 passed, IR drop open)
+     - +47.3
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 5,333.2
+   * - top-ir-memtest
+     - 7f7df09
+     - top
+     - sign-off's drop check under the memory-test run
+     - IR drop VDD 7.93%, VSS 7.34% (open, tool limit)
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

@@ -70,8 +70,9 @@ of the leg and took the feed with it, so an OAI21xp33 drives the leg with a
    u_collar_3.u_write_data_mux.g_bit[52].u_leg/Y (NAND2x1p5 SLVT)              30.2 ps
    u_collar_3.u_write_data_mux.g_bit[52].u_pin/Y (NAND2x2 SLVT)               14.3 ps
 
-Keeping the feeds as built would bring the worst pins back towards the placed
-figure, which still misses by about 5 ps. The Liberty tables give the bound
+A trial that kept the feeds as built (a dont_touch on each feed buffer, not
+landed) read 41.5 ps worst and 37.2 ps median on its routed slice, with 408
+of 410 pins still over 35 ps and setup at SS down from +28.1 to +15.4 ps. The Liberty tables give the bound
 of the structure: with 20 ps edges, the NAND2x2 SLVT pin gate rises in
 24 ps into 6 fF and the NAND2x1p5 leg in 16 ps into 2 fF, 40 ps together. An
 AOI22x1 SLVT with an INVx4 SLVT at the pin reads about 33 ps from the same
