@@ -93,7 +93,7 @@ It runs the sign-off tool's lock, design, bench and coverage checks on both
 levels, the slice through placement with its equivalence proof and floorplan
 check, the slice's routing and views, the top's synthesis, and the early
 constraint checks of both levels. A clean clone on this machine passed it in
-12.5 minutes at cec63a3. The mutant draws take about 25 minutes and run with
+9.6 minutes at 33878e5. The mutant draws take about 25 minutes and run with
 the whole sign-off. Other targets:
 
 | Target | Result |
