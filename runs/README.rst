@@ -240,5 +240,19 @@ The hold slack at FF fell from 12 ps to 4.3 ps with the new placement that
 the grid change brought; flat timing across both levels, which may read a few
 picoseconds worse, has not run yet.
 
+slice-signoff-4 repeated the whole run after the pending row of the record
+was removed, on 7 cores in 23 minutes, and passed. Excerpt::
+
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS pfp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 The pictures in runs/pictures are made by ``make runs-pictures`` from the
 layouts of the run named in their file name.
