@@ -59,3 +59,7 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"
+max = 83219.0
