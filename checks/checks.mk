@@ -89,7 +89,7 @@ collar-delay: $(COLLAR_DEF) $(COLLAR_SPEF)
 	@rm -f $(COLLAR_WORK)/pins.txt $(COLLAR_WORK)/worst_path.txt
 	@TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  DEF=$(COLLAR_DEF) SPEF="$(COLLAR_SPEF)" SDC=constraints/pfp_slice.func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
-	  TIE_CELLS='TIE*' TABLE=$(COLLAR_WORK)/pins.txt WORST_REPORT=$(COLLAR_WORK)/worst_path.txt \
+	  TIE_CELLS='TIE*' COLLAR_LEG_INPUT=A1 TABLE=$(COLLAR_WORK)/pins.txt WORST_REPORT=$(COLLAR_WORK)/worst_path.txt \
 	  timeout $(CHECK_SECONDS) $(CHECK_TIMER) checks/collar_delay/collar_delay.tcl > $(COLLAR_WORK)/timing.log 2>&1 \
 	  || tail -5 $(COLLAR_WORK)/timing.log
 	@python3 checks/collar_delay/collar_delay.py --table $(COLLAR_WORK)/pins.txt --limit 35 \

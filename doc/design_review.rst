@@ -63,7 +63,7 @@ First review
    * - R9
      - medium
      - The collar mux drives the macro's 5 fF input. An AO22 adds 53 ps (RVT) or 42 ps (LVT) against the limit of 35 ps, and hold repair on the pin net adds more.
-     - NAND-NAND mux with the test gating in its legs, last gate LVT or SLVT at the pin, hold delay ahead of the mux, no repair buffer on the pin net.
+     - One mux level per input: an SLVT AOI22x1 with the test gating in its legs and an SLVT INVx4 at the pin (a NAND-NAND pair read 45.2 ps routed), a sharp-edged feed beside each leg held as built, hold delay ahead of the feed, no repair buffer on the pin net.
      - own script measuring the added delay of every collar at SS on the placed and routed design
    * - R10
      - medium

@@ -109,7 +109,7 @@ Collar delay
 ------------
 
 For every macro input, the timer takes the arrival at the macro pin less the
-arrival at the functional input of the collar's first NAND2, on the worst
+arrival at the functional input of the collar's AOI22, on the worst
 path of a rising and of a falling edge. It reads the slow Liberty of all
 three thresholds, the macros' Liberty and the slice's functional constraints.
 The derates are removed, because the update loop's budget counts them in a

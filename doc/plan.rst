@@ -364,13 +364,16 @@ Memory collars
 ~~~~~~~~~~~~~~
 
 Each macro sits in a wrapper, and each wrapper in a collar. The collar adds
-exactly one multiplexer level to every functional input: a NAND2 on each leg,
-with the test gating folded into the leg selects, and a final NAND2 of an LVT
-or SLVT cell placed at the pin. With ``test_mode`` 1 both legs are off, so
+exactly one multiplexer level to every functional input: an SLVT AOI22x1 that
+merges the functional and the test leg, each gated by its select, and an SLVT
+INVx4 placed at the pin that drives its 5 fF. With ``test_mode`` 1 both legs
+are off, so
 every macro input is 0 and no macro is written. Read data passes an AND with
 not ``test_mode``, so macro outputs are known in scan. Hold delay, where
 needed, is added ahead of the multiplexer, and the pin net gets no repair
-buffer (design review R9). The stream-table banks' write masks are tied
+buffer (design review R9). Each functional leg is driven by an SLVT BUFx3
+beside it, and a feed more than 15 um from its driver gets a repeater halfway,
+so that the leg sees a sharp edge. The stream-table banks' write masks are tied
 high.
 
 Clocks, resets and modes
@@ -512,3 +515,11 @@ changes: the APB domain's test clock taken from the core clock multiplexer,
 and each reset synchronizer's test bypass kept as one cell. The outline above
 is fixed with it. From here an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI at every landing.
+
+One change was made after the freeze, for the collar delay check's report
+(design review R9): the NAND2 pair of each collar multiplexer read 45.2 ps at
+worst on the routed slice against 35 ps, and its pin gate alone took 24 to
+32 ps into the macro pin. The collar is now an AOI22 and an inverter, with its
+feeds held as built and repeaters ahead of distant feeds (runs/collar_delay.rst).
+Its function is unchanged, which the equivalence proof and the testbench
+confirm on the rebuilt slice.

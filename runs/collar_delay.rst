@@ -78,3 +78,75 @@ of the structure: with 20 ps edges, the NAND2x2 SLVT pin gate rises in
 AOI22x1 SLVT with an INVx4 SLVT at the pin reads about 33 ps from the same
 tables, within 2 ps of the limit once the 5% derate and the wire are added;
 it has not been tried.
+
+Structures tried on the routed slice
+------------------------------------
+
+Three kinds of change were then tried, each on a slice rebuilt from synthesis
+to routing and measured by the check on its routed, extracted layout:
+
+- an AOI22x1 SLVT that merges both legs, with an INVx4 SLVT at the pin;
+- a single AO22x2 SLVT at the pin;
+- the feeds held as built (dont_touch, fixed beside the leg), and the feed
+  driven by a sharp edge.
+
+With the AOI22 alone, timing repair had turned 318 of the 462 feeds into
+HB1xp67 delay cells, so the legs saw edges of up to 59 ps and the worst pin
+read 42.9 ps. Held as built, the feeds keep their own cell and the hold delay
+goes ahead of them. The last misses were bits whose feed sat over 15 um from
+its driver: the long wire gave the feed a 145 ps input edge, and the feed's
+own output edge followed it. A repeater halfway to each such feed (334 of
+them) took the last pins under the limit. The Liberty tables put the inverter
+at its best size: an INVx5 loads the AOI22 by 0.6 fF more, which costs its
+rising output 2.2 ps and saves the inverter 1.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Feeds
+     - Worst (ps)
+     - Median (ps)
+     - Pins over 35 ps
+     - Slice setup at SS, routed (ps)
+   * - NAND2 pair (before)
+     - BUFx2 SLVT, repaired freely
+     - 45.2
+     - 37.3
+     - 408 of 410
+     - +28.1
+   * - AOI22x1 and INVx4
+     - BUFx2 SLVT, repaired freely
+     - 42.9
+     - 37.1
+     - 322
+     - +24.2
+   * - AOI22x1 and INVx4
+     - BUFx2 SLVT, held
+     - 36.2
+     - 34.1
+     - 23
+     - +17.4
+   * - AO22x2
+     - BUFx2 SLVT, held
+     - 35.4
+     - 34.5
+     - 29
+     - +6.9
+   * - AOI22x1 and INVx4
+     - BUFx3 SLVT, held
+     - 35.5
+     - 33.8
+     - 6
+     - +13.7
+   * - AOI22x1 and INVx4 (landed)
+     - BUFx3 SLVT, held, repeater ahead of feeds over 15 um from their driver
+     - 34.7
+     - 32.8
+     - 0
+     - +29.5
+
+The landed structure's worst pin is ``u_collar_4.u_ram.u_macro/wmask_in[7]``
+at 34.7 ps. Every row ran from the frozen RTL with only the collar and its flow
+settings changed; the last row is the trial of the scripts as landed, and the
+figures of the sign-off run on the landed commit follow in the README.

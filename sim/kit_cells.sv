@@ -1,35 +1,3 @@
-module NAND2xp5_ASAP7_75t_L (
-  input  logic A,
-  input  logic B,
-  output logic Y
-);
-  assign Y = ~(A & B);
-endmodule
-
-module NAND2xp5_ASAP7_75t_SL (
-  input  logic A,
-  input  logic B,
-  output logic Y
-);
-  assign Y = ~(A & B);
-endmodule
-
-module NAND2x1p5_ASAP7_75t_SL (
-  input  logic A,
-  input  logic B,
-  output logic Y
-);
-  assign Y = ~(A & B);
-endmodule
-
-module NAND2x2_ASAP7_75t_SL (
-  input  logic A,
-  input  logic B,
-  output logic Y
-);
-  assign Y = ~(A & B);
-endmodule
-
 module INVx2_ASAP7_75t_R (
   input  logic A,
   output logic Y
@@ -62,4 +30,21 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+endmodule
+
+module AOI22x1_ASAP7_75t_SL (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+  assign Y = ~((A1 & A2) | (B1 & B2));
+endmodule
+
+module INVx4_ASAP7_75t_SL (
+  input  logic A,
+  output logic Y
+);
+  assign Y = ~A;
 endmodule

@@ -110,15 +110,15 @@ foreach macro [$block getInsts] {
     }
 
     # a functional input tied to a constant has no path to time, also behind the buffers that repair put after the tie
-    if {[tied [[[$block findInst $leg] findITerm A] getNet]]} {
+    if {[tied [[[$block findInst $leg] findITerm $::env(COLLAR_LEG_INPUT)] getNet]]} {
       puts $table "constant $pin $driver_name"
       continue
     }
 
     # the timer names instances without the escapes of the database
     set leg [string map {\\ {}} $leg]
-    set rise [added_delay $leg/A $pin rise]
-    set fall [added_delay $leg/A $pin fall]
+    set rise [added_delay $leg/$::env(COLLAR_LEG_INPUT) $pin rise]
+    set fall [added_delay $leg/$::env(COLLAR_LEG_INPUT) $pin fall]
     if {$rise eq {} || $fall eq {}} {
       puts $table "untimed $pin $driver_name"
       continue
@@ -128,7 +128,7 @@ foreach macro [$block getInsts] {
     incr measured
     set delay [expr {max([lindex $rise 0], [lindex $fall 0])}]
     if {![info exists worst] || $delay > [lindex $worst 0]} {
-      set worst [list $delay $leg/A $pin [expr {[lindex $rise 0] >= [lindex $fall 0] ? "rise" : "fall"}]]
+      set worst [list $delay $leg/$::env(COLLAR_LEG_INPUT) $pin [expr {[lindex $rise 0] >= [lindex $fall 0] ? "rise" : "fall"}]]
     }
   }
 }

@@ -19,7 +19,7 @@ SLICE_MACRO_HALO = 2
 SLICE_FLOORPLAN_ENV = NETLIST=$(SLICE)/synth/pfp_slice.v OUTPUT=$(SLICE)/floorplan/pfp_slice \
   LEVEL_FLOORPLAN_TCL=flow/slice/floorplan.tcl CORE_UTILIZATION=54 CORE_ASPECT_RATIO=1.71 \
   MACRO_HALO=$(SLICE_MACRO_HALO) MACRO_ROWS_HALO=2 MACRO_Y_PITCH=0.048 PIN_LAYER_VERTICAL=M5 PIN_CORNER_MARGIN=2 ACK_PIN_SPAN=10 \
-  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 DONT_TOUCH_CELLS="u_collar_* NAND2* * ICG*"
+  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 DONT_TOUCH_CELLS="u_collar_*.u_leg AOI22* u_collar_*.u_pin INV* * ICG*"
 
 # power grid
 SLICE_PDN_ENV = INPUT_DB=$(SLICE)/floorplan/pfp_slice.odb OUTPUT=$(SLICE)/pdn/pfp_slice LEVEL_GRID_TCL=flow/slice/grid.tcl \
@@ -32,8 +32,8 @@ SLICE_SCAN_ENV = INPUT_DB=$(SLICE)/pdn/pfp_slice.odb OUTPUT=$(SLICE)/scan/pfp_sl
 SLICE_PLACE_ENV = INPUT_DB=$(SLICE)/scan/pfp_slice.odb OUTPUT=$(SLICE)/place/pfp_slice PLACE_DENSITY=0.62 \
   SCAN_IN_PORTS="scan_in[0] scan_in[1] scan_in[2] scan_in[3]" SCAN_OUT_PORTS="scan_out[0] scan_out[1] scan_out[2] scan_out[3]" \
   SCAN_BAND_HEIGHT=5.4 SCAN_AVOID_LAST= SCAN_OUT_BUFFER=BUFx2_ASAP7_75t_R TIE_CELLS=TIE* TAP_CELL=TAPCELL_ASAP7_75t_R \
-  PLACE_LEVEL_TCL=flow/slice/collar_feed.tcl COLLAR_LEG_PATTERN=u_collar_*.u_*_mux.g_bit*.u_leg COLLAR_FEED_DISTANCE=0 \
-  COLLAR_FEED_CELL=BUFx2_ASAP7_75t_SL
+  PLACE_LEVEL_TCL=flow/slice/collar_feed.tcl COLLAR_LEG_PATTERN=u_collar_*.u_*_mux.g_bit*.u_leg COLLAR_LEG_INPUT=A1 \
+  COLLAR_FEED_DISTANCE=0 COLLAR_FEED_CELL=BUFx3_ASAP7_75t_SL COLLAR_REPEATER_DISTANCE=15 COLLAR_REPEATER_CELL=BUFx4_ASAP7_75t_R
 
 # timing report at the slow corner
 SLICE_REPORT_ENV = INPUT_DB=$(SLICE)/place/pfp_slice.odb REPORT_NAME=placed REPORT_PATHS=20

@@ -9,29 +9,21 @@ module pfp_collar_mux #(
   output logic [WIDTH-1:0]      pin
 );
 
-  logic [WIDTH-1:0]      functional_n;
-  logic [TEST_WIDTH-1:0] test_n;
+  logic [WIDTH-1:0] pin_n;
 
-  for (genvar t = 0; t < TEST_WIDTH; t++) begin : g_test
-    NAND2xp5_ASAP7_75t_L u_leg (
-      .A(test[t]),
-      .B(select_test),
-      .Y(test_n[t])
-    );
-  end
-
-  // the final gate sits at the macro pin and its functional leg beside it, both strong SLVT cells, so that the pair
-  // adds as little as a single gate to the macro's 5 fF input
+  // one and-or-invert gate merges the two legs beside the macro pin, and a strong inverter drives the pin's 5 fF, so
+  // that the functional input sees one gate and an inverter, both SLVT
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    NAND2x1p5_ASAP7_75t_SL u_leg (
-      .A(functional[i]),
-      .B(select_functional),
-      .Y(functional_n[i])
+    AOI22x1_ASAP7_75t_SL u_leg (
+      .A1(functional[i]),
+      .A2(select_functional),
+      .B1(test[(TEST_WIDTH == 1) ? 0 : i]),
+      .B2(select_test),
+      .Y(pin_n[i])
     );
 
-    NAND2x2_ASAP7_75t_SL u_pin (
-      .A(functional_n[i]),
-      .B(test_n[(TEST_WIDTH == 1) ? 0 : i]),
+    INVx4_ASAP7_75t_SL u_pin (
+      .A(pin_n[i]),
       .Y(pin[i])
     );
   end
