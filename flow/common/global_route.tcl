@@ -1,4 +1,10 @@
 source [file join [file dirname [info script]] open.tcl]
+
+# the repair's own options
+set hold_options {}
+if {[info exists ::env(REPAIR_TOOL_OPTIONS)]} {
+  source $::env(REPAIR_TOOL_OPTIONS)
+}
 set_propagated_clock [all_clocks]
 
 # routing resources
@@ -24,7 +30,7 @@ if {![info exists ::env(ROUTED_DESIGN_REPAIR)] || $::env(ROUTED_DESIGN_REPAIR)} 
   repair_design
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)

@@ -1,4 +1,11 @@
 source [file join [file dirname [info script]] .. common open.tcl]
+
+# the repair's own options
+set hold_options {}
+if {[info exists ::env(REPAIR_TOOL_OPTIONS)]} {
+  source $::env(REPAIR_TOOL_OPTIONS)
+}
+
 source [file join [file dirname [info script]] clock_timing.tcl]
 
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
@@ -339,7 +346,7 @@ set_propagated_clock [all_clocks]
 # repair on the tree at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_options
 detailed_placement
 check_placement -verbose
 
@@ -356,7 +363,7 @@ foreach corner $::env(CORNERS) {
 read_sdc -mode shift $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_options
 detailed_placement
 check_placement -verbose
 
