@@ -18,6 +18,7 @@ help:
 	@echo "model            the protocol models"
 	@echo "signoff          both levels rebuilt to GDS, the sign-off command on each, and the own checks on the final layouts"
 	@echo "ci               what CI runs at every landing"
+	@echo "integration-tables   the pin, supply, budget, collar and chain tables of doc/integration.rst"
 	@echo "THREADS=$(THREADS) sets the threads of each run"
 
 include tools/tools.mk
@@ -27,6 +28,7 @@ include flow/slice/slice.mk
 -include model/model.mk
 -include flow/top/top.mk
 -include checks/checks.mk
+include doc/generate/integration.mk
 
 clean-slice:
 	rm -rf build/pfp_slice/synth build/pfp_slice/floorplan build/pfp_slice/pdn build/pfp_slice/scan \

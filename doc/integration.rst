@@ -1,10 +1,15 @@
-Integration notes
-=================
+Integration
+===========
 
-Gembloux-PFP is delivered as one hard block, ``pfp_top``, with eight copies
-of the hardened slice ``pfp_slice`` inside. Two copies sit on the I/O die, one
-beside each 64-lane root complex. This document lists what chip integration
-needs beyond the interface specification.
+Gembloux-PFP is delivered as one hard block, ``pfp_top``, of 613.98 by
+135.54 um, with eight copies of the hardened slice ``pfp_slice`` in one row.
+Two copies sit on the I/O die, one beside each 64-lane root complex. This
+document gives what chip integration needs beyond the interface
+specification.
+
+The tables of pins, supply straps, port budgets, collars and chains are
+generated from the final layouts, netlists and constraints of runs
+slice-route-2 and top-route-5 (see Generated tables).
 
 Hand-off
 --------
@@ -32,10 +37,10 @@ built, not committed.
      - ``build/pfp_top/final/pfp_top.spef``
    * - Abstract (LEF)
      - ``build/pfp_slice/views/pfp_slice_routed.lef``
-     - ``build/pfp_top/views/pfp_top.lef``
+     - not written yet
    * - Timing views (Liberty, SS, TT and FF)
      - ``build/pfp_slice/views/pfp_slice_routed_{ss,tt,ff}.lib``
-     - ``build/pfp_top/views/pfp_top_{ss,tt,ff}.lib``
+     - not written yet
    * - Constraints (SDC, by mode)
      - ``constraints/pfp_slice.{func,memtest,shift}.sdc``
      - ``constraints/pfp_top.{func,memtest,shift}.sdc``
@@ -45,83 +50,328 @@ GDS and in the decks, and their Liberty is typical only, so every figure that
 involves their timing rests on that model with a 10% derate and is an
 estimate.
 
-Clocks and resets
------------------
+Clocks, resets and modes
+------------------------
 
-``clk`` must reach the west edge with the die's clock latency; the block's
+``clk`` must reach the west edge with the die's clock latency. The block's
 own tree runs from there to the middle of the north strip and fans out to the
-slices. ``pclk`` and ``scan_clk`` enter at the west edge too. ``rst_n`` may be
-asserted alone only together with the root ports' own reset and when the
-fabric holds no ack for a tag granted before it (interface specification,
-section Tag grants).
+slices. ``pclk`` and ``scan_clk`` enter at the west edge too. The clocks of
+each mode are listed in the tables of Port budgets. ``clk`` and ``pclk`` are
+asynchronous to each other, and ``scan_clk`` to both.
 
-Port timing
------------
+Both resets are active low and asynchronous at their pins, and each is
+synchronised in its own domain. Either may be asserted alone at any time, and
+is then held low for at least 8 cycles of its own clock. A core reset takes
+effect within 8 cycles of the pin's fall and ends within 8 cycles of its
+rise.
 
-Outside delays count from the mean clock arrival at the block's port
-registers: 445 ps on the root-port ports, 555 ps on the ack ports and 5 ns on
-APB. Every signal port is registered just inside the edge.
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 44 40
 
-Pin order
----------
+   * - Reset alone
+     - Cleared
+     - Kept
+   * - ``rst_n``
+     - all tracking (counts, tags, flush queues, grants and completions in flight), every register of the register map, and the memory-test state and results. The tables are initialised again, and ``rpN_desc_ready`` rises at the earliest 130 core cycles after the release.
+     - an APB access in progress, which completes with correct data once the reset has ended and is served once
+   * - ``preset_n``
+     - the APB bridge, whose access in progress is abandoned
+     - every register and all tracking
+
+``rst_n`` may be asserted alone only together with the root ports' own reset
+and when the fabric can no longer return an ack for a tag granted before it
+(interface specification, section Root-port rules).
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 10 10 33 33
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Entry
+     - Exit
+   * - functional
+     - 0
+     - 0
+     - release of ``rst_n`` and ``preset_n`` with ``test_mode`` at 0
+     -
+   * - memory test
+     - 0
+     - 0
+     - write 1 to ``CONTROL.MBIST_START``
+     - by itself, with ``STATUS.MBIST_DONE`` or ``STATUS.MBIST_ABANDONED`` set
+   * - scan shift
+     - 1
+     - 1
+     - ``test_mode`` to 1 while both resets are asserted, then ``scan_en`` to 1
+     - ``scan_en`` to 0 for capture, and ``test_mode`` to 0 only while both resets are asserted
+
+The test clock multiplexers are not glitch-free, so ``test_mode`` must change
+only while ``rst_n`` and ``preset_n`` are asserted, and both resets stay
+asserted for at least 8 cycles of their own clocks after it falls. While
+``test_mode`` is 1, ``scan_clk`` drives both domains in shift and capture
+alike, the reset synchronizers are bypassed so that the pins drive the
+resets, every macro input is held at 0 and every macro output is seen as 0.
+
+Port budgets
+------------
+
+Every signal port is registered just inside the edge. Outside delays count
+from the mean clock arrival at the block's registers, by the sign-off
+command's ``at_mean_arrival``, so they hold once the clock tree is built.
+Each entry gives the max and the min delay in ps against the named clock.
+The slice's 800 ps is the top's share of each port path, derived in the
+document Slice port budgets. The top's resets have no port delay. Each is
+bounded from its pin by one period of the domain that synchronises it, or by
+one scan period while shifting, and has no hold check. The slice's ``rst_n``
+is synchronous and is timed like its other ports. The memory-test
+constraints read the functional ones unchanged, so the two modes share a
+column.
+
+.. include:: generated/budgets.rst
+
+Pins
+----
 
 The north edge carries the root-port groups 0, 1, 2 and 3 from west to east,
-each in the order descriptors, tags, completions, with each bus in bit order.
-The ack ports sit in the middle of the south edge. APB, then clocks and
-resets, then ``test_mode``, ``scan_en`` and the top's own scan pins
-``scan_in[35:32]`` and ``scan_out[35:32]`` run along the west edge from north
-to south. Each slice's scan pins, ``scan_in[4s+3:4s]`` then
-``scan_out[4s+3:4s]``, stand on the north edge just east of slice ``s``. Each
-slice has its descriptor, credit, grant, completion, status, clock, reset and
-test pins on its north edge, and its ack and memory-test pins on its south
-edge, as the flow's slice notes list.
+over slices 2 to 5, each in the order descriptors, tags, completions, with
+every bus in bit order. The ack ports sit in the middle of the south edge.
+APB, then clocks and resets, then ``test_mode``, ``scan_en`` and the top's
+own scan pins ``scan_in[35:32]`` and ``scan_out[35:32]`` run along the west
+edge from north to south. Each slice's scan pins, ``scan_in[4s+3:4s]`` then
+``scan_out[4s+3:4s]``, stand on the north edge over the channel east of slice
+``s``.
+
+Each slice has its descriptor, credit, grant, completion, status, clock,
+reset and test pins on its north edge, and its memory-test and ack pins on
+its south edge. The slices stand unrotated at the places in the table of
+blocks, so a slice pin's place in the top is the slice's corner plus its
+place in the slice.
+
+In the tables below a position is the pin's centre along its edge, in um
+from the die's south-west corner: x on the north and south edges, y on the
+west and east edges. The north and south edges are listed from west to east,
+the west and east edges from north to south. Bits of one bus that stand next
+to each other on one edge and layer share a row, written from the bit at the
+first position to the bit at the last, so ``rp0_desc_data[0:63]`` starts with
+bit 0.
+
+.. include:: generated/pins_top.rst
+
+.. include:: generated/pins_slice.rst
+
+Power grid
+----------
+
+The top's supply pins are its M9 straps, which run the full height of the
+die. The chip's grid must feed every one of them from above, because
+sign-off takes an ideal supply on each M9 pin shape and on nothing else. The
+pins also carry short shapes where the rails and the horizontal straps end at
+the west and east edges. M8 straps cross the die from west to east under the
+M9 straps, and M7 and M6 straps carry the supply down to the strips, the
+channels and the slices. Signals use M2 to M7 at the top, so M8 and M9 hold
+the supply alone.
+
+Each slice's supply pins are its M5 straps, which run its full height. The
+top's M6 straps cross every slice and join its M5 straps by the vias counted
+below. Strap centres of the slice are given in the slice's own coordinates.
+
+.. include:: generated/supply.rst
+
+Static drop is budgeted at 3% of the 0.7 V supply on each rail, 1.0% inside
+a slice and 2.0% at the top, under both functional and memory-test activity.
+The top's sign-off drop analysis draws each slice's 38.7 mW at one node of
+the slice's abstract rather than over its supply straps. It reads 51 to
+55 mV at those nodes, while the top's own cells see at most 4.4 mV. The own
+check ``top-drop`` stands in for it and gives the top's share alone, from
+the M9 pins to each slice's supply pins.
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 10 50 13 13 14
+
+   * - Level
+     - Analysis
+     - VDD
+     - VSS
+     - Limit
+   * - slice
+     - sign-off drop analysis (slice-signoff-4)
+     - 0.66%
+     - 0.64%
+     - 1.0%
+   * - top
+     - sign-off drop analysis, each slice's power at one node (top-signoff-2)
+     - 7.93%
+     - 7.34%
+     - 2.0%
 
 Memory collars
 --------------
 
+Each slice holds four ``fakeregfile_128x64`` macros for the stream-table
+banks 0 to 3 (stream bits 8:7) and one ``fakeregfile_64x64`` for the tag
+table. Every macro sits in a collar, whose test registers keep a sticky fail
+flag and the first failing row. The slice registers both at its edge on
+``mbist_fail[m]`` and ``mbist_fail_address[7m+6:7m]`` for macro ``m``, and the
+top reads them through the register map.
+
+The slice, macro, instance and test registers in the table below, and the
+bit of ``mbist_fail`` and ``mbist_fail_address`` that each collar drives, are
+traced in the final netlists. The register addresses follow from that bit by
+the register map of the interface specification (section Registers).
+
+.. include:: generated/collars.rst
+
+Running the memory test
+-----------------------
+
+The memory test runs over APB on the functional clocks, with ``test_mode``
+and ``scan_en`` at 0. All 40 macros are tested at once by one March C-
+sequence over rows 0 to 127, and the tag table's collar skips rows 64 to 127.
+The accesses below follow in order.
+
 .. list-table::
    :header-rows: 1
+   :widths: 6 22 14 58
 
-   * - Macro number
-     - Instance in each slice
-     - Macro
-     - Contents
-   * - 0 to 3
-     - ``u_collar_0`` to ``u_collar_3`` (``.u_ram.u_macro``)
-     - ``fakeregfile_128x64``
-     - stream-table banks 0 to 3 (stream bits 8:7)
+   * - Step
+     - Access
+     - Address
+     - Data and effect
+   * - 1
+     - write ``MBIST_TIMEOUT`` (optional)
+     - 0x00C
+     - core cycles allowed to reach idle, 1,024 after reset
+   * - 2
+     - write ``CONTROL``
+     - 0x004
+     - 0x0000_0001 (``MBIST_START``), and ``rpN_desc_ready`` falls on all four ports
+   * - 3
+     - read ``STATUS`` until bit 2 or bit 4 is 1
+     - 0x008
+     - 0x0000_0002 (``MBIST_BUSY``) while the test runs
    * - 4
-     - ``u_collar_4`` (``.u_ram.u_macro``)
-     - ``fakeregfile_64x64``
-     - tag table
+     - read ``STATUS``
+     - 0x008
+     - bit 2 ``MBIST_DONE`` with bit 3 ``MBIST_PASS`` if every macro passed, or bit 4 ``MBIST_ABANDONED`` alone if the block did not reach idle in time. Bit 0 ``READY`` follows once the tables are initialised again.
+   * - 5
+     - read ``MBIST_CYCLES``
+     - 0x010
+     - core cycles from the start write to ``MBIST_DONE``
+   * - 6
+     - read ``MBIST_FAIL[s]`` for ``s`` 0 to 7
+     - 0x020 + 4s
+     - bit ``m`` is 1 if macro ``m`` failed
+   * - 7
+     - read ``MBIST_ADDR_LO[s]`` and ``MBIST_ADDR_HI[s]``
+     - 0x040 + 8s, 0x044 + 8s
+     - first failing row of macros 0 to 3 in bits 6:0, 14:8, 22:16 and 30:24, and of macro 4 in bits 6:0
+   * - 8
+     - read ``ACK_ERROR``, then write ``CONTROL``
+     - 0x014, 0x004
+     - acks received during the test are dropped and logged, and 0x0000_0002 (``CLEAR_ERRORS``) clears the log
 
-Results of a memory test are read from ``MBIST_FAIL[s]``,
-``MBIST_ADDR_LO[s]`` and ``MBIST_ADDR_HI[s]`` for slice ``s``.
+After the start the block waits until it has been idle for 16 cycles, which
+needs every granted write to be acked. If that does not happen within
+``MBIST_TIMEOUT`` cycles, the test is abandoned, the ports open again and no
+macro is touched. Otherwise the march takes 1,280 cycles, and the slices then
+initialise their tables again in 128 cycles before ready rises. The whole
+test took 1,451 core cycles in the testbench, about 1.6 us at 900 MHz,
+against a limit of 4,000.
+
+The results are valid once ``MBIST_DONE`` is 1 and stay until the next start
+or a core reset. A macro that passed reads a failing address of 0. The first
+failing address is the row of the first read in the March C- sequence that
+returned a wrong value, so of two rows stuck at 1 it is the lower one. The
+testbench's runs memory_test and memory_faults check these registers for
+clean macros, single stuck cells in each kind of macro and two stuck rows in
+one macro.
 
 Scan chains
 -----------
 
+The block has 36 chains. Chains 0 to 31 are the slices' own, four in each
+slice on its ``scan_in[3:0]`` and ``scan_out[3:0]``, which the top connects to
+``scan_in[4s+3:4s]`` and ``scan_out[4s+3:4s]``. Chains 32 to 35 are the top's.
+Every scan flop is an ``SDFH`` cell with only an inverted output, so a chain
+may invert its data, as the last column shows.
+
+Each top chain runs as a loop that starts and ends on the west edge. Its
+first flop is on the core clock, its APB flops follow, and a ``DLLx1`` lockup
+latch on the launching flop's clock stands at each change of clock, so the
+skew between the two trees cannot break hold while shifting. The segments
+below name the functional clock of each run of flops (``core_clk`` on
+``clk``, ``apb_clk`` on ``pclk``). While shifting, every flop and latch of
+every chain hangs on ``scan_clk``, which the generator checks.
+
+The generator traces each chain from its ``scan_in`` bit through buffers,
+inverters, scan flops, lockup latches and the slices' chains to its
+``scan_out`` bit, and fails unless every length and inversion agrees with the
+scan shift check's report of the same netlists. The lengths are 922 or 923
+flops in the slices and 1,351 or 1,352 at the top, and the scan shift check
+shifted a pattern through all 36 chains of these netlists.
+
+.. include:: generated/chains.rst
+
+Running a scan shift
+--------------------
+
+The pins are ``test_mode``, ``scan_en``, ``scan_clk``, ``rst_n``,
+``preset_n``, ``scan_in[35:0]`` and ``scan_out[35:0]``. The steps follow in
+order.
+
+1. Assert ``rst_n`` and ``preset_n``, then set ``test_mode`` to 1.
+2. Set ``scan_en`` to 1 and release both resets. The scan shift check holds
+   ``test_mode``, ``scan_en`` and both resets at 1 while it shifts.
+3. Clock ``scan_clk`` at up to 100 MHz. Each chain's ``scan_in`` bit is
+   taken at the rising edge, and the shift constraints leave 4 ns of the
+   10 ns period outside the pins on either side. A bit reaches ``scan_out``
+   after as many edges as its chain has flops, so loading or unloading every
+   chain takes 1,352 edges, 13.5 us at 10 ns. The lockup latches add no
+   cycle.
+4. For capture, set ``scan_en`` to 0 for the capture edges with
+   ``test_mode`` still at 1. No check of the project covers capture.
+5. To leave test mode, assert both resets, set ``test_mode`` to 0, run
+   ``clk`` and ``pclk``, and release the resets no sooner than 8 cycles of
+   each one's clock later.
+
+After a shift the scan flops hold the pattern shifted in, each bit inverted
+once for every inverting stage between ``scan_in`` and its flop. The four
+flops of the two reset synchronizers are not on a chain. The macros are not
+written while ``test_mode`` is 1, so they keep their contents through the
+shift. Leaving test mode needs both resets, and these clear every register of
+the register map, all tracking and the memory-test results. The core reset
+then makes the slices write zeros to every table row, so nothing that was
+shifted in or held in the macros survives into the functional mode.
+
+Generated tables
+----------------
+
+``make integration-tables`` writes the included tables under
+``doc/generated`` with three scripts in ``doc/generate``. The layout script
+reads the final DEF of both levels for the pins and the supply straps, the
+budget script reads the constraints of every mode, and the netlist script
+traces the collars and the chains in the final netlists with the kit's slow
+Liberty. Each file begins with a comment that names its script, the runs
+and the checksums of its inputs. The target fails on a missing input, an
+unread constraint, a pin off the edge, a collar bit that cannot be traced, or
+a chain that stops, forks or disagrees with the scan shift check.
+
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Pins
-     - Level
-     - Flops per chain
-   * - 0 to 31
-     - ``scan_in[4s+3:4s]``, ``scan_out[4s+3:4s]``
-     - slice ``s``, on its own ``scan_in[3:0]`` and ``scan_out[3:0]``
-     - 922 or 923
-   * - 32 to 35
-     - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - top
-     - 1,351 or 1,352
-
-Chains shift on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1. The
-scan flops have only an inverted output, so a chain may invert its data; the
-scan shift check derives each chain's polarity from the netlist. Each slice's
-scan pins stand on the top's north edge over the channel east of the slice;
-the top's own chains start and end on the west edge, and each passes two
-lockup latches (``scan_lockup_<chain>_<n>``, DLLx1) where it enters and
-leaves the APB flops. Figures are from the final netlists of run
-top-route-5, where the scan shift check shifted all 36 chains.
+   * - Variable
+     - Default
+   * - ``INTEGRATION_BUILD``
+     - ``build``
+   * - ``INTEGRATION_TOP_DEF``, ``INTEGRATION_SLICE_DEF``
+     - the final DEF of each level
+   * - ``INTEGRATION_TOP_NETLIST``, ``INTEGRATION_SLICE_NETLIST``
+     - the final netlist of each level
+   * - ``INTEGRATION_TOP_CHAINS``, ``INTEGRATION_SLICE_CHAINS``
+     - the scan shift check's chain list of each level on the final netlists
+   * - ``INTEGRATION_RUNS``
+     - empty, so that no run is named

@@ -107,6 +107,7 @@ the whole sign-off. Other targets:
 | `make own-checks` | scan shift, SLVT share, collar delay and outline (`CHECK_LEVEL=slice` or `top`, `CHECK_STAGE=place` or `final`), each with a self-test |
 | `make model` | the two protocol models (outside CI) |
 | `make runs-pictures` | the small pictures under runs/ |
+| `make integration-tables` | the generated tables of doc/integration.rst, from the final layouts, netlists and constraints |
 
 The memory-test simulation on the final netlist is the sign-off tool's
 gate-level check, which runs every bench run, the memory-test run among
@@ -134,6 +135,6 @@ models.
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the protocol models and what they found |
 | [doc/budgets.rst](doc/budgets.rst) | the port budgets of the slice and the top |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, pin order, collars and chains |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, clocks, resets and modes, port budgets, pins, supply grid, collars, chains, and how to run the memory test and a scan shift |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own checks |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
