@@ -34,18 +34,25 @@ clean-slice:
 	rm -rf build/pfp_slice/synth build/pfp_slice/floorplan build/pfp_slice/pdn build/pfp_slice/scan \
 	  build/pfp_slice/place build/pfp_slice/reports build/pfp_slice/pictures build/pfp_slice/equivalence
 
-# what CI runs at every landing: the sign-off tool's function checks on both levels with coverage, the slice
-# through placement with its equivalence proof, the early constraint checks of both levels and the floorplan check's
-# self-test; the top's early check reads the slice's routed views, so the slice is routed too. The mutant draws
-# take about 25 minutes and run with the whole sign-off.
-CI_THREADS = 8
+# what CI runs at every landing: the sign-off tool's function checks on both levels with coverage and the mutant
+# draws, the slice through placement with its equivalence proof, the early constraint checks of both levels and the
+# floorplan check's self-test; the top's early check reads the slice's routed views, so the slice is routed too. The
+# top's mutant draw is the longest step, so the three groups run side by side on 7, 3 and 5 threads.
+CI_THREADS = 5
 SIGNOFF_RUN = signoff run -j $(CI_THREADS)
 
-.PHONY: ci
+.PHONY: ci ci-top-function ci-slice-function ci-flow
 ci:
 	signoff lock
-	$(SIGNOFF_RUN) signoff/pfp_top.toml --only lock,design,bench,coverage --out build/ci/pfp_top.function
-	$(SIGNOFF_RUN) signoff/pfp_slice.toml --only lock,design,bench,coverage --out build/ci/pfp_slice.function
+	$(MAKE) --no-print-directory -j 3 ci-top-function ci-slice-function ci-flow
+
+ci-top-function:
+	signoff run -j 7 signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/pfp_top.function
+
+ci-slice-function:
+	signoff run -j 3 signoff/pfp_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/pfp_slice.function
+
+ci-flow:
 	$(MAKE) place-slice equivalence-slice floorplan-targets-selftest THREADS=$(CI_THREADS)
 	$(SIGNOFF_RUN) signoff/pfp_slice.toml --early build/pfp_slice/place/pfp_slice.def --out build/ci/pfp_slice.early
 	$(MAKE) route-slice views-slice synth-top THREADS=$(CI_THREADS)
