@@ -132,3 +132,51 @@ outline-selftest: $(OUTLINE_DEF)
 	  cat $(CHECK_BROKEN)/outline.out; echo "the outline check passed a broken floorplan"; exit 1; fi
 	@grep -E '^(miss|outline)' $(CHECK_BROKEN)/outline.out
 	@echo "the outline check failed the broken floorplan, as it should"
+
+# drop in the top from its M9 straps to the slices' supply connections
+# each slice's power is spread evenly over the M5 to M6 vias on its supply pins, because the sign-off's drop analysis
+# draws it at one node. The powers come from the sign-off runs of both levels.
+TOP_DROP_DEF = $(TOP)/final/pfp_top.def
+TOP_DROP_SLICE_LEF = $(SLICE_LEF)
+TOP_DROP_SIGNOFF = build/signoff
+TOP_DROP_SLICE_POWER_func = $(TOP_DROP_SIGNOFF)/pfp_slice/report.json
+TOP_DROP_SLICE_POWER_memtest = $(TOP_DROP_SIGNOFF)/pfp_top.memory_test/ir/VDD.tcl \
+  $(TOP_DROP_SIGNOFF)/pfp_slice.memory_test/power/instances.tsv
+TOP_DROP_CELL_POWER_func = $(TOP_DROP_SIGNOFF)/pfp_top/power/instances.tsv
+TOP_DROP_CELL_POWER_memtest = $(TOP_DROP_SIGNOFF)/pfp_top.memory_test/power/instances.tsv
+TOP_DROP_SLICE_DROP_func = $(TOP_DROP_SIGNOFF)/pfp_slice/report.json
+TOP_DROP_SLICE_DROP_memtest = $(TOP_DROP_SIGNOFF)/pfp_slice.memory_test/report.json
+TOP_DROP_REFERENCE = $(TOP_DROP_SIGNOFF)/pfp_top/report.json
+TOP_DROP_WORKLOADS = func memtest
+TOP_DROP_RAILS = VDD VSS
+TOP_DROP_SUPPLY = 0.7
+TOP_DROP_WORK = build/own_checks/top/top_drop
+TOP_DROP_ANALYSIS = openroad -no_splash -no_init -exit -threads 1
+TOP_DROP_INPUTS = $(foreach workload,$(TOP_DROP_WORKLOADS),--slice-power $(workload) $(TOP_DROP_SLICE_POWER_$(workload)) \
+  --cell-power $(workload) $(TOP_DROP_CELL_POWER_$(workload)) --slice-drop $(workload) $(TOP_DROP_SLICE_DROP_$(workload)))
+
+.PHONY: top-drop top-drop-selftest
+
+top-drop:
+	@mkdir -p $(TOP_DROP_WORK)
+	@python3 checks/top_drop/top_drop.py --def $(TOP_DROP_DEF) --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(TOP_DROP_SLICE_LEF) \
+	  --set-rc $(PLATFORM_DIR)/setRC.tcl --rules $(RCX_RULES) --workloads $(TOP_DROP_WORKLOADS) $(TOP_DROP_INPUTS) \
+	  --signoff-drop $(TOP_DROP_REFERENCE) --rails $(TOP_DROP_RAILS) --supply $(TOP_DROP_SUPPLY) --limit 2 \
+	  --total-limit 3 --agreement 5 --analysis "$(TOP_DROP_ANALYSIS)" --threads $(THREADS) --seconds $(CHECK_SECONDS) \
+	  --work $(TOP_DROP_WORK) --name top_drop > $(TOP_DROP_WORK)/result.txt; status=$$?; cat $(TOP_DROP_WORK)/result.txt; exit $$status
+
+# the VDD net keeps only the first of its M9 straps, the one at the east edge
+TOP_DROP_BROKEN = build/own_checks/selftest/top/top_drop
+
+top-drop-selftest:
+	@mkdir -p $(TOP_DROP_BROKEN)
+	@awk '/^ *- / { net = $$2 } net == "VDD" && / NEW M9 [0-9]+ \+ SHAPE STRIPE / && straps++ { next } { print }' \
+	  $(TOP_DROP_DEF) > $(TOP_DROP_BROKEN)/pfp_top.def
+	@test $$(grep -c ' NEW M9 [0-9]* + SHAPE STRIPE ' $(TOP_DROP_BROKEN)/pfp_top.def) -lt \
+	  $$(grep -c ' NEW M9 [0-9]* + SHAPE STRIPE ' $(TOP_DROP_DEF))
+	@if $(CHECK_MAKE) top-drop TOP_DROP_DEF=$(TOP_DROP_BROKEN)/pfp_top.def TOP_DROP_RAILS=VDD TOP_DROP_WORKLOADS=func \
+	  TOP_DROP_WORK=$(TOP_DROP_BROKEN)/work > $(TOP_DROP_BROKEN)/top_drop.out 2>&1; then \
+	  cat $(TOP_DROP_BROKEN)/top_drop.out; echo "the top drop passed a grid with one VDD strap on M9"; exit 1; fi
+	@grep -E '^top_drop ' $(TOP_DROP_BROKEN)/top_drop.out
+	@grep -q -E '^top_drop VDD func: FAIL, top [0-9.]+ %' $(TOP_DROP_BROKEN)/top_drop.out
+	@echo "the top drop failed the grid with one VDD strap on M9, as it should"
