@@ -221,6 +221,8 @@ Records
 * runs/mutants.rst: the mutants that the bench does not catch yet.
 * runs/top_route.rst: the top's routes, what each found and what followed.
 * runs/top_signoff.rst: the top's whole sign-off runs.
+* runs/top_ir.rst: the sign-off's drop at one node per slice, and the top's
+  drop to the slices' supply connections that stands in for it.
 
 slice-signoff-2 followed the fix of the slice's edge ground rails (M3 straps
 tying the half-outside VSS rails to the grid): IR drop on VSS went from 2.57%
