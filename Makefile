@@ -59,26 +59,41 @@ ci-flow:
 	$(SIGNOFF_RUN) signoff/pfp_top.toml --early build/pfp_top/synth/pfp_top.v --out build/ci/pfp_top.early
 
 # sign-off: both levels rebuilt to GDS, the sign-off command on each with the functional workload and, for the
-# drop, the memory-test workload, then the project's own checks on the final layouts. Every step runs, and the
-# target fails if any of them failed.
+# drop, the memory-test workload, then the project's own checks on the final layouts. The slice's sign-off runs
+# beside the top's build, on 7 threads against 8. Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS = 8
-SIGNOFF_WHOLE = signoff run -j $(SIGNOFF_THREADS)
-SIGNOFF_STEPS = "$(SIGNOFF_WHOLE) signoff/pfp_slice.toml" \
-  "$(SIGNOFF_WHOLE) signoff/pfp_slice.toml -D activity=memory_test --only ir --out build/signoff/pfp_slice.memory_test" \
-  "$(SIGNOFF_WHOLE) signoff/pfp_top.toml" \
-  "$(SIGNOFF_WHOLE) signoff/pfp_top.toml -D activity=memory_test --only ir --out build/signoff/pfp_top.memory_test" \
-  "$(MAKE) own-checks CHECK_LEVEL=slice CHECK_STAGE=final THREADS=$(SIGNOFF_THREADS)" \
+SIGNOFF_SIDE_THREADS = 7
+SIGNOFF_SLICE_STEPS = "signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/pfp_slice.toml" \
+  "signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/pfp_slice.toml -D activity=memory_test --only ir \
+    --out build/signoff/pfp_slice.memory_test" \
+  "$(MAKE) own-checks CHECK_LEVEL=slice CHECK_STAGE=final THREADS=$(SIGNOFF_SIDE_THREADS)"
+SIGNOFF_TOP_STEPS = "signoff run -j $(SIGNOFF_THREADS) signoff/pfp_top.toml" \
+  "signoff run -j $(SIGNOFF_THREADS) signoff/pfp_top.toml -D activity=memory_test --only ir \
+    --out build/signoff/pfp_top.memory_test" \
   "$(MAKE) own-checks CHECK_LEVEL=top CHECK_STAGE=final THREADS=$(SIGNOFF_THREADS)" \
+  "$(MAKE) top-drop THREADS=$(SIGNOFF_THREADS)" \
   "$(MAKE) four-state-reset THREADS=$(SIGNOFF_THREADS)" \
   "$(MAKE) flat-timing THREADS=$(SIGNOFF_THREADS)"
 
-.PHONY: signoff
+# $(call run_steps,STEPS): every step runs, and the recipe fails if any failed
+run_steps = status=0; for step in $(1); do \
+  echo "== $$step"; if ! bash -c "$$step"; then echo "== failed: $$step"; status=1; fi; \
+  done; exit $$status
+
+.PHONY: signoff signoff-slice-steps signoff-top-steps
 signoff:
-	$(MAKE) route-slice views-slice route-top THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) route-slice views-slice THREADS=$(SIGNOFF_THREADS)
 	@mkdir -p build/signoff
-	@status=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; if ! bash -c "$$step"; then echo "== failed: $$step"; status=1; fi; \
-	done; exit $$status
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-slice-steps route-top THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-top-steps || status=1; \
+	exit $$status
+
+signoff-slice-steps:
+	@$(call run_steps,$(SIGNOFF_SLICE_STEPS))
+
+signoff-top-steps:
+	@$(call run_steps,$(SIGNOFF_TOP_STEPS))
 
 # the small pictures under runs/, which are committed: the slice routed and the top placed and routed
 .PHONY: runs-pictures
