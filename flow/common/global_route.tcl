@@ -6,6 +6,10 @@ if {[info exists ::env(REPAIR_TOOL_OPTIONS)]} {
   source $::env(REPAIR_TOOL_OPTIONS)
 }
 set_propagated_clock [all_clocks]
+if {[info exists ::env(INPUT_HOLD_TCL)]} {
+  source $::env(INPUT_HOLD_TCL)
+  keep_input_hold $::env(CORE_CLOCK)
+}
 
 # routing resources
 # one share for every layer, or pairs of a layer range and its share

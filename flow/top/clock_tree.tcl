@@ -341,6 +341,8 @@ dict for {tap late} [tap_means] {
 # port budgets now count from the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source [file join [file dirname [info script]] input_hold.tcl]
+keep_input_hold $::env(CORE_CLOCK)
 set_propagated_clock [all_clocks]
 
 # repair on the tree at both corners
@@ -361,6 +363,7 @@ foreach corner $::env(CORNERS) {
 # shift clocks both domains and every tap from the scan clock, so the chain links between them are repaired for
 # hold under the shift constraints too. Their buffers land on scan inputs, which the functional modes do not time.
 read_sdc -mode shift $::env(SHIFT_SDC)
+keep_input_hold $::env(SCAN_CLOCK)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_options

@@ -187,8 +187,12 @@ TOP_BACK_OPEN = $(TOP_OPEN) $(SLICE_LIB) $(SLICE_FAST_LIB)
 # 31 ps at the slow corner. Repair behind the tree keeps 30 ps of setup in hand, which the buses lose on their
 # routed wires, and hold is then repaired once more under the shift constraints. Hold repair pads only the ends
 # that miss its 5 ps margin, here and at global route: padding every end near the margin put 3,343 buffers on bus
-# and port stages that met hold, most by 10 ps or more.
+# and port stages that met hold, most by 10 ps or more. The input ports keep 30 ps more hold, since flat timing
+# counts their budgets from the mean arrival over every register of the chip, which lies earlier than the top's
+# own registers' mean; without it an ack input missed hold by 4.9 ps flat.
 TOP_CTS_SETUP_MARGIN = 30
+TOP_INPUT_HOLD_ENV = INPUT_HOLD_MARGIN=30 \
+  INPUT_HOLD_PORTS="rp*_desc_valid rp*_desc_data* ack*_valid ack*_tag* scan_in*"
 TOP_CTS_ENV = INPUT_DB=$(TOP)/place/pfp_top.odb OUTPUT=$(TOP)/cts/pfp_top $(TOP_CORNER_ENV) \
   CORE_CLOCK_MUX=u_core_clock_mux.u_mux APB_CLOCK_MUX=u_apb_clock_mux.u_mux APB_CLOCK_MUX_FUNCTIONAL_PIN=A1 \
   CORE_CLOCK=core_clk APB_CLOCK=apb_clk \
@@ -196,7 +200,7 @@ TOP_CTS_ENV = INPUT_DB=$(TOP)/place/pfp_top.odb OUTPUT=$(TOP)/cts/pfp_top $(TOP_
   CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_R CLOCK_DELAY_STEP=31 \
   CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R" CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R \
   CTS_CLUSTER_SIZE=24 CTS_MAX_SKEW=20 CTS_TOOL_OPTIONS=tools/cts_options.tcl SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) HOLD_MARGIN=5 \
-  REPAIR_TOOL_OPTIONS=tools/repair_options.tcl \
+  REPAIR_TOOL_OPTIONS=tools/repair_options.tcl $(TOP_INPUT_HOLD_ENV) SCAN_CLOCK=scan_clk \
   SHIFT_SDC=$(TOP_SDC_DIR)/pfp_top.shift.sdc
 
 # global route
@@ -207,8 +211,8 @@ TOP_CTS_ENV = INPUT_DB=$(TOP)/place/pfp_top.odb OUTPUT=$(TOP)/cts/pfp_top $(TOP_
 # without overflow and slack within 20 ps of met.
 TOP_GRT_ENV = INPUT_DB=$(TOP)/cts/pfp_top.odb OUTPUT=$(TOP)/grt/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
   ROUTING_ADJUSTMENT="M2-M3 0.1 M4-M7 0" MIN_CLOCK_LAYER=M4 ROUTED_DESIGN_REPAIR=0 SETUP_MARGIN=0 HOLD_MARGIN=5 \
-  REPAIR_TOOL_OPTIONS=tools/repair_options.tcl \
-  ROUTE_SLACK_FLOOR=-20 CONGESTION_REPORT=$(TOP)/reports/grt.congestion.rpt
+  REPAIR_TOOL_OPTIONS=tools/repair_options.tcl $(TOP_INPUT_HOLD_ENV) INPUT_HOLD_TCL=flow/top/input_hold.tcl \
+  CORE_CLOCK=core_clk ROUTE_SLACK_FLOOR=-20 CONGESTION_REPORT=$(TOP)/reports/grt.congestion.rpt
 
 # detailed route, antenna check and fill
 TOP_ROUTE_ENV = INPUT_DB=$(TOP)/grt/pfp_top.odb OUTPUT=$(TOP)/route/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
@@ -240,7 +244,7 @@ route-top: $(TOP)/final/pfp_top.gds $(TOP)/pictures/routed.png \
 
 $(TOP)/cts/inputs.sha: $(TOP)/place/pfp_top.odb FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) $(TOP_SDC_DIR)/pfp_top.shift.sdc flow/top/clock_tree.tcl \
-	  flow/top/clock_timing.tcl tools/cts_options.tcl tools/repair_options.tcl,$(TOP_ENV) $(TOP_CTS_ENV) $(TOOL_VERSIONS))
+	  flow/top/clock_timing.tcl flow/top/input_hold.tcl tools/cts_options.tcl tools/repair_options.tcl,$(TOP_ENV) $(TOP_CTS_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/cts/pfp_top.odb: $(TOP)/cts/inputs.sha
 	@echo "$@"
@@ -249,7 +253,7 @@ $(TOP)/cts/pfp_top.odb: $(TOP)/cts/inputs.sha
 	@grep -E '^(tap|slice registers|APB registers|worst)' $(TOP)/cts/cts.log
 
 $(TOP)/grt/inputs.sha: $(TOP)/cts/pfp_top.odb FORCE
-	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/common/global_route.tcl tools/repair_options.tcl,$(TOP_ENV) $(TOP_GRT_ENV) $(TOOL_VERSIONS))
+	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/common/global_route.tcl flow/top/input_hold.tcl tools/repair_options.tcl,$(TOP_ENV) $(TOP_GRT_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/grt/pfp_top.odb: $(TOP)/grt/inputs.sha
 	@echo "$@"
