@@ -97,3 +97,68 @@ Flat timing across both levels passed in every mode: setup +20.5 ps at SS,
 hold +1.1 ps at FF (a port path; +5.9 ps between registers), and the slices'
 own paths read the same flat as alone. The scan shift check shifted all 36
 chains of the final netlists, through the eight lockup latches.
+
+Hold buffers at their cause
+---------------------------
+
+Of the 4,605 hold buffers of top-route-5, 1,262 came behind the clock tree
+and 3,343 at global routing. There the repair found three ends that missed
+hold at FF, by 0.1 ps at most, and still added 3,268 buffers. Its default
+also pads ends that meet the hold margin narrowly: before that repair, 1,729
+ends lay between -5 and +20 ps at FF, and the buffers went mostly to the bus
+and port stages (``g_column``, ``g_port``), where 17 ends sampled on the
+routed layout read +66 to +114 ps of hold at FF. The clocks were not the cause: behind the
+tree the slices' registers and the top's stood at 504.8 and 507.0 ps at FF.
+The repair now pads only the ends that miss its margin (5 ps), behind the
+tree and at global routing; on the same placement that added 15 buffers at
+global routing for the 3,268.
+
+Flat timing then missed hold on an ack input, -1.4 ps at FF
+(``ack1_tag[0]`` to ``ack_tag_q[11]``), and -4.9 ps with a 10 ps margin at
+global routing. Flat timing counts the port budgets from the mean clock
+arrival over every register of the chip, and its reference register, inside
+a slice, has its early edge near 432 ps, while ``ack_tag_q[11]`` is clocked
+at 528 ps from a tap held back by two delay buffers. The top alone counts
+from its own registers' mean, where the path met hold by far more, so the
+repair never saw it. The input ports now keep 30 ps more hold in repair.
+
+Each row is the top built by the same synthesis and placement settings on
+the slices of slice-route-2; flat hold is the worst of the three modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers
+     - Cells
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Skew SS / FF (ps)
+     - Flat hold FF (ps)
+   * - top-route-5 (padding near-met ends)
+     - 4,605
+     - 41,560
+     - +21.7
+     - +5.9
+     - 98.9 / 55.1
+     - +1.1 (port), +5.9 (registers)
+   * - only missing ends, 5 ps margin
+     - 1,064
+     - 37,999
+     - +28.7
+     - +5.9
+     - 95.7 / 46.0
+     - -1.4 (port), +5.9 (registers)
+   * - as above, input ports 30 ps more (landed)
+     - 1,555
+     - 38,557
+     - +7.6
+     - +3.0
+     - 98.1 / 41.4
+     - +3.0 (registers, worst overall)
+
+The last row's worst setup path is an ack input, whose 555 ps budget now
+carries the added hold delay (two HB4xp67 cells, 218 ps at SS), since
+``ack_tag_q`` hangs on a tap held back for the slices' insertion delay. A
+tap plan that clocks the ack port registers nearer the mean would save both;
+it was not tried. The sign-off figures of the landed flow are in the README.
