@@ -16,6 +16,8 @@ help:
 	@echo "own-checks-selftest   each own check seen to fail on a broken input"
 	@echo "bench            the testbench's runs on the RTL"
 	@echo "model            the protocol models"
+	@echo "views            hand-off views of both levels under build/views, each read back once"
+	@echo "views-readback-selftest   each read-back of the views seen to fail on a broken input"
 	@echo "signoff          both levels rebuilt to GDS, the sign-off command on each, and the own checks on the final layouts"
 	@echo "ci               what CI runs at every landing"
 	@echo "integration-tables   the pin, supply, budget, collar and chain tables of doc/integration.rst"
@@ -29,6 +31,8 @@ include flow/slice/slice.mk
 -include flow/top/top.mk
 -include checks/checks.mk
 include doc/generate/integration.mk
+include flow/views.mk
+include checks/views_readback/views_readback.mk
 
 clean-slice:
 	rm -rf build/pfp_slice/synth build/pfp_slice/floorplan build/pfp_slice/pdn build/pfp_slice/scan \

@@ -14,8 +14,10 @@ slice-route-2 and top-route-5 (see Generated tables).
 Hand-off
 --------
 
-``make signoff`` rebuilds both levels from a clean checkout. The views are
-built, not committed.
+``make views`` writes the hand-off views of both levels from their final
+layouts into ``build/views``, runs the layout stages first where their
+outputs are missing or out of date, and reads every view back once. The
+views are built, not committed.
 
 .. list-table::
    :header-rows: 1
@@ -23,32 +25,94 @@ built, not committed.
    * - View
      - Slice
      - Top
-   * - Layout database (DEF)
-     - ``build/pfp_slice/final/pfp_slice.def``
-     - ``build/pfp_top/final/pfp_top.def``
    * - GDS
-     - ``build/pfp_slice/final/pfp_slice.gds``
-     - ``build/pfp_top/final/pfp_top.gds``
-   * - Netlist
-     - ``build/pfp_slice/final/pfp_slice.v``
-     - ``build/pfp_top/final/pfp_top.v``
-   * - Parasitics (SPEF)
-     - ``build/pfp_slice/final/pfp_slice.spef``
-     - ``build/pfp_top/final/pfp_top.spef``
+     - ``build/views/pfp_slice/pfp_slice.gds``
+     - ``build/views/pfp_top/pfp_top.gds``
    * - Abstract (LEF)
-     - ``build/pfp_slice/views/pfp_slice_routed.lef``
-     - not written yet
+     - ``build/views/pfp_slice/pfp_slice.lef``
+     - ``build/views/pfp_top/pfp_top.lef``
    * - Timing views (Liberty, SS, TT and FF)
-     - ``build/pfp_slice/views/pfp_slice_routed_{ss,tt,ff}.lib``
-     - not written yet
+     - ``build/views/pfp_slice/pfp_slice_{ss,tt,ff}.lib``
+     - ``build/views/pfp_top/pfp_top_{ss,tt,ff}.lib``
+   * - Netlist
+     - ``build/views/pfp_slice/pfp_slice.v``
+     - ``build/views/pfp_top/pfp_top.v``
+   * - Parasitics (SPEF, SS, TT and FF)
+     - ``build/views/pfp_slice/pfp_slice_{ss,tt,ff}.spef``
+     - ``build/views/pfp_top/pfp_top_{ss,tt,ff}.spef``
    * - Constraints (SDC, by mode)
-     - ``constraints/pfp_slice.{func,memtest,shift}.sdc``
-     - ``constraints/pfp_top.{func,memtest,shift}.sdc``
+     - ``build/views/pfp_slice/pfp_slice.{func,memtest,shift}.sdc``
+     - ``build/views/pfp_top/pfp_top.{func,memtest,shift}.sdc``
+
+The top's GDS already holds the slices' layouts. Each abstract shows the
+signal pins and the supply straps as drawn, the slice's on M5 and the top's
+on M9, whose straps end 9 nm past the top's north and south edges. The short
+shapes that the supply pins also have on lower layers at the edges (M1, M2,
+M6 and M8 at the top) are left out, because the level above joins the supply
+on the strap layer alone. The obstructions of both abstracts are cut back to
+the outline.
+
+Each Liberty file is written in a session that loads that corner alone,
+from the functional constraints without ``set_driving_cell``. The top's reads
+the slices through their Liberty of the same corner. The model writer leaves
+out path exceptions with ``-through`` or ``-to``, which at the top are the
+APB crossings' bounds and the hold false paths between the two clocks, so the
+top's model may be tighter than its layout on those paths.
+
+The kit has one set of extraction rules for every corner. The three SPEF
+files of a level are therefore extractions with the same rules, one in the
+session of each corner, and carry no corner of their own. They differ from
+one another only in a few dozen resistance and coupling values, in the third
+or fourth digit, and in the numbering of some nodes.
+
+The constraint files are the project's constraints of each mode, read on the
+final netlist with the clock tree built and written out resolved. The clocks
+are propagated, each port budget names the register whose clock arrival is
+nearest the mean as its ``-reference_pin``, and no file sources a script or
+names a path. The functional and memory-test files hold the same constraints.
 
 The fakeregfile macros have no layout in the kit. They are black boxes in the
 GDS and in the decks, and their Liberty is typical only, so every figure that
 involves their timing rests on that model with a 10% derate and is an
 estimate.
+
+What is read back
+~~~~~~~~~~~~~~~~~
+
+``make views`` ends with ``views-readback``, whose sessions see only the
+written files and the kit. Its results are in ``build/views_readback``.
+
+For each level and corner, OpenROAD reads the abstract with the kit's
+technology LEF and the Liberty, and requires both to carry the same pins with
+the same directions and the same supplies. It then times a wrapper that
+instantiates the level with a port for each pin, under the project's
+functional constraints with ideal clocks, and reports the worst setup and
+hold slack at the ports. It fails when a file does not load, when a pin is in
+one view only, or when a port is neither a clock, held constant, given a port
+delay nor reached by a timed path. The top's ``scan_clk`` is left free,
+because the functional constraints do not use it. The model holds one table
+for each arc, and the timer sets its clock tree path against the clock pin,
+so these slacks show that every port is timed and do not replace the level's
+own reports.
+
+For each level and mode, OpenSTA reads the written netlist, the SS and FF
+parasitics and the written constraints alone. It fails on any warning while
+these are read, such as an object that is not found, and when the worst setup
+or hold slack at SS or FF differs from the flow's final stage report by more
+than 5 ps. The top's shift mode is held to 25 ps, because its worst path runs
+from a lockup latch on the falling edge to a flop, and on that pair of edges
+OpenSTA credits 71 ps of clock reconvergence pessimism at SS where the
+router's timer credits 49 ps.
+
+``make views-readback-selftest`` sees each read-back fail on a slice Liberty
+without the pin ``status_idle``, on a Liberty cut short, on constraints
+without the reset's port delay, and on written constraints that name a
+missing port or hold a command that the timer does not know.
+
+The GDS is not read back by this target. It is a copy of the level's final
+GDS, which the sign-off run's DRC and LVS checks read. The abstract's shapes
+and obstructions are not compared with the layout, the TT parasitics are not
+read, and the constraints are read back at SS and FF only.
 
 Clocks, resets and modes
 ------------------------

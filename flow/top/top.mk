@@ -319,5 +319,42 @@ $(TOP)/reports/%.summary.txt: $(foreach mode,$(TOP_MODES),$(TOP)/reports/%.$(mod
 	@python3 flow/common/stage_table.py --reports $(TOP)/reports --stage $* --modes $(TOP_MODES) > $@
 	@if [ -f $(TOP)/reports/$*.func.slices.txt ]; then echo; cat $(TOP)/reports/$*.func.slices.txt; fi >> $@
 	@cat $@
+
+# views of the top
+# each corner's timing model comes from a session of its own, with the slice's timing view of that corner. The
+# supply pins are the M9 straps, and the obstructions are cut back to the outline as the slice's are.
+TOP_VIEWS = build/views/pfp_top
+TOP_VIEW_CORNERS = ss tt ff
+TOP_VIEW_LIBS_ss = $(SLOW_LIBS)
+TOP_VIEW_LIBS_tt = $(TYPICAL_LIBS)
+TOP_VIEW_LIBS_ff = $(FAST_LIBS)
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/pfp_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/pfp_top_$(corner).lib)
+
+$(TOP_VIEWS)/pfp_top.lef: $(TOP)/final/pfp_top.odb flow/common/abstract.tcl flow/common/clip_abstract.py $(TOP_OPEN)
+	@echo "$@"
+	@mkdir -p $(@D) $(TOP)/views
+	@$(TOP_ENV) INPUT_DB=$< CLOCK_TREE_BUILT=1 VIEW_LEF=$(TOP)/views/pfp_top.unclipped.lef SUPPLY_PIN_LAYER=M9 \
+	  $(call lay_out,flow/common/abstract.tcl,$(TOP)/views/pfp_top.lef.log)
+	@python3 flow/common/clip_abstract.py $(TOP)/views/pfp_top.unclipped.lef $@
+
+$(TOP)/views/pfp_top.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+define top_timing_view
+$(TOP_VIEWS)/pfp_top_$(1).lib $(TOP_VIEWS)/pfp_top_$(1).spef &: $(TOP)/final/pfp_top.odb $(TOP)/views/pfp_top.sdc \
+  $(SLICE_VIEWS_FINAL)_$(1).lib flow/common/timing_view.tcl $(TOP_OPEN)
+	@echo "$(TOP_VIEWS)/pfp_top_$(1).lib"
+	@mkdir -p $(TOP_VIEWS)
+	@$$(TOP_ENV) LIB_FILES="$$(TOP_VIEW_LIBS_$(1)) $(SLICE_VIEWS_FINAL)_$(1).lib" MACRO_LIB_FILES= INPUT_DB=$$< \
+	  SDC=$(TOP)/views/pfp_top.sdc CLOCK_TREE_BUILT=1 RCX_RULES=$$(RCX_RULES) VIEW_SPEF=$(TOP_VIEWS)/pfp_top_$(1).spef \
+	  VIEW_LIB=$(TOP_VIEWS)/pfp_top_$(1).lib VIEW_LIBRARY=pfp_top_$(1) \
+	  $$(call lay_out,flow/common/timing_view.tcl,$(TOP)/views/pfp_top_$(1).log)
+	@$$(call check_constraints_log,$(TOP)/views/pfp_top_$(1).log)
+endef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_timing_view,$(corner))))
+
 # flat timing across the levels
 -include checks/flat_timing/flat_timing.mk
