@@ -26,8 +26,10 @@ proc limit_misses {} {
   return $pins
 }
 
-# the driver of each such net takes the strongest cell of its kind and threshold, or a buffer beside it, and the
-# nets of the cells that changed are routed again; the rest of the layout stays as routed
+# the driver of each such net takes the strongest cell of its kind and threshold that is at most ECO_GROWTH times
+# as wide, or a buffer beside it, and the nets of the cells that changed are routed again; the rest of the layout
+# stays as routed. A cell that grows more finds no room in the full strips: a BUFx6f that became a BUFx24 was left
+# overlapping its neighbours.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -62,7 +64,8 @@ foreach net $nets {
           set banned 1
         }
       }
-      if {!$banned && $candidate_master ne "NULL" && [$candidate_master getWidth] > $strongest_area} {
+      if {!$banned && $candidate_master ne "NULL" && [$candidate_master getWidth] > $strongest_area && \
+        [$candidate_master getWidth] <= $::env(ECO_GROWTH) * [[$inst getMaster] getWidth]} {
         set strongest $candidate_name
         set strongest_area [$candidate_master getWidth]
       }
