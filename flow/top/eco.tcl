@@ -38,8 +38,36 @@ set misses [limit_misses]
 puts "eco: [llength $misses] pins over a slew or load limit"
 remove_fillers
 global_route -start_incremental
+
+# a load far from its driver gets a repeater halfway, since no driver's size mends the edge at the end of a long
+# wire: two loads 158 and 188 um from their drivers stayed over the slew limit with the drivers resized
+set repeated {}
+foreach name $misses {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] driver_x driver_y
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] load_x load_y
+  if {abs($driver_x - $load_x) + abs($driver_y - $load_y) <= $::env(ECO_REPEAT_DISTANCE) * $dbu} {
+    continue
+  }
+  set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $::env(ECO_REPEATER) -load_pins $pin -location $location -buffer_name eco_repeater \
+    -net_name eco_repeater_net
+  lappend repeated $name
+  puts "eco: a repeater halfway to $name"
+}
+
 set nets {}
 foreach name $misses {
+  if {$name in $repeated} {
+    continue
+  }
   set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
   if {[get_full_name $net] ni [lmap known $nets {get_full_name $known}]} {
     lappend nets $net
