@@ -10,6 +10,11 @@ foreach corner $::env(CORNERS) {
 }
 
 # pins whose slew or load breaks a limit on the routed wires, at any corner
+# the test ports are set free first, since under their case analysis the timer skips the scan enable and test mode
+# trees, whose long wires sign-off judges all the same
+foreach port $::env(ECO_FREE_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
 proc limit_misses {} {
   set pins {}
   foreach corner $::env(CORNERS) {

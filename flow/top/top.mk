@@ -225,6 +225,7 @@ TOP_ROUTE_ENV = INPUT_DB=$(TOP)/grt/pfp_top.odb OUTPUT=$(TOP)/route/pfp_top $(TO
 # slices, added 1,031 cells and left the router about 60 violations after an hour.
 TOP_ECO_ENV = INPUT_DB=$(TOP)/route/pfp_top.odb OUTPUT=$(TOP)/eco/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
   ECO_BUFFER=BUFx6f_ASAP7_75t_R ECO_GROWTH=2 ECO_REPEAT_DISTANCE=60 ECO_REPEATER=BUFx12f_ASAP7_75t_R \
+  ECO_FREE_PORTS="test_mode scan_en" \
   FILL_CELLS="$(TOP_FILL_CELLS)" ROUTE_DRC_REPORT=$(TOP)/reports/eco.drc.rpt
 
 # final layout, netlist and parasitics, which sign-off and the flat timing read
