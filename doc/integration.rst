@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Gembloux-PFP is delivered as one hard block, ``pfp_top``, of 613.98 by
+Gembloux-PFP is delivered as one hard block, ``pfp_top``, of 613.818 by
 135.54 um, with eight copies of the hardened slice ``pfp_slice`` in one row.
 Two copies sit on the I/O die, one beside each 64-lane root complex. This
 document gives what chip integration needs beyond the interface
@@ -9,7 +9,7 @@ specification.
 
 The tables of pins, supply straps, port budgets, collars and chains are
 generated from the final layouts, netlists and constraints of runs
-slice-route-2 and top-route-5 (see Generated tables).
+slice-route-3 and top-route-6 (see Generated tables).
 
 Hand-off
 --------
@@ -246,11 +246,13 @@ below. Strap centres of the slice are given in the slice's own coordinates.
 
 Static drop is budgeted at 3% of the 0.7 V supply on each rail, 1.0% inside
 a slice and 2.0% at the top, under both functional and memory-test activity.
-The top's sign-off drop analysis draws each slice's 38.7 mW at one node of
-the slice's abstract rather than over its supply straps. It reads 51 to
-55 mV at those nodes, while the top's own cells see at most 4.4 mV. The own
-check ``top-drop`` stands in for it and gives the top's share alone, from
-the M9 pins to each slice's supply pins.
+The top's sign-off drop analysis draws each slice's 38.9 mW at one node of
+the slice's abstract rather than over its supply straps, and reads 53 to
+57 mV there (runs/top_ir.rst). The own check ``top-drop`` stands in for it:
+it spreads each slice's power over the 120 M5 to M6 via pairs of each rail
+that join the slice to the top's straps, and gives the top's share from the
+M9 straps, which are the feed, to those vias and to the top's own cells.
+The slice's own drop is then added against the 3% of the whole.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -262,15 +264,27 @@ the M9 pins to each slice's supply pins.
      - VSS
      - Limit
    * - slice
-     - sign-off drop analysis (slice-signoff-4)
+     - sign-off drop analysis, functional and memory test
      - 0.66%
-     - 0.64%
+     - 0.62%
      - 1.0%
    * - top
-     - sign-off drop analysis, each slice's power at one node (top-signoff-2)
-     - 7.93%
-     - 7.34%
+     - sign-off drop analysis, each slice's power at one node
+     - 7.56%
+     - 8.09%
      - 2.0%
+   * - top
+     - own check ``top-drop``, the top's share, functional and memory test
+     - 1.44%
+     - 1.30%
+     - 2.0%
+   * - both
+     - ``top-drop`` with the slice's own drop added
+     - 2.11%
+     - 1.96%
+     - 3.0%
+
+The figures are from run make-signoff-1.
 
 Memory collars
 --------------

@@ -28,17 +28,34 @@ Levels and units
      - Module
      - Instances
      - Planned cells
+     - Cells at synthesis
+     - Cells placed
+     - Cells routed
      - Macros
    * - Top
      - ``pfp_top``
      - 1
      - 14,000
+     - 18,901
+     - 34,901
+     - 36,935
      - none of its own
    * - Slice
      - ``pfp_slice``
      - 8 (``u_slice_0`` to ``u_slice_7``)
      - 24,000 each
+     - 18,836
+     - 21,141
+     - 21,806
      - 4 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
+
+Measured cells are standard cells without fill and taps, from run
+make-signoff-1 with ``FLUSH_QUEUE_DEPTH`` at 64. Placed cells include the
+scan multiplexers, ties and placement buffers, routed ones the clock tree,
+repair and hold buffers. The block as placed holds 204,029 cells (eight
+slices and the top) against the planned 206,000, and 211,383 as routed. The
+top holds more than planned because repair buffers its buses, which cross
+the die: 14,985 of its routed cells are buffers that timing repair added.
 
 Top units: root-port ingress with the hash and the slice budgets (four
 copies), the request crossbar stage above each slice, ack routing, grant and
@@ -475,7 +492,15 @@ With the frozen RTL the slice's starting utilization is 53.9% of a core of
 slice-signoff-3's floorplan). Eight slices at a pitch of 75.168 um leave
 channels of 11.718 um. A west column of 20.304 um, an east margin of 4 um, a
 south strip of 5.13 um and a north strip of 21.8 um give a die of
-613.98 x 135.54 um, an aspect ratio of 4.53. These figures are fixed.
+613.98 x 135.54 um, an aspect ratio of 4.53. These figures were fixed at
+RTL freeze.
+
+The collar change after the freeze (section RTL freeze) took 14 um2 of
+standard cells out of the slice at the floorplan, which sizes the core for
+54%, so the slice is now 63.288 x 108.54 um at 53.8%. The pitch of
+75.168 um, the strips and the west column stay, so the channels are
+11.88 um and the die is 613.818 x 135.54 um, within the outline goals of
+6,887 um2 for the slice and 83,219 um2 for the top (run make-signoff-1).
 
 The floorplan check holds the starting utilisation to 54% within one
 point, channels to at most 12 um and the die's aspect ratio to 5 within 0.5.
