@@ -210,6 +210,36 @@ design follow the table.
      -
      -
      -
+   * - slice-route-3
+     - 5bfee64 (same slice inputs as f6bd424)
+     - slice
+     - detailed route, fill, GDS, views, in a fresh clone by make ci
+     - +29.5
+     - 0
+     - +40.8 (SS), +13.4 (FF)
+     - 31 gcell edges over the adjusted capacity
+     - 0
+     - 2,876.3
+   * - top-route-6
+     - f6bd424
+     - top
+     - detailed route, ECO, fill, GDS, by make signoff
+     - +35.3
+     - 0
+     - +4.2 (FF)
+     - 20 gcell edges over the adjusted capacity
+     - 0
+     - 5,146.4
+   * - make-signoff-1
+     - f6bd424
+     - both
+     - make signoff whole: slice SIGNOFF PASS (29), top SIGNOFF OPEN (29 passed, IR drop open on its tool row), own checks, flat timing all pass
+     - slice +37.8, top +58.5, flat +47.5
+     - 0
+     - slice +12.3, top +3.0, flat +4.2 (FF)
+     - 0
+     - 0
+     - slice 2,876.3, top 5,146.4
 
 Records
 -------
@@ -221,6 +251,8 @@ Records
 * runs/mutants.rst: the mutants that the bench does not catch yet.
 * runs/top_route.rst: the top's routes, what each found and what followed.
 * runs/top_signoff.rst: the top's whole sign-off runs.
+* runs/make_signoff.rst: the closing make signoff, its verdicts, own checks,
+  final-netlist simulations and flat timing.
 * runs/top_ir.rst: the sign-off's drop at one node per slice, and the top's
   drop to the slices' supply connections that stands in for it.
 

@@ -162,3 +162,40 @@ carries the added hold delay (two HB4xp67 cells, 218 ps at SS), since
 ``ack_tag_q`` hangs on a tap held back for the slices' insertion delay. A
 tap plan that clocks the ack port registers nearer the mean would save both;
 it was not tried. The sign-off figures of the landed flow are in the README.
+
+ECO of top-route-6
+------------------
+
+The top of run make-signoff-1 (top-route-6), on the slices with the new
+collars, came out of detailed routing with 22 pins over the 320 ps slew
+limit on its extracted wires. The ECO grew their drivers to the strongest
+size, and a BUFx6f grown to a BUFx24 found no room in the full strips:
+legalization left two cells overlapping and the stage stopped (DPL-0033).
+With growth held to twice a cell's width the stage passed, but the
+sign-off's electrical check still found a load 188 um from its driver at
+432 ps, and ten scan enable pins at SS up to 380 ps. The ECO had not seen
+the scan enable tree at all, because the functional constraints hold
+``scan_en`` by case analysis and the timer then skips its slew. The ECO now
+judges slew and load with ``test_mode`` and ``scan_en`` free, and gives a
+load more than 60 um from its driver a BUFx12f halfway. On top-route-6 it
+found 40 pins, added 25 repeaters and grew one driver, and the sign-off's
+electrical check passed, 28 of 28 items, as in the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Pins over a limit, sign-off
+     - Result
+   * - strongest size
+     - 22 (the ECO's own count)
+     - stage stopped, two overlaps
+   * - at most twice as wide
+     - 15 at SS, 4 at TT, 3 at FF
+     - electrical check failed
+   * - repeaters halfway, test ports held
+     - 10 at SS, all on the scan enable tree
+     - electrical check failed
+   * - repeaters, test ports free (landed)
+     - 0
+     - electrical check passed
