@@ -185,6 +185,20 @@ as it should, in 1 minute 31 to 40 seconds::
 
    top_drop VDD func: FAIL, top 449.85 % (limit 2): slice connections 449.85 % (3149.0 mV at u_slice_0 26.196, 55.884), top cells 449.55 % (3146.9 mV at clkbuf_0_clock_west_net); with the slice's own 0.66 %: 450.51 % (limit 3)
 
+On the closing run
+------------------
+
+In run make-signoff-1 (f6bd424), on the top rebuilt with the new collars and
+the changed hold repair, the sign-off's analysis read 7.56% on VDD and 8.09%
+on VSS in both workloads, and the check read::
+
+   top_drop VDD func: PASS, top 1.44 % (limit 2): slice connections 1.44 % (10.1 mV at u_slice_7 600.972, 55.884), top cells 1.12 % (7.8 mV at clock_slices_0_1_0); with the slice's own 0.66 %: 2.11 % (limit 3)
+   top_drop VSS func: PASS, top 1.30 % (limit 2): slice connections 1.30 % (9.1 mV at u_slice_3 278.508, 77.100), top cells 0.99 % (7.0 mV at clkbuf_0_clock_columns_0_1_1_net); with the slice's own 0.66 %: 1.96 % (limit 3)
+   top_drop VDD single node: PASS, 7.50 % (52.5 mV at u_slice_7) with func power at one node of each slice, against the sign-off's 7.56 %, 0.8 % apart (at most 5 %); top cells 1.97 %
+   top_drop VSS single node: PASS, 8.04 % (56.3 mV at u_slice_1) with func power at one node of each slice, against the sign-off's 8.09 %, 0.7 % apart (at most 5 %); top cells 2.03 %
+
+The memory-test workload read the same to 0.01%.
+
 Not checked
 -----------
 
