@@ -546,5 +546,6 @@ One change was made after the freeze, for the collar delay check's report
 worst on the routed slice against 35 ps, and its pin gate alone took 24 to
 32 ps into the macro pin. The collar is now an AOI22 and an inverter, with its
 feeds held as built and repeaters ahead of distant feeds (runs/collar_delay.rst).
-Its function is unchanged, which the equivalence proof and the testbench
-confirm on the rebuilt slice.
+It computes the same function from the same inputs; the testbench passes on
+it unchanged, and the equivalence proof holds between the new RTL and the
+rebuilt slice (run make-signoff-1).
