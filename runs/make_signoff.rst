@@ -132,8 +132,14 @@ Flat timing across both levels, with extracted parasitics (ps):
 What was not run
 ----------------
 
-The release runs (``signoff run --release``) on each level followed; their
-verdicts are in the README. The GDS of either level was not read back by
+The release runs (``signoff run --release``) on each level followed, on the
+same layouts with the pending list of 0aafeec::
+
+   SIGNOFF PASS pfp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL pfp_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+A release run allows nothing open, so the top's fails on its IR drop, the
+item open on its ``tool:`` row. The GDS of either level was not read back by
 anything but the sign-off's DRC and LVS. The drop stand-in spreads each
 slice's power evenly over its via pairs, which the slice's own grid decides
 in truth (runs/top_ir.rst).
