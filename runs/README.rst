@@ -240,6 +240,26 @@ design follow the table.
      - 0
      - 0
      - slice 2,876.3, top 5,146.4
+   * - slice-release-1
+     - 0aafeec (layouts of make-signoff-1)
+     - slice
+     - sign-off with --release, SIGNOFF PASS (29 checks)
+     - +37.8
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 2,876.3
+   * - top-release-1
+     - 0aafeec (layouts of make-signoff-1)
+     - top
+     - sign-off with --release, SIGNOFF FAIL on ir alone (29 passed), its tool row
+     - +58.5
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 5,146.4
 
 Records
 -------
