@@ -57,7 +57,7 @@ class Constraints:
         self.delays = {}
         self.cases = {}
         self.exceptions = []
-        self.helper = False
+        self.arrival_procs = False
         self.labels = OrderedDict()
         self.comment = ""
 
@@ -88,8 +88,8 @@ class Constraints:
                         raise InputError(f"{path}: clock {name} is not defined")
                 return ("clocks", names)
             if inner[0] == "at_mean_arrival":
-                if not self.helper:
-                    raise InputError(f"{path}: at_mean_arrival before the helper is sourced")
+                if not self.arrival_procs:
+                    raise InputError(f"{path}: at_mean_arrival before sdc.tcl is sourced")
                 return ("clock", inner[1])
             if inner[0] == "get_lib_cells":
                 return ("cells", inner[1])
@@ -136,7 +136,7 @@ def read_sdc(path, constraints):
             if local:
                 read_sdc(os.path.join(os.path.dirname(path), local.group(1)), constraints)
             elif target.endswith("sdc.tcl"):
-                constraints.helper = True
+                constraints.arrival_procs = True
             else:
                 raise InputError(f"{where}: cannot follow source {target}")
         elif command == "set":
