@@ -1,4 +1,4 @@
-include = "signoff/pfp_slice.limits.toml"
+include = ["signoff/pfp_slice.limits.toml", "signoff/pfp_slice.crossings.toml"]
 design = "designs/pfp_slice.json"
 patience = 4
 

@@ -9,6 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps, rails and macro connections of this level
 source $::env(LEVEL_GRID_TCL)
 pdngen
+if {[info exists ::env(LEVEL_GRID_AFTER_TCL)]} {
+  source $::env(LEVEL_GRID_AFTER_TCL)
+}
 
 source [file join [file dirname [info script]] supply_check.tcl]
 check_power_grid -net VDD -floorplanning

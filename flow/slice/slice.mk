@@ -23,7 +23,8 @@ SLICE_FLOORPLAN_ENV = NETLIST=$(SLICE)/synth/pfp_slice.v OUTPUT=$(SLICE)/floorpl
 
 # power grid
 SLICE_PDN_ENV = INPUT_DB=$(SLICE)/floorplan/pfp_slice.odb OUTPUT=$(SLICE)/pdn/pfp_slice LEVEL_GRID_TCL=flow/slice/grid.tcl \
-  PDN_PIN_LAYER=M5 PDN_STRAP_WIDTH=0.12 PDN_STRAP_SPACING=0.072 PDN_STRAP_PITCH=5.4 PDN_STRAP_OFFSET=0.3 MACRO_HALO=$(SLICE_MACRO_HALO)
+  PDN_PIN_LAYER=M5 PDN_STRAP_WIDTH=0.12 PDN_STRAP_SPACING=0.072 PDN_STRAP_PITCH=5.4 PDN_STRAP_OFFSET=0.3 MACRO_HALO=$(SLICE_MACRO_HALO) \
+  LEVEL_GRID_AFTER_TCL=flow/slice/strap_ends.tcl PDN_STRAP_END_MARGIN=0.156
 
 # scan flop swap
 SLICE_SCAN_ENV = INPUT_DB=$(SLICE)/pdn/pfp_slice.odb OUTPUT=$(SLICE)/scan/pfp_slice SCAN_ENABLE_PORT=scan_en SCAN_EXCLUDE=
@@ -71,7 +72,7 @@ $(SLICE)/floorplan/pfp_slice.odb: $(SLICE)/floorplan/inputs.sha
 	@$(call check_constraints_log,$(SLICE)/floorplan/floorplan.log)
 
 $(SLICE)/pdn/inputs.sha: $(SLICE)/floorplan/pfp_slice.odb FORCE
-	$(call content_stamp,$< $(SLICE_OPEN) flow/common/pdn.tcl flow/common/supply_check.tcl flow/slice/grid.tcl,\
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/pdn.tcl flow/common/supply_check.tcl flow/slice/grid.tcl flow/slice/strap_ends.tcl,\
 	  $(SLICE_ENV) $(SLICE_PDN_ENV) $(TOOL_VERSIONS))
 
 $(SLICE)/pdn/pfp_slice.odb: $(SLICE)/pdn/inputs.sha
@@ -255,13 +256,17 @@ views-slice: $(SLICE_VIEWS_FINAL).lef $(SLICE_VIEWS_FINAL).v \
 
 # the abstract closes each layer 23 nm past the outline, over the pins on the edges, which the level above could
 # then reach only by vias from above and which its router and checks read as shorts there, so the view's
-# obstructions are cut back to the outline
-$(SLICE_VIEWS_FINAL).lef: $(SLICE)/final/pfp_slice.odb flow/common/abstract.tcl flow/common/clip_abstract.py
+# obstructions are cut back to the outline. The supply pins are the M5 rectangles at the committed crossings with
+# the top's M6 rows, so that the top draws the slice's current at its M5 to M6 vias (doc/plan.rst, section Supply
+# crossings); the M5 obstruction over the whole outline covers the rest of each strap.
+SLICE_CROSSINGS = signoff/pfp_slice.crossings.toml
+$(SLICE_VIEWS_FINAL).lef: $(SLICE)/final/pfp_slice.odb flow/common/abstract.tcl flow/common/clip_abstract.py \
+  flow/common/supply_crossings.py $(SLICE_CROSSINGS)
 	@echo "$@"
 	@mkdir -p $(@D)
 	@$(SLICE_ENV) INPUT_DB=$< CLOCK_TREE_BUILT=1 VIEW_LEF=$(SLICE_VIEWS_FINAL).unclipped.lef SUPPLY_PIN_LAYER=M5 \
 	  $(call lay_out,flow/common/abstract.tcl,$(SLICE_VIEWS_FINAL).lef.log)
-	@python3 flow/common/clip_abstract.py $(SLICE_VIEWS_FINAL).unclipped.lef $@
+	@python3 flow/common/clip_abstract.py $(SLICE_VIEWS_FINAL).unclipped.lef $@ $(SLICE_CROSSINGS)
 
 $(SLICE_VIEWS_FINAL).v: $(SLICE)/final/pfp_slice.odb
 	@mkdir -p $(@D)
