@@ -42,11 +42,14 @@ TOP_FLOORPLAN_ENV = NETLIST=$(TOP)/synth/pfp_top.v OUTPUT=$(TOP)/floorplan/pfp_t
   TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 DONT_TOUCH_CELLS="u_*_clock_mux.* * u_*_reset_sync.u_* *"
 
 # power grid
-# each strap is width, spacing, pitch and offset in microns. The M6 straps stand 10.8 um apart, twice the pitch of
-# the slices' M5 straps that they meet, which leaves the buses over the slices 8% more tracks on M6.
+# each strap is width, spacing, pitch and offset in microns. The M6 rows over the slices stand at the committed
+# supply crossings, 10.752 um (168 M6 tracks) apart, with a row at both ends of every slice strap; the strips keep
+# rows of their own, on M6 tracks like those over the slices (doc/plan.rst, section Supply crossings).
+TOP_CROSSINGS = signoff/pfp_slice.crossings.toml
 TOP_PDN_ENV = INPUT_DB=$(TOP)/floorplan/pfp_top.odb OUTPUT=$(TOP)/pdn/pfp_top LEVEL_GRID_TCL=flow/top/grid.tcl \
-  PDN_PIN_LAYER=M9 MACRO_HALO=$(TOP_MACRO_HALO) \
-  PDN_STRAPS_M5="0.12 0.072 5.4 0.3" PDN_STRAPS_M6="0.288 0.096 10.8 1.5" PDN_STRAPS_M7="0.544 0.128 10.8 2.0" \
+  PDN_PIN_LAYER=M9 MACRO_HALO=$(TOP_MACRO_HALO) PDN_CROSSINGS=$(TOP_CROSSINGS) \
+  PDN_STRAPS_M5="0.12 0.072 5.4 0.3" PDN_M6_ROW="0.288 0.096" PDN_M6_STRIP_ROWS="1.488 120.336 131.088" \
+  PDN_STRAPS_M7="0.544 0.128 10.8 2.0" \
   PDN_STRAPS_M8="1.6 1.0 21.6 4.0" PDN_STRAPS_M9="1.6 1.0 21.6 6.0" \
   PDN_CUT_PITCH_M6_M7="0.34 0.08" PDN_CUT_PITCH_M8_M9=0.114
 
@@ -110,7 +113,8 @@ $(TOP)/floorplan/pfp_top.odb: $(TOP)/floorplan/inputs.sha
 	$(call check_constraints_log,$(TOP)/floorplan/floorplan.log)
 
 $(TOP)/pdn/inputs.sha: $(TOP)/floorplan/pfp_top.odb FORCE
-	$(call content_stamp,$< $(TOP_OPEN) flow/common/pdn.tcl flow/common/supply_check.tcl flow/top/grid.tcl,\
+	$(call content_stamp,$< $(TOP_OPEN) flow/common/pdn.tcl flow/common/supply_check.tcl flow/top/grid.tcl \
+	  flow/common/supply_crossings.py $(TOP_CROSSINGS),\
 	  $(TOP_ENV) $(TOP_PDN_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/pdn/pfp_top.odb: $(TOP)/pdn/inputs.sha
