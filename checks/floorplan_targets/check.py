@@ -101,6 +101,141 @@ def read_def(path):
     return design
 
 
+def read_supply(path):
+    """The supply wiring of a DEF: per net, its wires (layer, width, shape, points) and its vias (x, y, via name),
+    and for each via of the VIAS section its layers and the box of its cuts, all in um."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    vias = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    for statement in re.split(r";\s*\n", section.group(1) if section else ""):
+        words = statement.replace("(", " ").replace(")", " ").split()
+        if not words or words[0] != "-":
+            continue
+        name = words[1]
+        if "VIARULE" in words:
+            def values(key, count):
+                index = words.index(key)
+                return [float(word) for word in words[index + 1:index + 1 + count]]
+            cut_w, cut_h = values("CUTSIZE", 2)
+            space_x, space_y = values("CUTSPACING", 2)
+            rows, columns = values("ROWCOL", 2) if "ROWCOL" in words else (1, 1)
+            origin_x, origin_y = values("ORIGIN", 2) if "ORIGIN" in words else (0.0, 0.0)
+            layers = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+            half_w = (columns * cut_w + (columns - 1) * space_x) / 2
+            half_h = (rows * cut_h + (rows - 1) * space_y) / 2
+            box = (origin_x - half_w, origin_y - half_h, origin_x + half_w, origin_y + half_h)
+        else:
+            rects = re.findall(r"RECT\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", statement)
+            cuts = [tuple(float(value) for value in rect[1:]) for rect in rects if rect[0].startswith("V")]
+            metals = sorted({rect[0] for rect in rects if not rect[0].startswith("V")}, key=layer_number)
+            if not cuts or len(metals) != 2:
+                continue
+            layers = [metals[0], "cut", metals[1]]
+            box = (min(cut[0] for cut in cuts), min(cut[1] for cut in cuts),
+                   max(cut[2] for cut in cuts), max(cut[3] for cut in cuts))
+        vias[name] = {"layers": (layers[0], layers[2]), "cut": tuple(value / units for value in box)}
+    nets = {}
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    for statement in re.split(r";\s*\n", section.group(1) if section else ""):
+        words = statement.split()
+        if not words or words[0] != "-":
+            continue
+        net = nets.setdefault(unescape(words[1]), {"wires": [], "vias": []})
+        for segment in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", statement)[1:]:
+            tokens = segment.split()
+            if len(tokens) < 2:
+                continue
+            layer = tokens[0]
+            shape = None
+            if "SHAPE" in tokens:
+                shape = tokens[tokens.index("SHAPE") + 1]
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units))
+            tail = segment[segment.rfind(")") + 1:].split()
+            if tail and tail[0] in vias and points:
+                net["vias"].append((points[-1][0], points[-1][1], tail[0]))
+            elif len(points) >= 2:
+                net["wires"].append({"layer": layer, "width": float(tokens[1]) / units, "shape": shape, "points": points})
+    return {"die": [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()],
+            "vias": vias, "nets": nets}
+
+
+def check_supply_crossings(placed, top_supply, slice_supply, end_distance, strap_layer="M5", row_layer="M6"):
+    """Every M5 strap of every slice has a via to the top's M6 within end_distance of each of its ends, and the
+    strips north and south of the slices keep M6 rows of each supply net of their own."""
+    lines, misses = [], []
+    slices = {name: component for name, component in placed["components"].items() if component["master"] == "pfp_slice"}
+    if not slices:
+        return lines, ["no slice in the placed top"]
+    band = [min(component["placed"][1] for component in slices.values()),
+            max(component["placed"][1] for component in slices.values()) + slice_supply["die"][3]]
+    die = top_supply["die"]
+    for net in ("VDD", "VSS"):
+        straps = []
+        for wire in slice_supply["nets"].get(net, {}).get("wires", []):
+            (x0, y0), (x1, y1) = wire["points"][0], wire["points"][-1]
+            if wire["layer"] == strap_layer and wire["shape"] == "STRIPE" and x0 == x1:
+                straps.append((x0, wire["width"], min(y0, y1), max(y0, y1)))
+        if not straps:
+            misses.append(f"the slice has no {strap_layer} strap of {net}")
+            continue
+        cuts = []
+        for x, y, name in top_supply["nets"].get(net, {}).get("vias", []):
+            via = top_supply["vias"][name]
+            if set(via["layers"]) == {strap_layer, row_layer}:
+                box = via["cut"]
+                cuts.append((x + box[0], y + box[1], x + box[2], y + box[3]))
+        worst = {"south": 0.0, "north": 0.0}
+        missing = 0
+        for slice_name, component in sorted(slices.items()):
+            if component["orient"] not in ("N", "R0"):
+                misses.append(f"{slice_name} stands {component['orient']}; the grid check reads upright slices alone")
+                continue
+            origin_x, origin_y = component["placed"]
+            for x, width, y0, y1 in straps:
+                left, right = origin_x + x - width / 2, origin_x + x + width / 2
+                bottom, top = origin_y + y0, origin_y + y1
+                on = [cut for cut in cuts if cut[0] < right and cut[2] > left and cut[1] < top and cut[3] > bottom]
+                if not on:
+                    misses.append(f"{slice_name} {net} strap at x {origin_x + x:.3f} has no via to {row_layer}")
+                    missing += 1
+                    continue
+                south = max(0.0, min(cut[1] for cut in on) - bottom)
+                north = max(0.0, top - max(cut[3] for cut in on))
+                worst["south"] = max(worst["south"], south)
+                worst["north"] = max(worst["north"], north)
+                for end, distance in (("south", south), ("north", north)):
+                    if distance > end_distance + 1e-9:
+                        misses.append(f"{slice_name} {net} strap at x {origin_x + x:.3f}: nearest via "
+                                      f"{distance:.3f} um from its {end} end (at most {end_distance:g})")
+                        missing += 1
+        rows = {"south": set(), "over the slices": set(), "north": set()}
+        for wire in top_supply["nets"].get(net, {}).get("wires", []):
+            (x0, y0), (x1, y1) = wire["points"][0], wire["points"][-1]
+            if wire["layer"] != row_layer or wire["shape"] != "STRIPE" or y0 != y1:
+                continue
+            low, high = y0 - wire["width"] / 2, y0 + wire["width"] / 2
+            if high <= band[0]:
+                rows["south"].add(round(y0, 3))
+            elif low >= band[1]:
+                rows["north"].add(round(y0, 3))
+            else:
+                rows["over the slices"].add(round(y0, 3))
+        for strip in ("south", "north"):
+            if not rows[strip]:
+                misses.insert(0, f"the {strip} strip keeps no {row_layer} row of {net}")
+        lines.append(f"supply crossings {net}: {len(straps)} straps in each of {len(slices)} slices, "
+                     f"{len(cuts)} {strap_layer}-{row_layer} vias, nearest via at most {worst['south']:.3f} um from a "
+                     f"strap's south end and {worst['north']:.3f} um from its north end (at most {end_distance:g}), "
+                     f"{missing} misses; {row_layer} rows " +
+                     ", ".join(f"{len(found)} {strip}" for strip, found in rows.items()))
+    lines.append(f"slice band {band[0]:.3f} to {band[1]:.3f} um, die {die[1]:.3f} to {die[3]:.3f} um")
+    return lines, misses
+
+
 def layer_number(layer):
     match = re.match(r"M(\d+)$", layer or "")
     return int(match.group(1)) if match else 0
@@ -186,6 +321,10 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="points either way")
     parser.add_argument("--halo", type=float, default=2.0, help="least keep-out around each macro in um")
     parser.add_argument("--max-routing-layer", default=None, help="the flow's top signal layer")
+    parser.add_argument("--slice-def", default=None,
+                        help="the slice's DEF, whose M5 straps the top's M6 rows must meet near both ends (top)")
+    parser.add_argument("--strap-end-distance", type=float, default=0.5,
+                        help="most um from a slice strap's end to its nearest via to the top's M6")
     arguments = parser.parse_args()
 
     level = LEVELS[arguments.level]
@@ -288,6 +427,17 @@ def main():
         misses.append(f"the chains hold {len(set(stitched))} of {len(flops)} scan flops, {len(stitched) - len(set(stitched))} twice")
     if lengths and (not min(lengths) or (max(lengths) - min(lengths)) / max(lengths) > 0.10):
         misses.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than 10 %")
+
+    # supply crossings with the slices
+    if arguments.level == "top":
+        if not arguments.slice_def:
+            misses.append("no --slice-def: the supply crossings with the slices are not checked")
+        else:
+            found_lines, found_misses = check_supply_crossings(placed, read_supply(arguments.placed),
+                                                               read_supply(arguments.slice_def),
+                                                               arguments.strap_end_distance)
+            lines.extend(found_lines)
+            misses.extend(found_misses)
 
     print("\n".join(lines))
     for miss in misses[:50]:

@@ -167,13 +167,28 @@ clean-top:
 	rm -rf $(TOP)/synth $(TOP)/floorplan $(TOP)/pdn $(TOP)/scan $(TOP)/fences $(TOP)/place $(TOP)/cts $(TOP)/eco \
 	  $(TOP)/grt $(TOP)/route $(TOP)/final $(TOP)/reports $(TOP)/pictures $(TOP)/flat_timing
 
-# floorplan and scan targets of the placed top
+# floorplan and scan targets of the placed top, with the supply crossings: every M5 strap of every slice (from the
+# slice's final DEF) has a via to the top's M6 within 0.5 um of each end, and the strips keep M6 rows of their own
 TOP_TARGETS = python3 checks/floorplan_targets/check.py --level top --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF) \
-  --halo $(TOP_MACRO_HALO) --max-routing-layer M7 --floorplan $(TOP)/floorplan/pfp_top.def
+  --halo $(TOP_MACRO_HALO) --max-routing-layer M7 --floorplan $(TOP)/floorplan/pfp_top.def \
+  --slice-def $(SLICE)/final/pfp_slice.def --strap-end-distance 0.5
 
-$(TOP)/reports/floorplan_targets.txt: $(TOP)/place/pfp_top.odb checks/floorplan_targets/check.py
+$(TOP)/reports/floorplan_targets.txt: $(TOP)/place/pfp_top.odb checks/floorplan_targets/check.py $(SLICE)/final/pfp_slice.def
 	@$(TOP_TARGETS) --placed $(TOP)/place/pfp_top.def > $@ || { cat $@; exit 1; }
 	@cat $@
+
+# the check must fail on a placed top whose lowest VDD row over the slices lands no via and whose south strip lost
+# its M6 rows
+.PHONY: floorplan-targets-top-selftest
+floorplan-targets-top-selftest: $(TOP)/place/pfp_top.odb checks/floorplan_targets/break_grid.py
+	python3 checks/floorplan_targets/break_grid.py $(TOP)/place/pfp_top.def $(TOP)/reports/broken_grid.def 5.13
+	if $(TOP_TARGETS) --placed $(TOP)/reports/broken_grid.def > $(TOP)/reports/broken_grid.txt; then \
+	  echo "the floorplan check passed a grid with a missing via row"; exit 1; fi
+	grep -q "miss: u_slice_0 VDD strap at x .*: nearest via .* from its south end" $(TOP)/reports/broken_grid.txt
+	grep -q "miss: the south strip keeps no M6 row of VDD" $(TOP)/reports/broken_grid.txt
+	grep -q "miss: the south strip keeps no M6 row of VSS" $(TOP)/reports/broken_grid.txt
+	@grep "misses$$" $(TOP)/reports/broken_grid.txt
+	@echo "the floorplan check failed the broken grid, as it should"
 
 # back end
 # from the clock tree on, each stage times the slow and the fast corner together, each with the slice's timing view
