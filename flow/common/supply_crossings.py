@@ -18,7 +18,7 @@ FILE = "signoff/pfp_slice.crossings.toml"
 # the slice: its height, and its M5 straps as the slice's grid draws them (flow/slice/slice.mk): a VSS strap centred
 # STRAP_OFFSET from the west edge, a VDD strap STRAP_SPACING to its east, and the pair again every STRAP_PITCH
 SLICE_HEIGHT = 108.54
-STRAP_WIDTH = 0.12
+STRAP_WIDTH = 0.312
 STRAP_SPACING = 0.072
 STRAP_PITCH = 5.4
 STRAP_OFFSET = 0.3
