@@ -38,21 +38,21 @@ Checks
      - setup and hold of the routed top with the eight routed slices in place, in every mode at SS and FF
      - no negative slack, and parasitics on every net that has a load
      - ``flat-timing``
-   * - Top drop
-     - the top's static drop from its M9 straps to each slice's supply connections and to its own cells, with each
-       slice's power spread evenly over its connections, in both workloads. It stands in for the sign-off drop
-       analysis at the top, because that analysis draws each slice's power at one node.
-     - at most 2% of 0.7 V in the top, and at most 3% with the slice's own drop added
-     - ``top-drop``
+   * - Supply crossings
+     - on the placed top, the distance from each end of every M5 strap of every slice to the nearest M5 to M6 via
+       of its net, and the top's M6 rows in the south and north strips (part of the floorplan check of the placed
+       top, design review P3)
+     - at most 0.5 um at both ends, and at least one row of each net in each strip
+     - ``place-top`` (report ``floorplan_targets.txt``)
 
 ``make own-checks`` runs the first four. Each target has a self-test, named
 ``scan-shift-selftest`` and so on, that gives the check a broken input in
 ``build/own_checks/selftest`` and passes only when the check fails on it.
 ``make own-checks-selftest`` runs the four self-tests. The flat timing reads
 the final layouts of both levels and runs on its own, with its self-test
-``flat-timing-selftest``. The top drop reads the top's final layout and the
-sign-off results of both levels, and also runs on its own, with its
-self-test ``top-drop-selftest``.
+``flat-timing-selftest``. The supply crossings are part of the floorplan
+check of the placed top; its self-test ``floorplan-targets-top-selftest``
+runs in ``make signoff``.
 
 Running
 -------
@@ -176,106 +176,34 @@ The self-test cuts the core clock to 700 ps, leaves ``u_slice_7`` without
 parasitics, and names a missing parasitics file. It passes only when the
 check fails on each of the three.
 
-Top drop
---------
+Supply crossings
+----------------
 
-The sign-off drop analysis of the top draws each slice's whole power at one
-node, which it joins to the centre of every rectangle of the slice's supply
-pin. The slice's current then reaches the top's M5 to M6 vias along several
-microns of the slice's M5 pin straps, and the slice nodes read about 55 mV
-below the supply. ``make top-drop`` measures the top's share of the drop
-instead, with the same analysis in OpenROAD on the top's final DEF.
+The floorplan check of the placed top (``checks/floorplan_targets/check.py``
+with ``--slice-def``) reads the M5 straps of the slice's final DEF and places
+them at every slice instance, and the M5 to M6 vias of the top's placed DEF
+with the boxes of their cuts from the DEF's via definitions. For each strap
+it takes the vias of the strap's net whose cuts lie on the strap, and
+measures from each end of the strap to the nearest cut; each distance must be
+at most ``--strap-end-distance`` (0.5 um). A strap with no via misses too. It
+then sorts the top's M6 stripes of each net into the south strip, the band
+of the slices and the north strip, and each strip must keep one row of each
+net. The result lines give the largest end distances and the rows in each
+part.
 
-A slice's supply connections are the top's M5 to M6 vias that lie inside the
-slice's outline on its pin of the rail. At each connection a generated block
-with a single supply pin on M5 draws the slice's power divided by the number
-of connections, and the slice's own terminal is taken off the net. The
-current of each connection then flows through its own via. The top's cells
-draw the power of the top's sign-off power table of the workload. Spacers and
-taps draw nothing and are left out, which raises the drop at a powered cell
-by at most 0.24 mV. The rail is fed at every one of the top's M9 straps over
-its whole length, as in the sign-off drop analysis, since the top's sign-off
-configuration names no sources.
+The self-test ``floorplan-targets-top-selftest`` writes a copy of the placed
+DEF (``checks/floorplan_targets/break_grid.py``) without the VDD vias of the
+lowest row over the slices and without the M6 rows of the south strip, and
+passes only when the check misses the south ends of the VDD straps and both
+nets' south rows.
 
-For each rail and workload the check prints one result line. The top's share
-is the worst drop at a slice connection or at a top cell. The total adds the
-slice's own drop to the worst drop at a slice connection. The slice's own
-drop is ``ir_drop_pct`` of the slice's sign-off of the same workload, the
-larger of its two rails, which the slice's analysis takes with ideal supplies
-at its pins.
+Top drop, retired
+-----------------
 
-Each rail also runs once with the first workload's slice power at one node of
-each slice, as the sign-off analysis draws it. The worst slice node must then
-read within 5% of the figure that the top's sign-off report gives for the
-rail (``drop/VDD`` and ``drop/VSS``). A missing input, an analysis that fails
-or ends early, a layer without a resistance and a slice without connections
-fail the check.
+Release 1.0 had an own check, ``top-drop``, that stood in for the top's
+sign-off drop analysis, which then drew each slice's power at the middles and
+ends of the slice's M5 pin straps. Since the slice's abstract gives its
+supply pins at the supply crossings (design plan, section Supply crossings),
+the sign-off analysis draws each slice's power at the top's vias itself, and
+the check was retired. Its method and figures stay in runs/top_ir.rst.
 
-The layer resistances are the kit's. A metal's resistance per micron is
-multiplied by the width that it holds for, which gives ohms per square.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layers
-     - Resistance
-     - Source
-   * - M1 to M7
-     - 1.268, 0.832, 0.654, 0.487, 0.463, 0.380 and 0.401 ohm/sq
-     - ``setRC.tcl`` of the platform, at the minimum width of the technology LEF
-   * - M8, M9
-     - 0.338 and 0.356 ohm/sq (8.447 and 8.895 ohm/um at 0.04 um)
-     - ``rcx_patterns.rules``, the ``RESOVER`` table of each metal
-   * - V1 to V8
-     - 17.2 ohm per cut for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, and 6.3 for V8
-     - ``setRC.tcl`` of the platform
-
-The platform's ``setRC.tcl`` gives M8 and M9 no resistance. The slice's
-memory-test sign-off gives no power figure, and its instance table leaves out
-the 7.0 mW by which the slice's functional figure exceeds its own table
-(38.73 against 31.73 mW). Under the memory test the check therefore takes the
-larger of that table's total and the slice power of the top's memory-test
-drop analysis.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Variable
-     - Default
-     - Meaning
-   * - ``TOP_DROP_DEF``
-     - ``build/pfp_top/final/pfp_top.def``
-     - the top's layout
-   * - ``TOP_DROP_SLICE_LEF``
-     - the slice's routed abstract
-     - the slice's pins
-   * - ``TOP_DROP_SIGNOFF``
-     - ``build/signoff``
-     - the folder of the sign-off results that the power inputs below are read from
-   * - ``TOP_DROP_SLICE_POWER_func``
-     - ``pfp_slice/report.json``
-     - the slice's power, ``power_mw``
-   * - ``TOP_DROP_SLICE_POWER_memtest``
-     - ``pfp_top.memory_test/ir/VDD.tcl`` and ``pfp_slice.memory_test/power/instances.tsv``
-     - the slice's power, the larger of the two
-   * - ``TOP_DROP_CELL_POWER_func``, ``TOP_DROP_CELL_POWER_memtest``
-     - ``pfp_top/power/instances.tsv``, ``pfp_top.memory_test/power/instances.tsv``
-     - the power of each of the top's cells
-   * - ``TOP_DROP_SLICE_DROP_func``, ``TOP_DROP_SLICE_DROP_memtest``
-     - ``pfp_slice/report.json``, ``pfp_slice.memory_test/report.json``
-     - the slice's own drop
-   * - ``TOP_DROP_REFERENCE``
-     - ``pfp_top/report.json``
-     - the sign-off's drop at one node per slice
-   * - ``TOP_DROP_WORKLOADS``, ``TOP_DROP_RAILS``
-     - ``func memtest``, ``VDD VSS``
-     - the workloads and rails, the first workload also for the comparison at one node
-
-The check runs three analyses per rail, at most ``THREADS`` of them at once
-and each on one thread, in about 1.5 minutes each. Its files go to
-``build/own_checks/top/top_drop``, one folder per rail and case with the
-voltage of every node.
-
-The self-test keeps only the first of the 28 M9 straps of VDD, the one at the
-east edge, in a copy of the DEF, and runs VDD in the functional workload. It
-passes only when the check fails on the measured drop of that rail.
