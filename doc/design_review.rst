@@ -132,3 +132,39 @@ reviewed in the same way, against the statement of work and the plan.
      - The interface specification requires ``test_mode`` to change only under both resets, held 8 cycles of their own clocks after it falls.
      - interface specification, section Modes
 
+
+Supply grid across the levels
+-----------------------------
+
+Release 1.0 left the top's static drop open: its analysis drew each slice's
+current at the middles and ends of the slice's 0.12 um M5 straps, 7.5 um
+from the nearest via at the strap ends, while the slice's own analysis took
+those straps as ideal feeds. The plan's Power section was revised so that the
+two levels' shares meet at the M5 to M6 via, and the revision was reviewed
+against the statement of work, the plan and the release 1.0 records, working
+against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - With the slice fed at the M5 to M6 vias and its abstract still giving each whole strap as a pin, the top's analysis also draws the slice's current at the strap's rectangle centres, so the M5 between a centre and its via is in both shares. In release 1.0 that stub carried 1.47 mA lumped at its end, 42.6 mV, nine times the 4.6 mV of the same current drawn along the strap.
+     - The level boundary is the M5 to M6 via. The slice's abstract gives its supply pins as the M5 rectangles at the crossing points, the rest of each strap under the M5 obstruction; the slice's analysis is fed at those points. One committed set of points feeds the top's grid script, the abstract writer and the slice's sign-off configuration (plan, section Supply crossings).
+     - slice sign-off drop fed at the crossings within 1.0% and top sign-off drop within 2.0%, in both workloads, their sum within 3% (run make-signoff-2); the record of the top's analysis with each slice's current entering at the vias (runs/top_ir.rst, section Supply grid across the levels)
+   * - P2
+     - high
+     - The plan fed the top at points on M9 at a bump pitch that no document gives. Point feeds at a 100 um pitch add about 28 mV (4.0%) of sideways drop along M8 and M6 that no share covers.
+     - The top is fed along its M9 supply pins, as the sign-off feeds a block. The integration notes state that the chip's grid above M9 holds the pins at the supply, with its own budget.
+     - integration notes, section Power grid
+   * - P3
+     - medium
+     - A via row at both ends of every strap at the 10.8 um M6 pitch needs 108.672 um against the slice's 108.54 um, so one net misses its row at the north end. One die-wide M6 pattern moved to fit the slices drops the south strip's rows.
+     - M6 pitch over the slices 10.752 um (168 M6 tracks, within the 10.787 um that fits), the slice's straps all cut 0.156 um inside its north and south edges, and a separate M6 stripe set for the strips.
+     - the top's floorplan check on the placed top: every slice strap has a via within 0.5 um of each end, the strips keep their rows (seen to fail on release 1.0's placed top, 384 misses, and in its self-test); the top's routing overflow before and after (runs/top_ir.rst)

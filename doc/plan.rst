@@ -516,6 +516,75 @@ Static IR drop is at most 3% per rail, shared as 1.0% inside a slice and
 2.0% at the top, under both functional and memory-test activity, taking
 1.5 mW for each 128x64 macro and 1.0 mW for each 64x64.
 
+Each slice has M1 and M2 rails, the macros' M4 supply bars and vertical M5
+straps. The top has rails in its strips, channels and west column, its own
+M5 straps there, horizontal M6 rows that cross the slices and land vias on
+the slices' straps, vertical M7 straps, and M8 and M9 straps for the supply
+alone; its supply pins are the M9 straps, where the chip's grid feeds it.
+
+Supply crossings
+~~~~~~~~~~~~~~~~
+
+The two shares of the drop meet at the M5 to M6 via where a top M6 row
+crosses a slice M5 strap of the same net. The slice's share is measured
+with its supplies fed at exactly those points, so it holds the slice's own
+straps; the slice's abstract gives its supply pins as the M5 rectangles at
+those points, with the rest of each strap under the abstract's M5
+obstruction, so the top's analysis draws each slice's current at the vias and
+holds no slice wire. No wire is then counted twice and none is left out.
+
+The points are written once, by ``flow/common/supply_crossings.py`` into
+``signoff/pfp_slice.crossings.toml`` (committed; the script's ``check``
+fails when the file differs from what it writes). The slice's sign-off
+configuration includes that file as its ``[power] sources``, the slice's
+abstract writer draws the supply pins there, and the top's grid script
+places its M6 rows over the slices at the points' heights above the slices'
+placed south edge.
+
+*Straps.* A slice is 63.288 x 108.54 um. Its M5 straps are 0.312 um wide
+(see below), a VSS strap every 5.4 um from x = 0.3 um and a VDD strap
+0.072 um east of it, 12 of each. The signal pins on the north and south
+edges cut the first straps 0.156 um inside the die, so every strap is cut
+there (``flow/slice/strap_ends.tcl``) and runs from y = 0.156 to 108.384 um.
+
+*Rows.* A row is a 0.288 um VDD strap with a 0.288 um VSS strap 0.096 um
+above it, 0.672 um in all. A via row at both ends of every strap, with ten
+segments between, needs ten pitches plus one row within the slice's height:
+10 P + 0.672 <= 108.54, so P <= 10.787 um. 10.752 um is 168 M6 tracks of
+0.064 um, so every row stays on the track grid and each blocks 12 tracks;
+eleven rows block 132 of the 1,696 M6 tracks over a slice (7.8%). The first
+VDD row's centre is 0.326 um above the slice's south edge, which puts it on
+an M6 track at the slices' placement (5.13 + 0.326 = 5.456 = 0.016 + 85 x
+0.064 um); the last VSS row's centre is 108.230 um. The VDD rows' vias thus
+reach the strap's south end and stop 0.394 um short of its north end, and
+the VSS rows' the other way round, 0.410 um (own floorplan check on the
+placed top). Eleven rows of twelve straps give 132 crossings per net.
+
+*Strips.* The south and north strips keep M6 rows of their own, a separate
+stripe set on the same tracks: VDD centres at 1.488 um in the south strip
+and at 120.336 and 131.088 um in the north strip, VSS 0.384 um above each.
+
+*Expected drop along a strap.* The drop analysis' corner runs the slice's
+38.9 mW at 0.7 V, 55.5 mA per rail, of which 45.6 mA feeds the five macros
+(6.5 mW for each 128x64 and 6.0 mW for the 64x64 by their models and the
+specification's additions). Spread evenly over twelve straps of 108.2 um,
+that would be 0.043 mA per micron, and a segment of length L at r ohm per
+micron drops about i r L^2 / 8 at its middle (a free end of length L four
+times that): 2.4 mV for 10.75 um segments of a 0.12 um strap
+(3.86 ohm/um), against 4.6 mV for the 7.5 um free ends of release 1.0. The
+macros, though, draw their current at the middles of their M4 supply bars,
+two straps' width from the nearest straps, which concentrates it on the
+straps above them.
+
+*Measured, and the strap width.* Fed at the crossings, the slice with 0.12 um
+straps read 1.33% on VDD and 1.35% on VSS, worst at the tag table's
+macro (9.3 mV, of which about 5 mV lies in the macro's M4 bars from their
+middles to the straps and the rest along the straps). With 0.312 um straps
+(2.6 times the width) it read 0.82%, and with 0.408 um straps 0.74%
+(runs/top_ir.rst, section Supply grid across the levels). The slices keep
+0.312 um: the wider straps cost the slice's global route 79 gcell edges over
+capacity against 32, and 6 ps of setup at global route.
+
 Thresholds
 ----------
 

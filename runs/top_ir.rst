@@ -209,3 +209,161 @@ these lie apart. The comparison at one node per slice ran in the functional
 workload only. The sign-off's ``drop/VDD`` and ``drop/VSS`` items stay open,
 and the M5 pin straps of the slice carry no current in the check, because
 the analysis drops them with the slice's terminal.
+
+Supply grid across the levels
+-----------------------------
+
+Release 1.1 moves the boundary between the two levels' shares of the drop to
+the M5 to M6 via where a top M6 row crosses a slice M5 strap (design plan,
+section Supply crossings; design review P1 to P3). The runs below judged the
+grid on routed layouts with ``signoff run ... --only ir`` (own ``--out``)
+before the rebuild of run make-signoff-2. They ran in a scratch clone whose
+files equalled the commits named, except the slice's strap width where a row
+says so.
+
+Slice, fed at the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice was routed from synthesis at each strap width and judged in the
+functional workload (the memory-test workload read within 0.01% of it at
+0.12 um). The global route's overflow is the count of gcell edges over the
+adjusted capacity, after the first route and after the repair; setup and
+hold are the worst at SS and FF after global routing. Release 1.0's row is
+from make-signoff-1, where the straps were ideal feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps
+     - Fed at
+     - Drop VDD
+     - Drop VSS
+     - Worst point
+     - Overflow at global route
+     - Setup SS / hold FF at global route (ps)
+   * - 0.12 um (release 1.0)
+     - every strap, ideal
+     - 0.66%
+     - 0.62%
+     - tag table macro, 4.65 mV
+     - 15 / 35 edges
+     - +12.2 / +13.4
+   * - 0.12 um (09f7cdc)
+     - 132 crossings per net
+     - 1.33%
+     - 1.35%
+     - tag table macro, 9.31 mV
+     - 15 / 35 edges
+     - +12.2 / +13.4
+   * - 0.312 um (a55e02a)
+     - 132 crossings per net
+     - 0.82%
+     - 0.82%
+     - tag table macro, 5.76 mV
+     - 32 / 51 edges
+     - +15.2 / +13.5
+   * - 0.408 um (trial, not landed)
+     - 132 crossings per net
+     - 0.74%
+     - 0.74%
+     - tag table macro, 5.17 mV
+     - 79 / 123 edges
+     - +9.3 / +13.5
+
+The macros carry most of the slice's power in the analysis: 6.5 mW for each
+128x64 and 6.0 mW for the 64x64, 31.9 of the slice's 38.9 mW. Each macro's
+power is drawn at the middles of its M4 supply bars. At 0.12 um the tag
+table's 8.6 mA reached the two VDD straps over it along its bars (up to
+0.41 mA on a 2.5 um half bar, about 5 mV) and then along the straps to the
+rows, which was the rest of its 9.3 mV; the worst standard cell read
+4.35 mV. Widening the straps to 0.312 um cut the strap part and brought the
+worst point to 5.76 mV. Every width routed with no router violation and the
+slice's setup and hold at routing stayed as before (+29.5 ps and +13.4 ps at
+0.12 um and 0.312 um alike). 0.312 um was kept.
+
+Top, fed along its M9 pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was rebuilt from its floorplan on each slice abstract. With the
+0.12 um slice's abstract and the new M6 rows, the placed top met its
+floorplan check (largest distance from a strap end to its nearest via
+0.394 um on VDD and 0.410 um on VSS) and setup by +71.3 ps, but the global
+route stage stopped: its timing repair reached +14.7 ps by its own count and
+was then taken back as a whole, because timed in full the result read
+-332.8 ps, and the stage ended at the -109.8 ps it began with. Eight runs
+that each left one kind of the repair's steps out, and one without the input
+ports' extra hold, were taken back the same way (-220 to -339 ps timed in
+full); release 1.0's database repaired to +0.1 ps with the same script. With the
+0.312 um slice's abstract the same flow repaired to +25.1 ps and routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top (routed, SS setup / FF hold)
+     - Release 1.0, make-signoff-1
+     - Release 1.1 trial (a55e02a)
+   * - setup, worst, ps
+     - +36.2
+     - +41.5
+   * - setup into the slices' pins (the buses over the slices), ps
+     - +80.3
+     - +75.2
+   * - hold, worst, ps
+     - +4.2
+     - +4.8
+   * - global route overflow, first route / after repair
+     - 47 / 20 edges
+     - 19 / 11 edges
+   * - overflow left after detailed routing
+     - 20 edges
+     - 11 edges
+   * - cells
+     - 36,935
+     - 37,097
+
+A ``--only ir`` run reads each slice's power from the slice's whole sign-off
+run on the same layout. The trial's first top run had none for the rebuilt
+slice, and the analysis then gave each slice 0 W without a note (total power
+15.6 mW, 0.87%): that run was discarded. The figures below come from a
+scratch configuration that sets ``macro_mw.pfp_slice = 38.85``, the slice's
+power in make-signoff-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop (functional)
+     - Worst point
+     - With the slice's 0.82%
+   * - VDD
+     - 1.09% (7.61 mV)
+     - ``clock_slices_1_repeater_1`` in the north strip (434.8, 115.3)
+     - 1.91%
+   * - VSS
+     - 0.93% (6.52 mV)
+     - the same cell
+     - 1.75%
+
+The worst point lies 5 um below the north strip's first M6 row and 1.6 um
+above the slices' band, where the top's own M5 straps reach no row; the slice
+nodes read 4.4 to 5.8 mV.
+
+The ir check's own files show where each slice's current enters the top's
+grid. ``runs/scripts/slice_entry.py`` reads ``ir/VDD.current.csv`` and sums
+the current of the M5 to M6 via at every committed crossing::
+
+   VDD: 132 crossings per slice, 55.50 mA per slice at 38.85 mW and 0.7 V
+   slice at x 20.304: 132 vias carry current, 55.50 mA in all, least 0.193, median 0.384, most 0.872 mA; M5 wires inside the outline: 0
+   slice at x 95.472: 132 vias carry current, 55.50 mA in all, least 0.167, median 0.341, most 0.943 mA; M5 wires inside the outline: 0
+   slice at x 170.640: 132 vias carry current, 55.50 mA in all, least 0.128, median 0.350, most 1.051 mA; M5 wires inside the outline: 0
+   slice at x 245.808: 132 vias carry current, 55.50 mA in all, least 0.093, median 0.371, most 1.071 mA; M5 wires inside the outline: 0
+   slice at x 320.976: 132 vias carry current, 55.50 mA in all, least 0.057, median 0.374, most 1.220 mA; M5 wires inside the outline: 0
+   slice at x 396.144: 132 vias carry current, 55.50 mA in all, least 0.029, median 0.367, most 1.242 mA; M5 wires inside the outline: 0
+   slice at x 471.312: 132 vias carry current, 55.50 mA in all, least 0.065, median 0.377, most 1.172 mA; M5 wires inside the outline: 0
+   slice at x 546.480: 132 vias carry current, 55.50 mA in all, least 0.098, median 0.379, most 1.009 mA; M5 wires inside the outline: 0
+
+Each slice's whole current enters at its vias, and the top's analysis holds
+no slice wire. The analysis still joins a slice's pin rectangles at one node,
+as the slice's own analysis feeds all of them at one ideal supply, so the
+current divides among the vias by the top's grid alone. The own check
+``top-drop`` had spread it evenly; it is retired.
