@@ -4,7 +4,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_STRAP_WIDTH) -spacing $::env(PDN_STRAP_SPACING) \
   -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# the rails' via stacks to the straps stay two cuts wide, as on the 0.12 um straps: each carries one row's share of
+# the current, and stacks as wide as a 0.312 um strap block about eight M3 tracks at every rail beside it
+add_pdn_connect -grid core -layers {M2 M5} -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
 
 # edge ties
 # the rails on the north and south edges are VSS and lie half outside the die, so their M2 to M5 via stacks are

@@ -24,10 +24,11 @@ SLICE_FLOORPLAN_ENV = NETLIST=$(SLICE)/synth/pfp_slice.v OUTPUT=$(SLICE)/floorpl
 # power grid
 # the M5 straps are 0.312 um wide: fed at the supply crossings, 0.12 um straps read 1.33% of drop at the tag table's
 # macro against the slice's 1.0%, 0.312 um read 0.82% and 0.408 um 0.74%, which cost the slice's global route
-# 79 gcell edges over capacity against 32 (runs/top_ir.rst, section Supply grid across the levels)
+# 79 gcell edges over capacity against 32 (runs/top_ir.rst, section Supply grid across the levels). The rails' via
+# stacks to the straps stay two cuts wide (PDN_RAIL_VIA_COLUMNS)
 SLICE_PDN_ENV = INPUT_DB=$(SLICE)/floorplan/pfp_slice.odb OUTPUT=$(SLICE)/pdn/pfp_slice LEVEL_GRID_TCL=flow/slice/grid.tcl \
   PDN_PIN_LAYER=M5 PDN_STRAP_WIDTH=0.312 PDN_STRAP_SPACING=0.072 PDN_STRAP_PITCH=5.4 PDN_STRAP_OFFSET=0.3 MACRO_HALO=$(SLICE_MACRO_HALO) \
-  LEVEL_GRID_AFTER_TCL=flow/slice/strap_ends.tcl PDN_STRAP_END_MARGIN=0.156
+  LEVEL_GRID_AFTER_TCL=flow/slice/strap_ends.tcl PDN_STRAP_END_MARGIN=0.156 PDN_RAIL_VIA_COLUMNS=2
 
 # scan flop swap
 SLICE_SCAN_ENV = INPUT_DB=$(SLICE)/pdn/pfp_slice.odb OUTPUT=$(SLICE)/scan/pfp_slice SCAN_ENABLE_PORT=scan_en SCAN_EXCLUDE=
