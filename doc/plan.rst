@@ -583,7 +583,10 @@ middles to the straps and the rest along the straps). With 0.312 um straps
 (2.6 times the width) it read 0.82%, and with 0.408 um straps 0.74%
 (runs/top_ir.rst, section Supply grid across the levels). The slices keep
 0.312 um: the wider straps cost the slice's global route 79 gcell edges over
-capacity against 32, and 6 ps of setup at global route.
+capacity against 32, and 6 ps of setup at global route. The rails' via stacks
+to the straps stay two cuts wide, as on 0.12 um straps: drawn as wide as a
+0.312 um strap they took about eight M3 tracks at every rail beside each
+strap, and the collar delay into the tag table's pins rose over its 35 ps.
 
 Thresholds
 ----------

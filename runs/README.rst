@@ -260,6 +260,66 @@ design follow the table.
      - 0
      - 0
      - 5,146.4
+   * - grid-slice-1
+     - 09f7cdc
+     - slice
+     - routed from its grid on with 0.12 um straps, sign-off drop only, fed at the supply crossings: 1.33% VDD, 1.35% VSS (over 1.0%)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - grid-slice-2
+     - a55e02a
+     - slice
+     - as grid-slice-1 with 0.312 um straps, 5 threads: 0.82% VDD and VSS
+     - not recorded
+     - 0
+     - not recorded
+     - 32 gcell edges at global route
+     - 0
+     - not recorded
+   * - grid-slice-3
+     - a55e02a with 0.408 um straps (not landed)
+     - slice
+     - as grid-slice-2 with 0.408 um straps: 0.74% VDD and VSS
+     - +9.3 at global route
+     - 0
+     - +13.5 (FF) at global route
+     - 79 gcell edges at global route
+     - 0
+     - not recorded
+   * - grid-slice-4
+     - 362fc9c
+     - slice
+     - 0.312 um straps with two-cut rail via stacks, 8 threads: routed, collar delay 34.9 ps worst, drop 0.82% VDD and VSS
+     - +25.5 (own report)
+     - 0
+     - +13.4 (FF, own report)
+     - 20 gcell edges at global route
+     - 0
+     - 2,877.7
+   * - grid-top-1
+     - d43b707 on grid-slice-1's abstract
+     - top
+     - placed, floorplan check passes (strap ends 0.394 um VDD, 0.410 um VSS from a via); global route stopped, its timing repair taken back
+     - +71.3 placed, -109.8 at global route
+     - not recorded
+     - +18.5 placed
+     - 51 gcell edges at global route
+     - not run
+     - not recorded
+   * - grid-top-2
+     - a55e02a
+     - top
+     - detailed route, ECO, fill, GDS; sign-off drop only, slices at 38.85 mW: 1.09% VDD, 0.93% VSS
+     - +41.5 (own report)
+     - 0
+     - +4.8 (FF, own report)
+     - 11 gcell edges over the adjusted capacity
+     - 0
+     - 5,100.5
 
 Records
 -------
@@ -273,8 +333,9 @@ Records
 * runs/top_signoff.rst: the top's whole sign-off runs.
 * runs/make_signoff.rst: the closing make signoff, its verdicts, own checks,
   final-netlist simulations and flat timing.
-* runs/top_ir.rst: the sign-off's drop at one node per slice, and the top's
-  drop to the slices' supply connections that stands in for it.
+* runs/top_ir.rst: the sign-off's drop at one node per slice, the top's drop
+  to the slices' supply connections that stood in for it in release 1.0, and
+  the supply grid across the levels of release 1.1 with its judging runs.
 
 slice-signoff-2 followed the fix of the slice's edge ground rails (M3 straps
 tying the half-outside VSS rails to the grid): IR drop on VSS went from 2.57%

@@ -224,8 +224,8 @@ says so.
 Slice, fed at the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice was routed from synthesis at each strap width and judged in the
-functional workload (the memory-test workload read within 0.01% of it at
+The slice was routed again from its grid at each strap width, at 5 threads,
+and judged in the functional workload (the memory-test workload read within 0.01% of it at
 0.12 um). The global route's overflow is the count of gcell edges over the
 adjusted capacity, after the first route and after the repair; setup and
 hold are the worst at SS and FF after global routing. Release 1.0's row is
@@ -253,8 +253,8 @@ from make-signoff-1, where the straps were ideal feeds.
      - 1.33%
      - 1.35%
      - tag table macro, 9.31 mV
-     - 15 / 35 edges
-     - +12.2 / +13.4
+     - not recorded
+     - not recorded
    * - 0.312 um (a55e02a)
      - 132 crossings per net
      - 0.82%
@@ -277,9 +277,41 @@ table's 8.6 mA reached the two VDD straps over it along its bars (up to
 0.41 mA on a 2.5 um half bar, about 5 mV) and then along the straps to the
 rows, which was the rest of its 9.3 mV; the worst standard cell read
 4.35 mV. Widening the straps to 0.312 um cut the strap part and brought the
-worst point to 5.76 mV. Every width routed with no router violation and the
-slice's setup and hold at routing stayed as before (+29.5 ps and +13.4 ps at
-0.12 um and 0.312 um alike). 0.312 um was kept.
+worst point to 5.76 mV. Every width routed with no router violation, and
+0.312 um was kept.
+
+Routed from synthesis at 8 threads, as ``make signoff`` builds it, the
+0.312 um slice then missed its collar delay: 36.1 ps worst against 35 ps, at
+18 of the tag table's write-data pins, and its sign-off setup read +24.5 ps
+against release 1.0's +37.8 ps. The grid had drawn the rails' via stacks as
+wide as the straps, 8, 6 and 5 cuts from M2 to M5 with M3 and M4 landings of
+0.27 to 0.30 um at every rail, against 3, 2 and 2 cuts before, so each strap
+took about eight M3 tracks at every rail beside it. Kept at two cuts
+(362fc9c), the stacks gave the table's last row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, 0.312 um straps, 8 threads
+     - Rail via stacks as wide as the strap (a55e02a)
+     - Two cuts (362fc9c)
+     - Release 1.0, 0.12 um straps
+   * - overflow at global route, first / after repair
+     - 32 / 51 edges
+     - 20 / 32 edges
+     - 15 / 35 edges
+   * - routed setup SS / hold FF, own report (ps)
+     - +27.6 / +13.4
+     - +25.5 / +13.4
+     - +29.5 / +13.4
+   * - collar delay, worst and pins over 35 ps
+     - 36.1 ps, 18 of 410
+     - 34.9 ps, 0 of 410
+     - 34.7 ps, 0 of 410
+   * - drop fed at the crossings, VDD / VSS
+     - 0.82% / 0.82%
+     - 0.82% / 0.82%
+     - 1.33% / 1.35% (0.66% / 0.62% with ideal straps)
 
 Top, fed along its M9 pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
