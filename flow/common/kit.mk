@@ -20,6 +20,16 @@ MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fake
 
 # extraction rules, one set for every corner, and the cells' layouts
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# each cut layer's resistance in ohms, the kit's via values for the estimate (setRC.tcl, in kilohms), which the
+# technology LEF leaves out. V9 has none there and takes V8's.
+CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+# $(call extract,DEF,LEFS,SPEF,LOG): the wires' parasitics of a layout, by the open extractor with every via's
+# resistance
+EXTRACTOR = openroad -no_splash -exit -threads $(THREADS)
+extract = TECH_LEF=$(TECH_LEF) LEF_FILES="$(2)" DEF=$(1) SPEF=$(3) RCX_RULES=$(RCX_RULES) \
+  CUT_RESISTANCE="$(CUT_RESISTANCE)" $(EXTRACTOR) flow/common/extract.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 KIT_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 KIT_ENV = TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" LIB_FILES="$(SLOW_LIBS)" \

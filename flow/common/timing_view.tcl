@@ -1,10 +1,9 @@
 source [file join [file dirname [info script]] open.tcl]
 set_propagated_clock [all_clocks]
 
-# parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# parasitics of the final layout, one set of rules for every corner
 file mkdir [file dirname $::env(VIEW_SPEF)]
-write_spef $::env(VIEW_SPEF)
+file copy -force $::env(FINAL_SPEF) $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 
 # timing model

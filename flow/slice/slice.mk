@@ -216,6 +216,11 @@ $(SLICE)/final/pfp_slice.odb: $(SLICE)/final/inputs.sha
 	@echo "$@"
 	@$(SLICE_ENV) $(SLICE_FINAL_ENV) $(call lay_out,flow/common/final.tcl,$(SLICE)/final/final.log)
 
+# parasitics of the final layout, which the stage reports, the views, the collar check and flat timing read
+$(SLICE)/final/pfp_slice.spef: $(SLICE)/final/pfp_slice.odb flow/common/extract.tcl
+	@echo "$@"
+	@$(call extract,$(SLICE)/final/pfp_slice.def,$(CELL_LEFS) $(MACRO_LEFS),$@,$(SLICE)/final/extract.log)
+
 $(SLICE)/final/pfp_slice.gds: $(SLICE)/final/pfp_slice.odb flow/common/gds_merge.py
 	@echo "$@"
 	@$(call merge_gds,flow/common/gds_merge.py,$(SLICE_GDS_ARGS),$(SLICE)/final/gds.log)
@@ -231,11 +236,12 @@ slice_stage_db = $(SLICE)/$(if $(filter route,$(1)),final,$(1))/pfp_slice.odb
 SLICE_REPORT_STAGE_ENV_place = PARASITICS=placement
 SLICE_REPORT_STAGE_ENV_cts = PARASITICS=placement CLOCK_TREE_BUILT=1
 SLICE_REPORT_STAGE_ENV_grt = PARASITICS=global_routing CLOCK_TREE_BUILT=1
-SLICE_REPORT_STAGE_ENV_route = PARASITICS=extracted SPEF=$(SLICE)/final/pfp_slice.spef CLOCK_TREE_BUILT=1
+SLICE_REPORT_STAGE_SPEF_route = $(SLICE)/final/pfp_slice.spef
+SLICE_REPORT_STAGE_ENV_route = PARASITICS=extracted SPEF=$(SLICE_REPORT_STAGE_SPEF_route) CLOCK_TREE_BUILT=1
 
 define slice_stage_report
-$(SLICE)/reports/$(1).$(2).txt: $(call slice_stage_db,$(1)) flow/common/stage_report.tcl $(SLICE_OPEN) \
-  constraints/pfp_slice.$(2).sdc
+$(SLICE)/reports/$(1).$(2).txt: $(call slice_stage_db,$(1)) $(SLICE_REPORT_STAGE_SPEF_$(1)) flow/common/stage_report.tcl \
+  $(SLICE_OPEN) constraints/pfp_slice.$(2).sdc
 	@$$(SLICE_ENV) $$(SLICE_CORNER_ENV) $$(SLICE_REPORT_STAGE_ENV_$(1)) INPUT_DB=$$< SDC=constraints/pfp_slice.$(2).sdc \
 	  STAGE=$(1) MODE=$(2) REPORT_NAME=$(1).$(2) $$(call lay_out,flow/common/stage_report.tcl,$(SLICE)/reports/$(1).$(2).log)
 	@$$(call check_constraints_log,$(SLICE)/reports/$(1).$(2).log)
@@ -281,10 +287,11 @@ $(SLICE_VIEWS_FINAL).sdc: constraints/pfp_slice.func.sdc
 	@grep -v '^set_driving_cell' $< > $@
 
 define slice_timing_view
-$(SLICE_VIEWS_FINAL)_$(1).lib: $(SLICE)/final/pfp_slice.odb $(SLICE_VIEWS_FINAL).sdc flow/common/timing_view.tcl $(SLICE_OPEN)
+$(SLICE_VIEWS_FINAL)_$(1).lib: $(SLICE)/final/pfp_slice.odb $(SLICE)/final/pfp_slice.spef $(SLICE_VIEWS_FINAL).sdc \
+  flow/common/timing_view.tcl $(SLICE_OPEN)
 	@echo "$$@"
 	@$$(SLICE_ENV) LIB_FILES="$$(SLICE_VIEW_LIBS_$(1))" INPUT_DB=$$< SDC=$(SLICE_VIEWS_FINAL).sdc CLOCK_TREE_BUILT=1 \
-	  RCX_RULES=$$(RCX_RULES) VIEW_SPEF=$(SLICE_VIEWS_FINAL)_$(1).spef VIEW_LIB=$$@ VIEW_LIBRARY=pfp_slice_$(1) \
+	  FINAL_SPEF=$(SLICE)/final/pfp_slice.spef VIEW_SPEF=$(SLICE_VIEWS_FINAL)_$(1).spef VIEW_LIB=$$@ VIEW_LIBRARY=pfp_slice_$(1) \
 	  $$(call lay_out,flow/common/timing_view.tcl,$(SLICE_VIEWS_FINAL)_$(1).log)
 	@$$(call check_constraints_log,$(SLICE_VIEWS_FINAL)_$(1).log)
 endef

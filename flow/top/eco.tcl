@@ -3,10 +3,8 @@ set_propagated_clock [all_clocks]
 
 # extracted wires of the routed layout at each corner
 file mkdir [file dirname $::env(OUTPUT)]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OUTPUT).routed.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OUTPUT).routed.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # pins whose slew or load breaks a limit on the routed wires, at any corner
@@ -117,6 +115,16 @@ foreach net $nets {
     }
   }
 }
+# setup misses on the extracted wires take a larger cell or a faster threshold in place, and no buffer, so that the
+# nets keep their extracted wires. The test ports are held again as the mode holds them.
+foreach port $::env(ECO_FREE_PORTS) {
+  set_case_analysis 0 [get_ports $port]
+}
+puts [format "eco: worst setup slack %.1f before the repair" [worst_slack -max]]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal
+puts [format "eco: worst setup slack %.1f after the repair" [worst_slack -max]]
+
 detailed_placement
 check_placement -verbose
 

@@ -239,12 +239,13 @@ TOP_ROUTE_ENV = INPUT_DB=$(TOP)/grt/pfp_top.odb OUTPUT=$(TOP)/route/pfp_top $(TO
   ANTENNA_REPORT=$(TOP)/reports/route.antenna.rpt
 
 # ECO on the routed layout: the few nets whose routed wires break a slew or load limit get a stronger driver, or a
-# buffer beside it, on the extracted wires, and only the nets of the changed cells are routed again. The electrical
-# repair at global routing is left out (above), and a whole repair here, which also sharpens every edge into the
-# slices, added 1,031 cells and left the router about 60 violations after an hour.
+# buffer beside it, on the extracted wires, setup misses take larger or faster cells in place, and only the nets of
+# the changed cells are routed again. The electrical repair at global routing is left out (above), and a whole
+# repair here, which also sharpens every edge into the slices, added 1,031 cells and left the router about 60
+# violations after an hour.
 TOP_ECO_ENV = INPUT_DB=$(TOP)/route/pfp_top.odb OUTPUT=$(TOP)/eco/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
   ECO_BUFFER=BUFx6f_ASAP7_75t_R ECO_GROWTH=2 ECO_REPEAT_DISTANCE=60 ECO_REPEATER=BUFx12f_ASAP7_75t_R \
-  ECO_FREE_PORTS="test_mode scan_en" \
+  ECO_FREE_PORTS="test_mode scan_en" ECO_SPEF=$(TOP)/route/pfp_top.spef ECO_SETUP_MARGIN=5 \
   FILL_CELLS="$(TOP_FILL_CELLS)" ROUTE_DRC_REPORT=$(TOP)/reports/eco.drc.rpt
 
 # final layout, netlist and parasitics, which sign-off and the flat timing read
@@ -291,8 +292,12 @@ $(TOP)/route/pfp_top.odb: $(TOP)/route/inputs.sha
 	@if grep -q '^violation type' $(TOP)/reports/route.drc.rpt; then \
 	  echo "$$(grep -c '^violation type' $(TOP)/reports/route.drc.rpt) router DRC violations"; rm $@; exit 1; fi
 
-$(TOP)/eco/inputs.sha: $(TOP)/route/pfp_top.odb FORCE
-	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/top/eco.tcl flow/common/supply_check.tcl,\
+$(TOP)/route/pfp_top.spef: $(TOP)/route/pfp_top.odb flow/common/extract.tcl
+	@echo "$@"
+	@$(call extract,$(TOP)/route/pfp_top.def,$(CELL_LEFS) $(SLICE_LEF),$@,$(TOP)/route/extract.log)
+
+$(TOP)/eco/inputs.sha: $(TOP)/route/pfp_top.odb $(TOP)/route/pfp_top.spef FORCE
+	$(call content_stamp,$< $(TOP)/route/pfp_top.spef $(TOP_BACK_OPEN) flow/top/eco.tcl flow/common/supply_check.tcl,\
 	  $(TOP_ENV) $(TOP_ECO_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/eco/pfp_top.odb: $(TOP)/eco/inputs.sha
@@ -308,6 +313,11 @@ $(TOP)/final/inputs.sha: $(TOP)/eco/pfp_top.odb FORCE
 $(TOP)/final/pfp_top.odb: $(TOP)/final/inputs.sha
 	@echo "$@"
 	@$(TOP_ENV) $(TOP_FINAL_ENV) $(call lay_out,flow/top/final.tcl,$(TOP)/final/final.log)
+
+# parasitics of the final layout, which the stage reports, the views and flat timing read
+$(TOP)/final/pfp_top.spef: $(TOP)/final/pfp_top.odb flow/common/extract.tcl
+	@echo "$@"
+	@$(call extract,$(TOP)/final/pfp_top.def,$(CELL_LEFS) $(SLICE_LEF),$@,$(TOP)/final/extract.log)
 
 $(TOP)/final/pfp_top.gds: $(TOP)/final/pfp_top.odb $(SLICE)/final/pfp_slice.gds flow/common/gds_merge.py
 	@echo "$@"
@@ -325,10 +335,12 @@ top_stage_db = $(TOP)/$(if $(filter route,$(1)),final,$(1))/pfp_top.odb
 TOP_REPORT_STAGE_ENV_place = PARASITICS=placement
 TOP_REPORT_STAGE_ENV_cts = PARASITICS=placement CLOCK_TREE_BUILT=1
 TOP_REPORT_STAGE_ENV_grt = PARASITICS=global_routing CLOCK_TREE_BUILT=1
-TOP_REPORT_STAGE_ENV_route = PARASITICS=extracted SPEF=$(TOP)/final/pfp_top.spef CLOCK_TREE_BUILT=1
+TOP_REPORT_STAGE_SPEF_route = $(TOP)/final/pfp_top.spef
+TOP_REPORT_STAGE_ENV_route = PARASITICS=extracted SPEF=$(TOP_REPORT_STAGE_SPEF_route) CLOCK_TREE_BUILT=1
 
 define top_stage_report
-$(TOP)/reports/$(1).$(2).txt: $(call top_stage_db,$(1)) flow/common/stage_report.tcl flow/top/stage_report.tcl \
+$(TOP)/reports/$(1).$(2).txt: $(call top_stage_db,$(1)) $(TOP_REPORT_STAGE_SPEF_$(1)) flow/common/stage_report.tcl \
+  flow/top/stage_report.tcl \
   flow/top/clock_timing.tcl $(TOP_BACK_OPEN) $(TOP_SDC_DIR)/pfp_top.$(2).sdc
 	@$$(TOP_ENV) $$(TOP_CORNER_ENV) $$(TOP_REPORT_STAGE_ENV_$(1)) INPUT_DB=$$< SDC=$(TOP_SDC_DIR)/pfp_top.$(2).sdc \
 	  STAGE=$(1) MODE=$(2) REPORT_NAME=$(1).$(2) $$(call lay_out,flow/top/stage_report.tcl,$(TOP)/reports/$(1).$(2).log)
@@ -365,12 +377,14 @@ $(TOP)/views/pfp_top.sdc: $(TOP_SDC)
 	@grep -v '^set_driving_cell' $< > $@
 
 define top_timing_view
-$(TOP_VIEWS)/pfp_top_$(1).lib $(TOP_VIEWS)/pfp_top_$(1).spef &: $(TOP)/final/pfp_top.odb $(TOP)/views/pfp_top.sdc \
+$(TOP_VIEWS)/pfp_top_$(1).lib $(TOP_VIEWS)/pfp_top_$(1).spef &: $(TOP)/final/pfp_top.odb $(TOP)/final/pfp_top.spef \
+  $(TOP)/views/pfp_top.sdc \
   $(SLICE_VIEWS_FINAL)_$(1).lib flow/common/timing_view.tcl $(TOP_OPEN)
 	@echo "$(TOP_VIEWS)/pfp_top_$(1).lib"
 	@mkdir -p $(TOP_VIEWS)
 	@$$(TOP_ENV) LIB_FILES="$$(TOP_VIEW_LIBS_$(1)) $(SLICE_VIEWS_FINAL)_$(1).lib" MACRO_LIB_FILES= INPUT_DB=$$< \
-	  SDC=$(TOP)/views/pfp_top.sdc CLOCK_TREE_BUILT=1 RCX_RULES=$$(RCX_RULES) VIEW_SPEF=$(TOP_VIEWS)/pfp_top_$(1).spef \
+	  SDC=$(TOP)/views/pfp_top.sdc CLOCK_TREE_BUILT=1 FINAL_SPEF=$(TOP)/final/pfp_top.spef \
+	  VIEW_SPEF=$(TOP_VIEWS)/pfp_top_$(1).spef \
 	  VIEW_LIB=$(TOP_VIEWS)/pfp_top_$(1).lib VIEW_LIBRARY=pfp_top_$(1) \
 	  $$(call lay_out,flow/common/timing_view.tcl,$(TOP)/views/pfp_top_$(1).log)
 	@$$(call check_constraints_log,$(TOP)/views/pfp_top_$(1).log)
