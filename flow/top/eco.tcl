@@ -120,10 +120,17 @@ foreach net $nets {
 foreach port $::env(ECO_FREE_PORTS) {
   set_case_analysis 0 [get_ports $port]
 }
-puts [format "eco: worst setup slack %.1f before the repair" [worst_slack -max]]
+puts [format "eco: worst setup slack %.1f, hold slack %.1f before the repair" [worst_slack -max] [worst_slack -min]]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal
-puts [format "eco: worst setup slack %.1f after the repair" [worst_slack -max]]
+
+# hold misses get delay buffers at their ends, whose short new wires are the only ones not extracted
+set hold_options {}
+if {[info exists ::env(REPAIR_TOOL_OPTIONS)]} {
+  source $::env(REPAIR_TOOL_OPTIONS)
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options
+puts [format "eco: worst setup slack %.1f, hold slack %.1f after the repair" [worst_slack -max] [worst_slack -min]]
 
 detailed_placement
 check_placement -verbose

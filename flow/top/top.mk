@@ -239,13 +239,14 @@ TOP_ROUTE_ENV = INPUT_DB=$(TOP)/grt/pfp_top.odb OUTPUT=$(TOP)/route/pfp_top $(TO
   ANTENNA_REPORT=$(TOP)/reports/route.antenna.rpt
 
 # ECO on the routed layout: the few nets whose routed wires break a slew or load limit get a stronger driver, or a
-# buffer beside it, on the extracted wires, setup misses take larger or faster cells in place, and only the nets of
-# the changed cells are routed again. The electrical repair at global routing is left out (above), and a whole
-# repair here, which also sharpens every edge into the slices, added 1,031 cells and left the router about 60
-# violations after an hour.
+# buffer beside it, on the extracted wires, setup misses take larger or faster cells in place, hold misses take
+# delay buffers, and only the nets of the changed cells are routed again. The electrical repair at global routing
+# is left out (above), and a whole repair here, which also sharpens every edge into the slices, added 1,031 cells
+# and left the router about 60 violations after an hour.
 TOP_ECO_ENV = INPUT_DB=$(TOP)/route/pfp_top.odb OUTPUT=$(TOP)/eco/pfp_top $(TOP_CORNER_ENV) CLOCK_TREE_BUILT=1 \
   ECO_BUFFER=BUFx6f_ASAP7_75t_R ECO_GROWTH=2 ECO_REPEAT_DISTANCE=60 ECO_REPEATER=BUFx12f_ASAP7_75t_R \
-  ECO_FREE_PORTS="test_mode scan_en" ECO_SPEF=$(TOP)/route/pfp_top.spef ECO_SETUP_MARGIN=5 \
+  ECO_FREE_PORTS="test_mode scan_en" ECO_SPEF=$(TOP)/route/pfp_top.spef ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 \
+  REPAIR_TOOL_OPTIONS=tools/repair_options.tcl \
   FILL_CELLS="$(TOP_FILL_CELLS)" ROUTE_DRC_REPORT=$(TOP)/reports/eco.drc.rpt
 
 # final layout, netlist and parasitics, which sign-off and the flat timing read
@@ -297,7 +298,8 @@ $(TOP)/route/pfp_top.spef: $(TOP)/route/pfp_top.odb flow/common/extract.tcl
 	@$(call extract,$(TOP)/route/pfp_top.def,$(CELL_LEFS) $(SLICE_LEF),$@,$(TOP)/route/extract.log)
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/pfp_top.odb $(TOP)/route/pfp_top.spef FORCE
-	$(call content_stamp,$< $(TOP)/route/pfp_top.spef $(TOP_BACK_OPEN) flow/top/eco.tcl flow/common/supply_check.tcl,\
+	$(call content_stamp,$< $(TOP)/route/pfp_top.spef $(TOP_BACK_OPEN) flow/top/eco.tcl flow/common/supply_check.tcl \
+	  tools/repair_options.tcl,\
 	  $(TOP_ENV) $(TOP_ECO_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/eco/pfp_top.odb: $(TOP)/eco/inputs.sha
