@@ -48,7 +48,13 @@ foreach line [split $annotation \n] {
     break
   }
   if {[regexp {^ (\S+)$} $line -> name]} {
-    set pins [get_pins -of_objects [get_nets -of_objects [get_pins $name]]]
+    # an input port's net holds no pin of its own, so no other pin means no load
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+      set pins [concat $name [get_pins -quiet -of_objects [get_nets -of_objects $port]]]
+    } else {
+      set pins [get_pins -of_objects [get_nets -of_objects [get_pins $name]]]
+    }
     if {[llength $pins] == 1} {
       incr unloaded
     } else {
