@@ -18,6 +18,13 @@ switch $::env(PARASITICS) {
   }
 }
 
+# the port budgets take as reference the register nearest the tree's mean arrival when the constraints are read,
+# which was before the wires, so they are read again on them, as sign-off reads them
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
 file mkdir $::env(REPORTS)
 set prefix $::env(REPORTS)/$::env(REPORT_NAME)
 set summary [open $prefix.txt w]

@@ -7,6 +7,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# the port budgets take as reference the register nearest the tree's mean arrival when the constraints are read,
+# so they are read again on the extracted wires, as sign-off reads them
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 # pins whose slew or load breaks a limit on the routed wires, at any corner
 # the test ports are set free first, since under their case analysis the timer skips the scan enable and test mode
 # trees, whose long wires sign-off judges all the same
