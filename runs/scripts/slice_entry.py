@@ -37,8 +37,10 @@ def main():
             a = (round(float(row["Node0 X location"]), 3), round(float(row["Node0 Y location"]), 3))
             b = (round(float(row["Node1 X location"]), 3), round(float(row["Node1 Y location"]), 3))
             layers = {row["Node0 Layer"], row["Node1 Layer"]}
-            if a == b and layers == {"M5", "M6"} and a in owner:
-                via[a] = abs(float(row["Current"]))
+            # the analysis may put a via's two nodes apart, up to 0.244 um here, so either may sit on the crossing
+            if layers == {"M5", "M6"} and (a in owner or b in owner):
+                point = a if a in owner else b
+                via[point] = via.get(point, 0) + abs(float(row["Current"]))
             if layers == {"M5"}:
                 for index, x0 in enumerate(arguments.slice_x):
                     if all(x0 < p[0] < x0 + width and arguments.slice_y < p[1] < arguments.slice_y + height for p in (a, b)):
