@@ -45,12 +45,14 @@ views are built, not committed.
      - ``build/views/pfp_top/pfp_top.{func,memtest,shift}.sdc``
 
 The top's GDS already holds the slices' layouts. Each abstract shows the
-signal pins and the supply straps as drawn, the slice's on M5 and the top's
-on M9, whose straps end 9 nm past the top's north and south edges. The short
-shapes that the supply pins also have on lower layers at the edges (M1, M2,
-M6 and M8 at the top) are left out, because the level above joins the supply
-on the strap layer alone. The obstructions of both abstracts are cut back to
-the outline.
+signal pins as drawn. The slice's supply pins are the M5 rectangles at its
+132 supply crossings per net (section Power grid), and the rest of its
+straps lies under the M5 obstruction; the top's supply pins are its M9
+straps as drawn, which end 9 nm past the top's north and south edges. The
+short shapes that the top's supply pins also have on lower layers at the
+edges (M1, M2, M6 and M8) are left out, because the level above joins the
+supply on the strap layer alone. The obstructions of both abstracts are cut
+back to the outline.
 
 Each Liberty file is written in a session that loads that corner alone,
 from the functional constraints without ``set_driving_cell``. The top's reads
@@ -60,10 +62,9 @@ APB crossings' bounds and the hold false paths between the two clocks, so the
 top's model may be tighter than its layout on those paths.
 
 The kit has one set of extraction rules for every corner. The three SPEF
-files of a level are therefore extractions with the same rules, one in the
-session of each corner, and carry no corner of their own. They differ from
-one another only in a few dozen resistance and coupling values, in the third
-or fourth digit, and in the numbering of some nodes.
+files of a level are therefore copies of one extraction of the final layout,
+with each via's resistance as the kit gives it, and carry no corner of their
+own.
 
 The constraint files are the project's constraints of each mode, read on the
 final netlist with the clock tree built and written out resolved. The clocks
@@ -230,61 +231,42 @@ Power grid
 ----------
 
 The top's supply pins are its M9 straps, which run the full height of the
-die. The chip's grid must feed every one of them from above, because
-sign-off takes an ideal supply on each M9 pin shape and on nothing else. The
-pins also carry short shapes where the rails and the horizontal straps end at
-the west and east edges. M8 straps cross the die from west to east under the
-M9 straps, and M7 and M6 straps carry the supply down to the strips, the
-channels and the slices. Signals use M2 to M7 at the top, so M8 and M9 hold
-the supply alone.
+die. The pins also carry short shapes where the rails and the horizontal
+straps end at the west and east edges. M8 straps cross the die from west to
+east under the M9 straps, and M7 straps and M6 rows carry the supply down to
+the strips, the channels, the west column and the slices. Signals use M2 to
+M7 at the top, so M8 and M9 hold the supply alone.
 
-Each slice's supply pins are its M5 straps, which run its full height. The
-top's M6 straps cross every slice and join its M5 straps by the vias counted
-below. Strap centres of the slice are given in the slice's own coordinates.
+The top is fed along its M9 supply pins, as the sign-off's drop analysis
+feeds a block: it takes every M9 pin shape at the ideal supply and nothing
+else. That sets a condition on the chip. The chip's grid above M9 must hold
+each of the top's M9 straps at the supply along its whole length, for
+example with a top-metal mesh or redistribution layer strapped to every M9
+pin over the die, and its own drop from the package to those pins is the
+chip's to budget, outside this block's 3%. No feed pitch above M9 is assumed
+by the block's figures; where the chip feeds the pins at points instead, the
+drop along M9 and M8 between those points adds to the figures below and is
+the chip's to account for.
+
+The levels meet at the M5 to M6 vias where the top's M6 rows cross the
+slices' M5 straps (design plan, section Supply crossings). Each slice's
+supply pins in its abstract and its hand-off LEF are the M5 rectangles at
+those 132 crossings per net, each the strap's width by the M6 row's height;
+the rest of each strap lies under the abstract's M5 obstruction. The
+crossings are listed in ``signoff/pfp_slice.crossings.toml`` in the slice's
+own coordinates, and the slice's drop is measured with its supplies fed
+there. A chip that places the slice without this top must land a via on
+every one of those rectangles.
 
 .. include:: generated/supply.rst
 
 Static drop is budgeted at 3% of the 0.7 V supply on each rail, 1.0% inside
 a slice and 2.0% at the top, under both functional and memory-test activity.
-The top's sign-off drop analysis draws each slice's 38.9 mW at one node of
-the slice's abstract rather than over its supply straps, and reads 53 to
-57 mV there (runs/top_ir.rst). The own check ``top-drop`` stands in for it:
-it spreads each slice's power over the 120 M5 to M6 via pairs of each rail
-that join the slice to the top's straps, and gives the top's share from the
-M9 straps, which are the feed, to those vias and to the top's own cells.
-The slice's own drop is then added against the 3% of the whole.
+The slice's share runs from the crossings down to its cells and macros; the
+top's share runs from its M9 pins down to the crossings and to its own
+cells, with each slice's power drawn at the crossings.
 
-.. list-table:: Static drop
-   :header-rows: 1
-   :widths: 10 50 13 13 14
-
-   * - Level
-     - Analysis
-     - VDD
-     - VSS
-     - Limit
-   * - slice
-     - sign-off drop analysis, functional and memory test
-     - 0.66%
-     - 0.62%
-     - 1.0%
-   * - top
-     - sign-off drop analysis, each slice's power at one node
-     - 7.56%
-     - 8.09%
-     - 2.0%
-   * - top
-     - own check ``top-drop``, the top's share, functional and memory test
-     - 1.44%
-     - 1.30%
-     - 2.0%
-   * - both
-     - ``top-drop`` with the slice's own drop added
-     - 2.11%
-     - 1.96%
-     - 3.0%
-
-The figures are from run make-signoff-1.
+.. include:: generated/drop.rst
 
 Memory collars
 --------------
