@@ -320,6 +320,76 @@ design follow the table.
      - 11 gcell edges over the adjusted capacity
      - 0
      - 5,100.5
+   * - grid-top-3
+     - 362fc9c on grid-slice-4
+     - top
+     - detailed route, ECO, fill, GDS at 8 threads; sign-off failed setup by 7.7 ps at one end and slew by 0.8 ps at one pin, on wires whose vias its extraction counts (runs/extraction.rst)
+     - +13.3 (own report), -7.7 (sign-off)
+     - 0 (own), -0.008 (sign-off)
+     - +0.2 (own), +1.5 (sign-off, FF)
+     - 18 gcell edges after repair
+     - not run
+     - 5,156.0
+   * - slice-record-2
+     - d7e03cb (layout of grid-slice-4)
+     - slice
+     - whole sign-off with --record on 7 threads, SIGNOFF PASS (28 checks); drop 0.82% VDD and VSS, memory test 0.82% and 0.82%
+     - +22.7
+     - 0
+     - +13.0 (FF)
+     - 27 gcell edges at global route
+     - 0
+     - 2,877.7
+   * - extract-top-1
+     - 0bc76df
+     - top
+     - rebuilt from synthesis on the slice's views with the vias' resistance; routed, hold missed by 6.7 ps at FF on the extracted wires, stopped
+     - +16.1 (own report)
+     - 0
+     - -6.7 (FF, own report)
+     - 22 gcell edges after repair
+     - 0
+     - 5,134.0
+   * - extract-top-2
+     - a4647e0
+     - top
+     - as extract-top-1 with the ECO's hold repair; sign-off failed setup by 7.3 ps at two input port ends, whose budget the ECO counted from another register (runs/extraction.rst)
+     - +16.2 (own report), -7.3 (sign-off)
+     - -0.010 (sign-off)
+     - +3.1 (FF, own report)
+     - 22 gcell edges after repair
+     - 0
+     - 5,134.2
+   * - extract-top-3
+     - 9c54361
+     - top
+     - as extract-top-2 with the constraints read again on the extracted wires in the ECO; whole sign-off (top-record-2): SIGNOFF FAIL, 28 passed, failed drc on 274 M4.W.3 markers at the slices' macro pins (runs/extraction.rst); figures recorded with --record on its size, placement, routing, power, slack, constraint, exception and bench checks
+     - +12.4 (own report), +11.2 (sign-off)
+     - 0
+     - +3.1 (FF, own report), +3.2 (sign-off)
+     - 22 gcell edges after repair
+     - 274 M4.W.3 markers, on macro pins (tool row)
+     - 5,134.1
+   * - make-signoff-2
+     - a506cbc
+     - both
+     - make signoff on a fresh clone with an empty build folder, the only command: slice SIGNOFF PASS (28), top SIGNOFF OPEN (28 passed, DRC open on its tool row), own checks, the macro pin check and flat timing pass (runs/make_signoff_2.rst)
+     - slice +22.7, top +11.2, flat +33.9
+     - 0
+     - slice +13.0, top +3.2, flat +3.1 (FF)
+     - slice 27, top 22 gcell edges at global route
+     - slice 0; top 274 M4.W.3 markers on macro pins (tool row)
+     - slice 2,877.7, top 5,134.1
+   * - via-trial-1
+     - a506cbc with thin macro pin vias (not landed)
+     - both
+     - the slice's 600 macro pin vias with an M4 shape as tall as their cuts; top DRC passes on the same 174 windows, slice collar delay 35.1 ps at one pin (over 35 ps); other checks not run (runs/extraction.rst)
+     - slice +12.8 (own report)
+     - 0
+     - slice +13.9 (FF, own report)
+     - 29 gcell edges at the slice's global route
+     - top drc passes
+     - 2,882.9
 
 Records
 -------
@@ -333,6 +403,10 @@ Records
 * runs/top_signoff.rst: the top's whole sign-off runs.
 * runs/make_signoff.rst: the closing make signoff, its verdicts, own checks,
   final-netlist simulations and flat timing.
+* runs/extraction.rst: the vias' resistance in the flow's extraction, the
+  reference of the port budgets, and the top's last misses.
+* runs/make_signoff_2.rst: the make signoff of release 1.1, with its
+  figures against release 1.0.
 * runs/top_ir.rst: the sign-off's drop at one node per slice, the top's drop
   to the slices' supply connections that stood in for it in release 1.0, and
   the supply grid across the levels of release 1.1 with its judging runs.

@@ -399,3 +399,54 @@ no slice wire. The analysis still joins a slice's pin rectangles at one node,
 as the slice's own analysis feeds all of them at one ideal supply, so the
 current divides among the vias by the top's grid alone. The own check
 ``top-drop`` had spread it evenly; it is retired.
+
+The rebuilt top in make-signoff-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In make-signoff-2 (a506cbc) the top's own sign-off run read each slice's
+38.8 mW from the slice's whole run on the same layout (326.1 mW in all), and
+the drop passed in both workloads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Slice, fed at the crossings
+     - Top, functional
+     - Top, memory test
+     - Slice and top, functional
+   * - VDD
+     - 0.82%
+     - 1.10% (7.68 mV, north strip)
+     - 0.99%
+     - 1.92%
+   * - VSS
+     - 0.82%
+     - 0.95% (6.67 mV, north strip)
+     - 0.89%
+     - 1.78%
+
+``runs/scripts/slice_entry.py`` on that run's ``ir`` files, for both
+rails::
+
+   VDD: 132 crossings per slice, 55.43 mA per slice at 38.8 mW and 0.7 V
+   slice at x 20.304: 132 vias carry current, 55.43 mA in all, least 0.193, median 0.384, most 0.873 mA; M5 wires inside the outline: 0
+   slice at x 95.472: 132 vias carry current, 55.43 mA in all, least 0.167, median 0.340, most 0.939 mA; M5 wires inside the outline: 0
+   slice at x 170.640: 132 vias carry current, 55.43 mA in all, least 0.128, median 0.350, most 1.050 mA; M5 wires inside the outline: 0
+   slice at x 245.808: 132 vias carry current, 55.43 mA in all, least 0.093, median 0.371, most 1.069 mA; M5 wires inside the outline: 0
+   slice at x 320.976: 132 vias carry current, 55.43 mA in all, least 0.057, median 0.373, most 1.222 mA; M5 wires inside the outline: 0
+   slice at x 396.144: 132 vias carry current, 55.43 mA in all, least 0.029, median 0.367, most 1.242 mA; M5 wires inside the outline: 0
+   slice at x 471.312: 132 vias carry current, 55.43 mA in all, least 0.065, median 0.377, most 1.172 mA; M5 wires inside the outline: 0
+   slice at x 546.480: 132 vias carry current, 55.43 mA in all, least 0.098, median 0.379, most 1.006 mA; M5 wires inside the outline: 0
+   VSS: 132 crossings per slice, 55.43 mA per slice at 38.8 mW and 0.7 V
+   slice at x 20.304: 132 vias carry current, 55.43 mA in all, least 0.217, median 0.415, most 0.869 mA; M5 wires inside the outline: 0
+   slice at x 95.472: 132 vias carry current, 55.43 mA in all, least 0.190, median 0.376, most 0.871 mA; M5 wires inside the outline: 0
+   slice at x 170.640: 132 vias carry current, 55.43 mA in all, least 0.154, median 0.371, most 0.895 mA; M5 wires inside the outline: 0
+   slice at x 245.808: 132 vias carry current, 55.43 mA in all, least 0.118, median 0.364, most 1.042 mA; M5 wires inside the outline: 0
+   slice at x 320.976: 132 vias carry current, 55.43 mA in all, least 0.082, median 0.374, most 1.023 mA; M5 wires inside the outline: 0
+   slice at x 396.144: 132 vias carry current, 55.43 mA in all, least 0.031, median 0.375, most 1.240 mA; M5 wires inside the outline: 0
+   slice at x 471.312: 132 vias carry current, 55.43 mA in all, least 0.031, median 0.367, most 1.223 mA; M5 wires inside the outline: 0
+   slice at x 546.480: 132 vias carry current, 55.43 mA in all, least 0.079, median 0.384, most 1.114 mA; M5 wires inside the outline: 0
+
+Each slice's whole current on each rail enters at its 132 crossing vias, and
+the top's analysis holds no M5 wire inside a slice's outline.
