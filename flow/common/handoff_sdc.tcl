@@ -12,6 +12,12 @@ foreach corner $::env(CORNERS) {
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 
+# the extracted wires come before the constraints, since the port budgets take as reference the register nearest
+# the tree's mean arrival when they are read, as sign-off reads them
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SPEF_$corner)
+}
+
 # port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 sta::redirect_string_begin
@@ -23,9 +29,6 @@ if {$failed || [regexp -line {^(Warning|Error|\[WARNING|\[ERROR).*} $messages er
   exit 1
 }
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPEF_$corner)
-}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_sdc -no_timestamp -digits 4 $::env(VIEW_SDC)
