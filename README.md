@@ -13,43 +13,44 @@ chains.
 
 ![The routed top: eight slices in a row under the north strip](runs/pictures/pfp_top_routed.png)
 
-**Release 1.0 (tag `v1.0`).** The figures below come from
-one `make signoff` on a fresh clone at f6bd424 (run make-signoff-1 in
-[runs/README.rst](runs/README.rst)). The slice is signed off: SIGNOFF PASS,
-29 checks. The top is SIGNOFF OPEN: 29 checks pass and only its
-IR drop is open, on a row whose reason starts with `tool:`, because the
-sign-off's drop analysis draws each slice's power at one node; the project's
-own check `top-drop` stands in for it and passes. The release runs
-(`signoff run --release`) pass for the slice and fail for the top on that
-same IR item alone, since a release run allows nothing open.
+**Release 1.1, not yet signed off.** Its figures come from one `make
+signoff` on a fresh clone with an empty build folder at a506cbc (run
+make-signoff-2 in [runs/README.rst](runs/README.rst)). The slice is signed
+off: SIGNOFF PASS (28 checks). The top is SIGNOFF OPEN: 28
+checks pass, and only its DRC is open, on a row whose reason starts with
+`tool:`. Its 274 markers of rule M4.W.3 all lie on the M4 supply pins of the
+macros inside the slices, where the slice's own DRC takes them as the black
+boxes' own and the top's does not; the own check `macro-pin-markers` stands
+in and passes. The static drop, open in release 1.0, is signed off at both
+levels. Release 1.0 is commit 1859488 (section Releases).
 
 ## Targets and measured results
 
 Slack is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold
-at FF with 10 ps. Every figure is from run make-signoff-1 at f6bd424.
+at FF with 10 ps. Every figure is from run make-signoff-2 at a506cbc.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup, all three modes | 1.111 ns | slice +37.8 ps, top +58.5 ps; flat across both levels +47.5 ps |
-| Hold, all three modes | 0 ps | slice +12.3 ps, top +3.0 ps; flat +4.2 ps |
+| Core clock, setup, all three modes | 1.111 ns | slice +22.7 ps, top +11.2 ps; flat across both levels +33.9 ps |
+| Hold, all three modes | 0 ps | slice +13.0 ps, top +3.2 ps; flat +3.1 ps |
 | Flat timing with extracted parasitics, three modes | no negative slack | passes in func, memtest and shift at SS and FF |
-| SLVT share of cells | at most 32% | slice 9.3%, top 13.0% |
+| SLVT share of cells | at most 32% | slice 9.3%, top 11.3% |
 | Slice starting utilization | 54% | 53.8% |
 | Outline | slice at most 6,887 um2, top at most 83,219 um2 | slice 63.288 x 108.54 um (6,869 um2), die 613.818 x 135.54 um (83,197 um2) |
 | Channels between slices, die shape | at most 12 um, about 5:1 | 11.88 um, 4.53:1 |
 | Routing layers | slice M1 to M5; top to M7, M8 and M9 power | held by the floorplan check and sign-off's routing check |
-| Static IR drop, functional and memory test | 1.0% slice, 2.0% top, 3% together | slice 0.66% VDD, 0.62% VSS; top's share 1.44% and 1.30%, 2.11% and 1.96% together (own check `top-drop`, standing in); the sign-off's analysis reads 7.56% and 8.09% at the top (open, tool row) |
+| Static IR drop, functional and memory test | 1.0% slice, 2.0% top, 3% together | slice 0.82% VDD, 0.82% VSS, fed at its supply crossings; top 1.10% VDD, 0.95% VSS (memory test 0.99% and 0.89%), fed along its M9 pins with each slice's power at the crossings; 1.92% and 1.78% (memory test 1.81% and 1.72%) together |
 | Descriptor to tag grant | at most 10 cycles | 9 |
 | Last ack to flush completion | at most 14 cycles | 11 |
 | Sustained write rate | at least 1.99 a cycle | 2.0001 |
 | One stream | half a write a cycle | 0.500 |
 | March C- over all 40 macros | at most 4,000 cycles | 1,451 |
-| Collar delay into a macro pin (design review R9) | at most 35 ps | 34.7 ps worst, 32.8 ps median, 0 of 410 pins over |
+| Collar delay into a macro pin (design review R9) | at most 35 ps | 34.8 ps worst, 32.9 ps median, 0 of 410 pins over |
 | Scan chains | 36, lengths within 10% per level | 32 of 922 or 923, 4 of 1,351 or 1,352; all 36 shift on the final netlists |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.7% |
 | Mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 18 of 20, top 26 of 30 and 14 of 20 |
-| DRC, LVS | clean | clean at both levels |
-| Power | none | slice 38.9 mW, top 326.8 mW (workload run, typical corner) |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC open on its tool row (274 M4.W.3 markers, each on a macro pin inside a slice) |
+| Power | none | slice 38.8 mW, top 326.1 mW (workload run, typical corner) |
 
 ## Cells against the estimate
 
@@ -57,14 +58,14 @@ Standard cells without fill and taps, with `FLUSH_QUEUE_DEPTH` at 64:
 
 | Level | Planned | At synthesis | Placed | Routed |
 |---|---|---|---|---|
-| Slice, each | 24,000 | 18,836 | 21,141 | 21,806 |
-| Top | 14,000 | 18,901 | 34,901 | 36,935 |
-| Block: eight slices and the top | about 206,000 | 169,589 | 204,029 | 211,383 |
+| Slice, each | 24,000 | 18,836 | 21,291 | 21,842 |
+| Top | 14,000 | 19,215 | 34,748 | 36,988 |
+| Block: eight slices and the top | about 206,000 | 169,903 | 205,076 | 211,724 |
 
 The top holds more cells than planned because timing repair buffers its
-buses, which cross the die (14,985 of its routed cells); the slice fewer,
-since the depth of 64 is the top of its range (doc/plan.rst, section Sizing
-parameter).
+buses, which cross the die (17,612 of its routed cells are buffers); the
+slice fewer, since the depth of 64 is the top of its range (doc/plan.rst,
+section Sizing parameter).
 
 ## Status
 
@@ -76,59 +77,83 @@ Closed:
   change, the collar multiplexer, made for the collar delay check's report
   (doc/plan.rst, section RTL freeze), and the testbench's twelve runs, which
   pass on the RTL and on the synthesized and final netlists of both levels;
-- the slice from RTL to GDS: SIGNOFF PASS, 29 checks, with the collar delay
-  of design review R9 met (runs/collar_delay.rst);
-- the top from RTL to GDS: SIGNOFF OPEN with 29 checks passed and only its IR
-  drop open, on a row whose reason starts with `tool:`; hold repair pads only
-  the ends that miss it, so the top carries 1,419 hold buffers at routing
-  where it carried 4,605 (runs/top_route.rst);
+- the supply grid across both levels (doc/plan.rst, sections Power and
+  Supply crossings; design review P1 to P3): the slice's drop is measured fed
+  at the 132 crossings per net where the top's M6 rows land on its 0.312 um
+  M5 straps, its abstract gives those crossings as its supply pins, and the
+  top is fed along its M9 pins with each slice's power drawn at its vias
+  (runs/top_ir.rst);
+- the slice from RTL to GDS: SIGNOFF PASS, with the collar delay of design
+  review R9 met (runs/collar_delay.rst);
+- the top from RTL to GDS: every sign-off check but DRC passes, its static
+  drop among them, in the sign-off's own analysis;
 - every own check on the final layouts: scan shift through all 36 chains,
-  SLVT share, collar delay, outline, the top's drop stand-in in both
-  workloads, the four-state reset check and flat timing in every mode;
-- the hand-off views of both levels, each read back once (`make views`), and
-  the integration reference with its generated pin, supply, collar and chain
-  tables (doc/integration.rst).
+  SLVT share, collar delay, outline, the top's floorplan check with its
+  self-test, the macro pin check standing in for the top's DRC item, the
+  four-state reset check and flat timing in every mode;
+- the hand-off views of both levels (`make views`), whose read-back failed
+  once on make-signoff-2's layouts and was fixed (section Releases), and the
+  integration reference with its generated pin, supply, drop, collar and
+  chain tables (doc/integration.rst).
 
 Open, in [signoff/pending](signoff/pending):
 
-- the top's IR drop as the sign-off's analysis models it: 7.56% on VDD and
-  8.09% on VSS against 2%. The analysis draws each slice's power at one node,
-  joined to the centres of the slice's supply pin rectangles, none of which
-  lies on a via, so each slice's 55 mA flows along its thin M5 straps to the
-  vias; abstracts with a port or a pin per strap read the same or worse
-  (runs/top_ir.rst). The own check `top-drop` stands in for it: with each
-  slice's power spread over the 120 via pairs of each rail that join it to
-  the top's grid, the top's share is 1.44% and 1.30%, and 2.11% and 1.96%
-  with the slice's own drop, against 2% and 3%. The spread is even over the
-  via pairs, which the slice's own grid decides in truth.
+- the top's DRC, rule M4.W.3 (an M4 shape's height may not be an even
+  multiple of 24 nm): 274 markers on the 174 windows that the check draws,
+  each on the M4 enclosure of a via that joins a macro's 96 nm M4 supply bar
+  to a 0.312 um M5 strap of the slice. The check takes markers on a black
+  box's pins as the box's own only at the level where the box is placed, and
+  the macros sit inside the hardened slice. `macro-pin-markers` finds every
+  marker on a macro pin (runs/extraction.rst). A trial that gave those vias
+  an M4 shape as tall as their cuts (via-trial-1, not landed) passed the
+  top's DRC on the same windows, but moved the slice's routing so that one
+  collar pin missed its 35 ps by 0.1 ps. Until the row is closed the top's
+  release run fails on it.
 
-Thin margins, not open items: hold at the top is +3.0 ps at FF in sign-off
-and +4.2 ps flat, and the top's worst setup path in its own report is an ack
-input that carries the input ports' added hold delay (runs/top_route.rst).
+Thin margins, not open items: hold at the top is +3.2 ps at FF in sign-off
+and +3.1 ps flat, and the ECO pads hold to 3 ps on the extracted wires
+(runs/extraction.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit that the tag `v1.0` names. Its design and flow
-are those of run make-signoff-1 at f6bd424; the commits after it change the
-records, documents, the pending list and this README only.
+Release 1.0 is commit 1859488. Its figures came from run make-signoff-1 at
+f6bd424: the slice was signed off, and the top was SIGNOFF OPEN with its
+static drop on a `tool:` row, the project's own check `top-drop` standing in
+(7.56% VDD and 8.09% VSS in the sign-off's analysis, which drew each slice's
+power at the ends of its 0.12 um straps). It is built by checking out that
+commit and running `make signoff`, as make-signoff-1 did; that build has not
+been repeated since.
 
-Release runs on the layouts of make-signoff-1 (`signoff run --release`):
+Release 1.1 changes the supply grid of both levels, the feed of the slice's
+drop in its sign-off configuration, the flow's extraction and the top's ECO,
+and nothing in the RTL, the constraints or the testbench:
 
-    SIGNOFF PASS pfp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL pfp_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+| | Release 1.0 (make-signoff-1) | Release 1.1 (make-signoff-2) |
+|---|---|---|
+| Slice straps | 0.12 um M5, whole straps as pins | 0.312 um M5, cut 0.156 um inside the north and south edges, pins at the 132 crossings per net |
+| Top M6 rows over the slices | 10.8 um apart, strap ends up to 7.5 um from a via | 10.752 um apart, a via within 0.5 um of every strap end; the strips keep rows of their own |
+| Slice drop | 0.66% VDD, 0.62% VSS, straps as ideal feeds | 0.82% VDD, 0.82% VSS, fed at the crossings |
+| Top drop | 7.56% VDD, 8.09% VSS (open, tool row) | 1.10% VDD, 0.95% VSS (memory test 0.99% and 0.89%) |
+| Extraction in the flow | vias as shorts | the kit's via resistance, as sign-off extracts |
+| Slice setup / hold | +37.8 / +12.3 ps | +22.7 / +13.0 ps |
+| Top setup / hold | +58.5 / +3.0 ps | +11.2 / +3.2 ps |
+| Flat setup / hold | +47.5 / +4.2 ps | +33.9 / +3.1 ps |
+| Routed cells, slice / top | 21,806 / 36,935 | 21,842 / 36,988 |
+| Top verdict | SIGNOFF OPEN, drop on a tool row | SIGNOFF OPEN, DRC on a tool row (M4.W.3 on the macros' pins inside the slices) |
 
-The top's release run fails on its IR drop only, the item that stays open on
-its `tool:` row with `top-drop` standing in. The slice is released signed
-off; the top is released with that one item open. The slice's release run
-took 25 minutes and the top's 58.
+The record of the grid's trials is [runs/top_ir.rst](runs/top_ir.rst), and
+that of the extraction [runs/extraction.rst](runs/extraction.rst). The
+release runs (`signoff run --release`) on the layouts of make-signoff-2 have
+not run yet; with the DRC item open, the top's would fail on it.
 
-Tried as a new user would, on a fresh clone with an empty build folder:
-`make ci` took 17.2 minutes (exit 0, at 5bfee64), `make signoff` 113.9
-minutes (exit 0, at f6bd424, on the slice that `make ci` had built) and
-`make views` 18.4 minutes (exit 0). A first `make signoff` in that clone was
-stopped, and the recorded sign-off figures renewed, before the one that ran
-whole; the record of the run, with the final-netlist simulations, is
-[runs/make_signoff.rst](runs/make_signoff.rst).
+On the fresh clone, `make signoff` ran whole as the only command, exit
+0, in 107.9 minutes. `make views` then failed its read-back after 14
+minutes: the hand-off constraints gave the top +33.9 ps of setup against
++12.4 ps in the routed report, since they chose the port budgets' reference
+register before the wires were read. That was fixed in the commit after
+make-signoff-2, and `make views` runs again on its layouts; the
+record of the run, with the final-netlist simulations and flat timing, is
+[runs/make_signoff_2.rst](runs/make_signoff_2.rst).
 
 ## Hand-off views
 
@@ -138,7 +163,7 @@ and `build/views/pfp_top` from the final databases, and reads each back once:
 | View | Files |
 |---|---|
 | Layout | `LEVEL.gds` (the top's merged with the slices' layouts) |
-| Abstract | `LEVEL.lef`, supply pins as drawn (the slice's M5 straps, the top's M9 straps) |
+| Abstract | `LEVEL.lef`; the slice's supply pins are the M5 rectangles at its supply crossings, the top's its M9 straps |
 | Timing | `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib`, each written with one corner loaded, from constraints without a driving cell |
 | Netlist | `LEVEL.v`, the final netlist |
 | Parasitics | `LEVEL_ss.spef`, `LEVEL_tt.spef`, `LEVEL_ff.spef`, extracted with the kit's one set of rules |
@@ -161,21 +186,21 @@ It runs the sign-off tool's lock, design, bench, coverage and mutant checks
 on both levels, side by side with the slice through placement with its
 equivalence proof and floorplan check, the slice's routing and views, the
 top's synthesis, and the early constraint checks of both levels. A clean
-clone on this machine passed it in 15.8 minutes at 4dccc2d, and in 19.0
-minutes at 0aafeec while a sign-off ran beside it.
+clone on this machine passed it in 21.5 minutes at c60764e, while a sign-off ran beside it.
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, through routing and GDS, and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make place-top`, `make route-top` | the top through placement, and through its clock tree, routing, ECO, fill and GDS |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the memory-test IR variant of each, and the own checks, the top's drop stand-in `top-drop`, four-state reset and flat timing on the final layouts |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the memory-test IR variant of each, and the own checks, the macro pin check, the top's floorplan check self-test, four-state reset and flat timing on the final layouts |
 | `make views` | the hand-off views of both levels under build/views, each read back once, with its self-test `views-readback-selftest` |
 | `make flat-timing` | the routed top timed flat with its eight routed slices in every mode, with its self-test `flat-timing-selftest` |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make four-state-reset` | the four-state reset check, with its self-test `four-state-reset-selftest` |
 | `make own-checks` | scan shift, SLVT share, collar delay and outline (`CHECK_LEVEL=slice` or `top`, `CHECK_STAGE=place` or `final`), each with a self-test |
-| `make top-drop` | the top's drop to its slices' supply connections, standing in for the sign-off's drop analysis, with its self-test `top-drop-selftest` |
+| `make macro-pin-markers` | the top's M4.W.3 markers held to the macros' pins inside the slices, from the top's sign-off run, with its self-test `macro-pin-markers-selftest` |
+| `make floorplan-targets-top-selftest` | the top's floorplan check, which also holds a via within 0.5 um of every slice strap end, failed on a broken grid |
 | `make model` | the two protocol models (outside CI) |
 | `make runs-pictures` | the small pictures under runs/ |
 | `make integration-tables` | the generated tables of doc/integration.rst, from the final layouts, netlists and constraints |
@@ -185,20 +210,23 @@ gate-level check, which runs every bench run, the memory-test run among
 them, on the final netlist of each level.
 
 `build/` is made by the flow; a link to a folder outside the checkout works
-too. `THREADS` sets the threads of each run.
+too. `THREADS` sets the threads of each run. The top's synthesis stamp holds
+the thread count, so a call at another count than the one that built the top
+synthesizes it again (with the same netlist).
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off:
 only its verdict SIGNOFF PASS counts as signed off. Where the command cannot
 judge the design, the item stays open in signoff/pending with a reason that
-starts with `tool:`, and an own check stands in: at present only the top's IR
-drop, for which `make top-drop` stands in. Synthesis, layout, simulation and
-equivalence run on the team's tools, whose versions and steps are in
-[tools/README.rst](tools/README.rst); open tools (OpenROAD, KLayout,
-Verilator, Yosys) draw pictures, merge GDS, write and read back the hand-off
-SDC and run the own drop check. rumur, from Debian's packages, compiles the
-protocol models.
+starts with `tool:`, and an own check stands in: at present the top's DRC
+item M4.W.3, for which `make macro-pin-markers` stands in. The own check
+`top-drop` of release 1.0 is retired. Synthesis, layout,
+simulation and equivalence run on the team's tools, whose versions and steps
+are in [tools/README.rst](tools/README.rst); open tools (OpenROAD, KLayout,
+Verilator, Yosys) extract the routed layouts' parasitics, draw pictures,
+merge GDS, and write and read back the hand-off SDC. rumur, from Debian's
+packages, compiles the protocol models.
 
 ## Documents
 
@@ -212,4 +240,7 @@ protocol models.
 | [doc/integration.rst](doc/integration.rst) | hand-off views, clocks, resets and modes, port budgets, pins, supply grid, collars, chains, and how to run the memory test and a scan shift |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own checks |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
-| [runs/make_signoff.rst](runs/make_signoff.rst) | the closing make signoff: verdicts, own checks, final-netlist simulations, flat timing |
+| [runs/make_signoff_2.rst](runs/make_signoff_2.rst) | the make signoff of release 1.1: verdicts, own checks, final-netlist simulations, flat timing, and the figures against release 1.0 |
+| [runs/extraction.rst](runs/extraction.rst) | the vias' resistance in the flow's extraction, and the top's last misses |
+| [runs/top_ir.rst](runs/top_ir.rst) | the supply grid across the levels and its judging runs |
+| [runs/make_signoff.rst](runs/make_signoff.rst) | the make signoff of release 1.0 (make-signoff-1) |
