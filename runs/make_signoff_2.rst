@@ -20,6 +20,16 @@ the sign-off command with ``--record`` on layouts built from the same
 commits at the same thread count (runs slice-record-2 and extract-top-3),
 and the record check passed at both levels.
 
+``make views THREADS=8`` followed on the same clone and failed its
+read-back after 14 minutes (exit 2)::
+
+   error: slack off by more than 5 ps: SS setup 33.9 against 12.4 in the flow; FF setup 289.2 against 271.0 in the flow
+
+The hand-off constraints had resolved the port budgets' reference register
+before the extracted wires were read, and the flow's routed report, since
+9c54361, after. 35cbc37 reads the wires first; ``make views`` then ran again
+on the same layouts with that one script changed, VIEWS2.
+
 Verdicts
 --------
 

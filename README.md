@@ -186,7 +186,8 @@ It runs the sign-off tool's lock, design, bench, coverage and mutant checks
 on both levels, side by side with the slice through placement with its
 equivalence proof and floorplan check, the slice's routing and views, the
 top's synthesis, and the early constraint checks of both levels. A clean
-clone on this machine passed it in 21.5 minutes at c60764e, while a sign-off ran beside it.
+clone on this machine passed it in 15.3 minutes at 5511dad, and in 21.5
+minutes at c60764e while a sign-off ran beside it.
 Other targets:
 
 | Target | Result |
