@@ -28,7 +28,8 @@ read-back after 14 minutes (exit 2)::
 The hand-off constraints had resolved the port budgets' reference register
 before the extracted wires were read, and the flow's routed report, since
 9c54361, after. 35cbc37 reads the wires first; ``make views`` then ran again
-on the same layouts with that one script changed, VIEWS2.
+on the same layouts with that one script changed, and passed in 13.4
+minutes (exit 0).
 
 Verdicts
 --------

@@ -92,7 +92,8 @@ Closed:
   self-test, the macro pin check standing in for the top's DRC item, the
   four-state reset check and flat timing in every mode;
 - the hand-off views of both levels (`make views`), whose read-back failed
-  once on make-signoff-2's layouts and was fixed (section Releases), and the
+  once on make-signoff-2's layouts and passed after its fix (section
+  Releases), and the
   integration reference with its generated pin, supply, drop, collar and
   chain tables (doc/integration.rst).
 
@@ -151,7 +152,8 @@ On the fresh clone, `make signoff` ran whole as the only command, exit
 minutes: the hand-off constraints gave the top +33.9 ps of setup against
 +12.4 ps in the routed report, since they chose the port budgets' reference
 register before the wires were read. That was fixed in the commit after
-make-signoff-2, and `make views` runs again on its layouts; the
+make-signoff-2, and `make views` then passed on its layouts in 13.4
+minutes (exit 0) with that script changed; the
 record of the run, with the final-netlist simulations and flat timing, is
 [runs/make_signoff_2.rst](runs/make_signoff_2.rst).
 
