@@ -74,7 +74,6 @@ SIGNOFF_SLICE_STEPS = "signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/pfp_slice.
 SIGNOFF_TOP_STEPS = "signoff run -j $(SIGNOFF_THREADS) signoff/pfp_top.toml" \
   "signoff run -j $(SIGNOFF_THREADS) signoff/pfp_top.toml -D activity=memory_test --only ir \
     --out build/signoff/pfp_top.memory_test" \
-  "$(MAKE) macro-pin-markers macro-pin-markers-selftest THREADS=$(SIGNOFF_THREADS)" \
   "$(MAKE) own-checks CHECK_LEVEL=top CHECK_STAGE=final THREADS=$(SIGNOFF_THREADS)" \
   "$(MAKE) floorplan-targets-top-selftest THREADS=$(SIGNOFF_THREADS)" \
   "$(MAKE) four-state-reset THREADS=$(SIGNOFF_THREADS)" \

@@ -132,24 +132,3 @@ outline-selftest: $(OUTLINE_DEF)
 	  cat $(CHECK_BROKEN)/outline.out; echo "the outline check passed a broken floorplan"; exit 1; fi
 	@grep -E '^(miss|outline)' $(CHECK_BROKEN)/outline.out
 	@echo "the outline check failed the broken floorplan, as it should"
-
-# markers of the top's sign-off DRC on the M4 pins of the macros inside the slices, which the slice's own DRC takes
-# as the macros' own (signoff/pending); every one must lie on such a pin
-MACRO_PIN_VIOLATIONS ?= build/signoff/pfp_top/drc/violations.txt
-MACRO_PIN_RULES = M4.W.3
-macro_pin_markers = python3 checks/macro_pin_markers/check.py --violations $(1) --top-def $(TOP)/final/pfp_top.def \
-  --slice-def $(SLICE)/final/pfp_slice.def --macro-lef $(MACRO_LEFS) --rules $(MACRO_PIN_RULES)
-
-.PHONY: macro-pin-markers macro-pin-markers-selftest
-macro-pin-markers: $(TOP)/final/pfp_top.def $(SLICE)/final/pfp_slice.def
-	@$(call macro_pin_markers,$(MACRO_PIN_VIOLATIONS))
-
-# a copy of the markers with one of them moved 2 um north, off its pin, must fail
-macro-pin-markers-selftest: $(TOP)/final/pfp_top.def $(SLICE)/final/pfp_slice.def
-	@mkdir -p build/own_checks/selftest/top
-	@awk 'BEGIN { moved = 0 } $$1 == "$(firstword $(MACRO_PIN_RULES))" && !moved { $$3 += 2; $$5 += 2; moved = 1 } { print }' \
-	  $(MACRO_PIN_VIOLATIONS) > build/own_checks/selftest/top/violations.txt
-	@grep -q '^$(firstword $(MACRO_PIN_RULES)) ' build/own_checks/selftest/top/violations.txt
-	@if $(call macro_pin_markers,build/own_checks/selftest/top/violations.txt); then \
-	  echo "the macro pin check passed a marker off the pins"; exit 1; fi
-	@echo "the macro pin check failed the moved marker, as it should"

@@ -197,21 +197,17 @@ lowest row over the slices and without the M6 rows of the south strip, and
 passes only when the check misses the south ends of the VDD straps and both
 nets' south rows.
 
-Macro pin markers
------------------
+Macro pin markers, retired
+--------------------------
 
-The top's sign-off DRC counts 274 markers of rule M4.W.3 (an M4 shape's
-height may not be an even multiple of 24 nm) on the 174 windows that it
-draws. Each lies on the M4 enclosure of a via that joins a macro's 96 nm M4
-supply bar to the slice's M5 strap, and the slice's own DRC takes the same
-markers as the macro's own, since the macros are black boxes there; inside
-the hardened slice at the top they are not (signoff/pending). The check
-``macro-pin-markers`` reads the sign-off's ``drc/violations.txt`` of the
-top, places every macro pin of the slice's DEF on M4 into each slice of the
-top's DEF, and fails on any M4.W.3 marker that no pin covers, on an
-unread line and on a layout without slices, macros or pins. Its self-test
-moves one marker 2 um north, off its pin, and passes only when the check
-fails it. It runs after the top's sign-off in ``make signoff``.
+The top's sign-off DRC once counted 274 markers of rule M4.W.3 (an M4
+shape's height may not be an even multiple of 24 nm) on the M4 enclosures of
+the vias that join the macros' 96 nm M4 supply bars to the slice's M5 straps.
+The slice's DRC takes such markers as the black-box macros' own, and the
+top's did not, so an own check, ``macro-pin-markers``, held each marker to a
+macro pin while the item stood open. The vias' M4 shape is now as tall as
+their cuts (24 nm, inside the bar), the top's DRC has no such marker, and the
+check was retired. Its figures stay in runs/extraction.rst.
 
 Top drop, retired
 -----------------

@@ -10,7 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source $::env(LEVEL_GRID_TCL)
 pdngen
 if {[info exists ::env(LEVEL_GRID_AFTER_TCL)]} {
-  source $::env(LEVEL_GRID_AFTER_TCL)
+  foreach script $::env(LEVEL_GRID_AFTER_TCL) {
+    source $script
+  }
 }
 
 source [file join [file dirname [info script]] supply_check.tcl]

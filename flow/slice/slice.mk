@@ -28,7 +28,8 @@ SLICE_FLOORPLAN_ENV = NETLIST=$(SLICE)/synth/pfp_slice.v OUTPUT=$(SLICE)/floorpl
 # stacks to the straps stay two cuts wide (PDN_RAIL_VIA_COLUMNS)
 SLICE_PDN_ENV = INPUT_DB=$(SLICE)/floorplan/pfp_slice.odb OUTPUT=$(SLICE)/pdn/pfp_slice LEVEL_GRID_TCL=flow/slice/grid.tcl \
   PDN_PIN_LAYER=M5 PDN_STRAP_WIDTH=0.312 PDN_STRAP_SPACING=0.072 PDN_STRAP_PITCH=5.4 PDN_STRAP_OFFSET=0.3 MACRO_HALO=$(SLICE_MACRO_HALO) \
-  LEVEL_GRID_AFTER_TCL=flow/slice/strap_ends.tcl PDN_STRAP_END_MARGIN=0.156 PDN_RAIL_VIA_COLUMNS=2
+  LEVEL_GRID_AFTER_TCL="flow/slice/strap_ends.tcl flow/slice/macro_pin_vias.tcl" PDN_STRAP_END_MARGIN=0.156 \
+  PDN_RAIL_VIA_COLUMNS=2
 
 # scan flop swap
 SLICE_SCAN_ENV = INPUT_DB=$(SLICE)/pdn/pfp_slice.odb OUTPUT=$(SLICE)/scan/pfp_slice SCAN_ENABLE_PORT=scan_en SCAN_EXCLUDE=
@@ -76,7 +77,8 @@ $(SLICE)/floorplan/pfp_slice.odb: $(SLICE)/floorplan/inputs.sha
 	@$(call check_constraints_log,$(SLICE)/floorplan/floorplan.log)
 
 $(SLICE)/pdn/inputs.sha: $(SLICE)/floorplan/pfp_slice.odb FORCE
-	$(call content_stamp,$< $(SLICE_OPEN) flow/common/pdn.tcl flow/common/supply_check.tcl flow/slice/grid.tcl flow/slice/strap_ends.tcl,\
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/pdn.tcl flow/common/supply_check.tcl flow/slice/grid.tcl flow/slice/strap_ends.tcl \
+	  flow/slice/macro_pin_vias.tcl,\
 	  $(SLICE_ENV) $(SLICE_PDN_ENV) $(TOOL_VERSIONS))
 
 $(SLICE)/pdn/pfp_slice.odb: $(SLICE)/pdn/inputs.sha
