@@ -125,6 +125,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the select and test inputs of the collar legs keep their placed drivers. A hold buffer there drove 28 legs with a
+# 230 ps edge, and the timer gives a gate's output the slowest edge of any input, so the functional input's delay
+# through the collar grew with it
+if {[info exists ::env(COLLAR_LEG_PATTERN)]} {
+  foreach inst [$block getInsts] {
+    if {![string match $::env(COLLAR_LEG_PATTERN) [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $::env(COLLAR_LEG_INPUT)} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # repair on the tree at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
