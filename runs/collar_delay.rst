@@ -150,3 +150,65 @@ The landed structure's worst pin is ``u_collar_4.u_ram.u_macro/wmask_in[7]``
 at 34.7 ps. Every row ran from the frozen RTL with only the collar and its flow
 settings changed; the last row is the trial of the scripts as landed, and the
 figures of the sign-off run on the landed commit follow in the README.
+
+Select and test inputs
+----------------------
+
+With the macro pin vias made thin (a3aaa21), the slice's routing moved and
+``u_collar_2.u_ram.u_macro/wdata_in[22]`` read 35.1 ps (via-trial-1). The
+leg's functional input had an 11 ps edge and the leg's own arc gives its
+output a 23 ps edge, yet the output read 81 ps. The timer gives a pin the
+slowest edge of all arcs into it, and the leg's test data input came from a
+hold buffer (BUFx2, ``hold5126``) that drove the test inputs of 28 legs with
+a 230 ps edge. The inverter after the leg then took 21.4 ps, against 17.6 ps
+at ``u_collar_0``, whose test input had a 99 ps edge. The select inputs (A2
+and B2) of every leg had edges of 90 to 155 ps from drivers reaching 26 to 32
+legs, and the test address inputs 128 to 137 ps from small inverters far off.
+
+The fix keeps every net into a leg's select and test inputs as built from the
+clock tree on, so that hold buffers go ahead of it, and at placement drives
+those nets through buffers (BUFx4) beside the legs, eight legs to a buffer.
+Each row below is the slice built from the same placement inputs at 8
+threads, with the collar check on the extracted wires of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Worst (ps)
+     - Median (ps)
+     - Pins over 35 ps
+     - Routed setup / hold, own report (ps)
+   * - via-trial-1
+     - thin macro pin vias alone
+     - 35.1
+     - 32.9
+     - 1 of 410
+     - +12.8 / +13.9
+   * - collar-trial-1
+     - nets into the legs' select and test inputs kept from the tree on
+     - 34.8
+     - 32.9
+     - 0
+     - +16.5 / +13.4
+   * - collar-trial-2
+     - and select buffers on nets that reach more than eight legs (168 buffers)
+     - 34.3
+     - 32.2
+     - 0
+     - +29.2 / +13.7
+   * - collar-trial-3 (landed, c2b9d87)
+     - and on every such net not driven by a tie cell (218 buffers)
+     - 33.9
+     - 32.1
+     - 0
+     - +7.4 / +12.4
+
+After the fix the select and test inputs carry edges of 20 to 55 ps. The worst
+pin is ``u_collar_4.u_ram.u_macro/wmask_in[61]`` at 33.85 ps, whose leg's test
+data input is tied high. The routed setup figure moves from run to run with
+the hold delay at the slice's input ports (collar-trial-3's worst path runs
+from ``ack0_tag[1]`` through five delay cells), not with the collars. The
+sign-off of collar-trial-3's layout (slice-record-3) passed 28 checks with
+setup at +6.1 ps and hold at +12.4 ps.

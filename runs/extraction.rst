@@ -155,5 +155,43 @@ bar's height by the strap's width. At the slice the macros are black boxes,
 and its DRC takes markers on their pins as the macros' own; at the top they
 sit inside the hardened slice and are counted. The item is on a ``tool:`` row
 with the own check ``macro-pin-markers`` standing in (a506cbc), which finds
-all 274 markers on macro pins. A via whose M4 enclosure is one minimum width
-tall, inside the bar, would leave no marker; it was not tried.
+all 274 markers on macro pins. A via whose M4 shape is one minimum width
+tall, inside the bar, leaves no marker (below).
+
+A trial of thin vias at the macro pins
+--------------------------------------
+
+After the grid, a script gave each of the 600 vias that join a macro's M4
+bar to an M5 strap an M4 shape as tall as its cuts (24 nm), keeping its five
+cuts and its M5 shape (run via-trial-1, on a506cbc with the script added, not
+landed). The slice and the top were rebuilt at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - extract-top-3 (bar-tall vias)
+     - via-trial-1 (cut-tall vias)
+   * - top sign-off DRC on the same 174 windows
+     - FAIL, 274 M4.W.3 markers
+     - PASS
+   * - slice routed, setup SS / hold FF, own report (ps)
+     - +27.4 / +13.0
+     - +12.8 / +13.9
+   * - slice collar delay, worst
+     - 34.8 ps, 0 of 410 pins over 35 ps
+     - 35.1 ps, 1 of 410 pins over
+   * - top ECO, setup / hold after its repair (ps)
+     - +7.4 / +3.1
+     - +27.8 / +4.2
+
+The change moved the slice's routing, and one collar pin (``u_collar_2``,
+``wdata_in[22]``) then missed its 35 ps by 0.1 ps. The slice's sign-off, its
+drop with the thinner M4 and the top's other checks were not run on the
+trial.
+
+The signoff command of version 1.6d judged extract-top-3's layouts the same
+way when the item was tried again (274 M4.W.3 markers on the same 174
+windows). The thin vias landed at a3aaa21, with the collar's select buffers
+of c2b9d87 for the collar pin (runs/collar_delay.rst, section Select and test
+inputs), and the row and its own check were removed.
