@@ -390,6 +390,36 @@ design follow the table.
      - 29 gcell edges at the slice's global route
      - top drc passes
      - 2,882.9
+   * - collar-trial-1
+     - a3aaa21 with the nets into the collar legs' select and test inputs kept from the tree on (not landed)
+     - slice
+     - routed; collar delay 34.8 ps worst, 0 of 410 pins over 35 ps (runs/collar_delay.rst)
+     - +16.5 (own report)
+     - 0
+     - +13.4 (FF, own report)
+     - 25 gcell edges at global route
+     - 0 (router)
+     - 2,876.5
+   * - collar-trial-2
+     - as collar-trial-1 with select buffers on the nets into more than eight legs (not landed)
+     - slice
+     - routed; collar delay 34.3 ps worst
+     - +29.2 (own report)
+     - 0
+     - +13.7 (FF, own report)
+     - 29 gcell edges at global route
+     - 0 (router)
+     - 2,915.6
+   * - collar-trial-3
+     - c2b9d87
+     - both
+     - select buffers on every net into the legs' select and test inputs; collar delay 33.9 ps worst. Whole sign-off of the slice (slice-record-3): SIGNOFF PASS, 28 checks; of the top (top-record-6): SIGNOFF PASS, 29 checks, DRC clean on its 174 windows; both recorded with --record
+     - slice +7.4 (own report), +6.1 (sign-off); top +26.3 (ECO), +25.1 (sign-off)
+     - 0
+     - slice +12.4 (sign-off), top +3.9 (ECO), +4.0 (sign-off)
+     - slice 31, top 33 gcell edges at global route
+     - 0
+     - slice 2,878.6, top 5,153.5
 
 Records
 -------

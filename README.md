@@ -13,16 +13,21 @@ chains.
 
 ![The routed top: eight slices in a row under the north strip](runs/pictures/pfp_top_routed.png)
 
-**Release 1.1, not yet signed off.** Its figures come from one `make
-signoff` on a fresh clone with an empty build folder at a506cbc (run
-make-signoff-2 in [runs/README.rst](runs/README.rst)). The slice is signed
-off: SIGNOFF PASS (28 checks). The top is SIGNOFF OPEN: 28
-checks pass, and only its DRC is open, on a row whose reason starts with
-`tool:`. Its 274 markers of rule M4.W.3 all lie on the M4 supply pins of the
-macros inside the slices, where the slice's own DRC takes them as the black
-boxes' own and the top's does not; the own check `macro-pin-markers` stands
-in and passes. The static drop, open in release 1.0, is signed off at both
-levels. Release 1.0 is commit 1859488 (section Releases).
+**Release 1.1, not yet signed off.** The table below gives the figures of
+one `make signoff` on a fresh clone with an empty build folder at a506cbc
+(run make-signoff-2 in [runs/README.rst](runs/README.rst)), where the slice
+was signed off and the top's DRC was open on a `tool:` row (274 markers of
+rule M4.W.3 on the M4 enclosures of the vias to the macros' supply bars).
+Since then the slice's grid gives those vias an M4 shape as tall as their
+cuts (a3aaa21), and buffers beside the collar legs drive their select and
+test inputs (c2b9d87), which kept the collar delay within 35 ps. On the
+layouts of c2b9d87 both levels pass whole sign-off runs: the slice SIGNOFF
+PASS, 28 checks, setup +6.1 ps, hold +12.4 ps (slice-record-3); the top
+SIGNOFF PASS, 29 checks, setup +25.1 ps, hold +4.0 ps, DRC clean on its 174
+windows (top-record-6). The closing `make signoff` of release 1.1
+(make-signoff-3) and the release runs have not finished. The static drop,
+open in release 1.0, is signed off at both levels. Release 1.0 is commit
+1859488 (section Releases).
 
 ## Targets and measured results
 
@@ -89,27 +94,15 @@ Closed:
   drop among them, in the sign-off's own analysis;
 - every own check on the final layouts: scan shift through all 36 chains,
   SLVT share, collar delay, outline, the top's floorplan check with its
-  self-test, the macro pin check standing in for the top's DRC item, the
-  four-state reset check and flat timing in every mode;
+  self-test, the four-state reset check and flat timing in every mode;
 - the hand-off views of both levels (`make views`), whose read-back failed
   once on make-signoff-2's layouts and passed after its fix (section
   Releases), and the
   integration reference with its generated pin, supply, drop, collar and
   chain tables (doc/integration.rst).
 
-Open, in [signoff/pending](signoff/pending):
-
-- the top's DRC, rule M4.W.3 (an M4 shape's height may not be an even
-  multiple of 24 nm): 274 markers on the 174 windows that the check draws,
-  each on the M4 enclosure of a via that joins a macro's 96 nm M4 supply bar
-  to a 0.312 um M5 strap of the slice. The check takes markers on a black
-  box's pins as the box's own only at the level where the box is placed, and
-  the macros sit inside the hardened slice. `macro-pin-markers` finds every
-  marker on a macro pin (runs/extraction.rst). A trial that gave those vias
-  an M4 shape as tall as their cuts (via-trial-1, not landed) passed the
-  top's DRC on the same windows, but moved the slice's routing so that one
-  collar pin missed its 35 ps by 0.1 ps. Until the row is closed the top's
-  release run fails on it.
+Open: nothing is in signoff/pending. The closing make signoff and the
+release runs of release 1.1 are still to run on the landed commit.
 
 Thin margins, not open items: hold at the top is +3.2 ps at FF in sign-off
 and +3.1 ps flat, and the ECO pads hold to 3 ps on the extracted wires
@@ -196,13 +189,12 @@ Other targets:
 |---|---|
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, through routing and GDS, and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make place-top`, `make route-top` | the top through placement, and through its clock tree, routing, ECO, fill and GDS |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the memory-test IR variant of each, and the own checks, the macro pin check, the top's floorplan check self-test, four-state reset and flat timing on the final layouts |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the memory-test IR variant of each, and the own checks, the top's floorplan check self-test, four-state reset and flat timing on the final layouts |
 | `make views` | the hand-off views of both levels under build/views, each read back once, with its self-test `views-readback-selftest` |
 | `make flat-timing` | the routed top timed flat with its eight routed slices in every mode, with its self-test `flat-timing-selftest` |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make four-state-reset` | the four-state reset check, with its self-test `four-state-reset-selftest` |
 | `make own-checks` | scan shift, SLVT share, collar delay and outline (`CHECK_LEVEL=slice` or `top`, `CHECK_STAGE=place` or `final`), each with a self-test |
-| `make macro-pin-markers` | the top's M4.W.3 markers held to the macros' pins inside the slices, from the top's sign-off run, with its self-test `macro-pin-markers-selftest` |
 | `make floorplan-targets-top-selftest` | the top's floorplan check, which also holds a via within 0.5 um of every slice strap end, failed on a broken grid |
 | `make model` | the two protocol models (outside CI) |
 | `make runs-pictures` | the small pictures under runs/ |
@@ -222,9 +214,10 @@ synthesizes it again (with the same netlist).
 The project needs the machine's `signoff` command, which is the sign-off:
 only its verdict SIGNOFF PASS counts as signed off. Where the command cannot
 judge the design, the item stays open in signoff/pending with a reason that
-starts with `tool:`, and an own check stands in: at present the top's DRC
-item M4.W.3, for which `make macro-pin-markers` stands in. The own check
-`top-drop` of release 1.0 is retired. Synthesis, layout,
+starts with `tool:`, and an own check stands in. No item is on such a row
+now: the top's DRC item M4.W.3 had one until the vias' M4 shapes were made
+legal (a3aaa21). The own checks `top-drop` of release 1.0 and
+`macro-pin-markers` are retired. Synthesis, layout,
 simulation and equivalence run on the team's tools, whose versions and steps
 are in [tools/README.rst](tools/README.rst); open tools (OpenROAD, KLayout,
 Verilator, Yosys) extract the routed layouts' parasitics, draw pictures,
