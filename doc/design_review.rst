@@ -157,7 +157,7 @@ against the budgets.
      - high
      - With the slice fed at the M5 to M6 vias and its abstract still giving each whole strap as a pin, the top's analysis also draws the slice's current at the strap's rectangle centres, so the M5 between a centre and its via is in both shares. In release 1.0 that stub carried 1.47 mA lumped at its end, 42.6 mV, nine times the 4.6 mV of the same current drawn along the strap.
      - The level boundary is the M5 to M6 via. The slice's abstract gives its supply pins as the M5 rectangles at the crossing points, the rest of each strap under the M5 obstruction; the slice's analysis is fed at those points. One committed set of points feeds the top's grid script, the abstract writer and the slice's sign-off configuration (plan, section Supply crossings).
-     - slice sign-off drop fed at the crossings within 1.0% and top sign-off drop within 2.0%, in both workloads, their sum within 3% (run make-signoff-2); the record of the top's analysis with each slice's current entering at the vias (runs/top_ir.rst, section Supply grid across the levels)
+     - slice sign-off drop fed at the crossings within 1.0% and top sign-off drop within 2.0%, in both workloads, their sum within 3% (runs make-signoff-2 and make-signoff-3); the record of the top's analysis with each slice's current entering at the vias (runs/top_ir.rst, section Supply grid across the levels)
    * - P2
      - high
      - The plan fed the top at points on M9 at a bump pitch that no document gives. Point feeds at a 100 um pitch add about 28 mV (4.0%) of sideways drop along M8 and M6 that no share covers.
