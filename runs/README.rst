@@ -420,6 +420,16 @@ design follow the table.
      - slice 31, top 33 gcell edges at global route
      - 0
      - slice 2,878.6, top 5,153.5
+   * - make-signoff-3
+     - 086b16b
+     - both
+     - make signoff on a fresh clone with an empty build folder, the only command: SIGNOFF PASS at both levels (slice 29, top 30 checks), own checks and flat timing pass; make views passes; release runs SIGNOFF PASS at both levels (runs/make_signoff_3.rst)
+     - slice +6.1, top +25.1, flat +30.0
+     - 0
+     - slice +12.4, top +4.0, flat +3.9 (FF)
+     - slice 31, top 33 gcell edges at global route
+     - 0
+     - slice 2,878.6, top 5,153.5
 
 Records
 -------
@@ -435,8 +445,10 @@ Records
   final-netlist simulations and flat timing.
 * runs/extraction.rst: the vias' resistance in the flow's extraction, the
   reference of the port budgets, and the top's last misses.
-* runs/make_signoff_2.rst: the make signoff of release 1.1, with its
-  figures against release 1.0.
+* runs/make_signoff_2.rst: the first make signoff of release 1.1, with the
+  top open on its DRC row, and its figures against release 1.0.
+* runs/make_signoff_3.rst: the make signoff of release 1.1, both levels
+  signed off, with the views and the release runs.
 * runs/top_ir.rst: the sign-off's drop at one node per slice, the top's drop
   to the slices' supply connections that stood in for it in release 1.0, and
   the supply grid across the levels of release 1.1 with its judging runs.

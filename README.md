@@ -13,49 +13,42 @@ chains.
 
 ![The routed top: eight slices in a row under the north strip](runs/pictures/pfp_top_routed.png)
 
-**Release 1.1, not yet signed off.** The table below gives the figures of
-one `make signoff` on a fresh clone with an empty build folder at a506cbc
-(run make-signoff-2 in [runs/README.rst](runs/README.rst)), where the slice
-was signed off and the top's DRC was open on a `tool:` row (274 markers of
-rule M4.W.3 on the M4 enclosures of the vias to the macros' supply bars).
-Since then the slice's grid gives those vias an M4 shape as tall as their
-cuts (a3aaa21), and buffers beside the collar legs drive their select and
-test inputs (c2b9d87), which kept the collar delay within 35 ps. On the
-layouts of c2b9d87 both levels pass whole sign-off runs: the slice SIGNOFF
-PASS, 28 checks, setup +6.1 ps, hold +12.4 ps (slice-record-3); the top
-SIGNOFF PASS, 29 checks, setup +25.1 ps, hold +4.0 ps, DRC clean on its 174
-windows (top-record-6). The closing `make signoff` of release 1.1
-(make-signoff-3) and the release runs have not finished. The static drop,
+**Release 1.1 is signed off.** One `make signoff` on a fresh clone with an
+empty build folder at 086b16b (run make-signoff-3 in
+[runs/README.rst](runs/README.rst)) gives SIGNOFF PASS for the slice (29
+checks) and for the top (30 checks), with every own check and flat timing
+passing, and `signoff run --release` passes at both levels on its layouts.
+Nothing stands in signoff/pending. The static drop,
 open in release 1.0, is signed off at both levels. Release 1.0 is commit
 1859488 (section Releases).
 
 ## Targets and measured results
 
 Slack is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold
-at FF with 10 ps. Every figure is from run make-signoff-2 at a506cbc.
+at FF with 10 ps. Every figure is from run make-signoff-3 at 086b16b.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup, all three modes | 1.111 ns | slice +22.7 ps, top +11.2 ps; flat across both levels +33.9 ps |
-| Hold, all three modes | 0 ps | slice +13.0 ps, top +3.2 ps; flat +3.1 ps |
+| Core clock, setup, all three modes | 1.111 ns | slice +6.1 ps, top +25.1 ps; flat across both levels +30.0 ps |
+| Hold, all three modes | 0 ps | slice +12.4 ps, top +4.0 ps; flat +3.9 ps |
 | Flat timing with extracted parasitics, three modes | no negative slack | passes in func, memtest and shift at SS and FF |
-| SLVT share of cells | at most 32% | slice 9.3%, top 11.3% |
+| SLVT share of cells | at most 32% | slice 8.8%, top 11.5% |
 | Slice starting utilization | 54% | 53.8% |
 | Outline | slice at most 6,887 um2, top at most 83,219 um2 | slice 63.288 x 108.54 um (6,869 um2), die 613.818 x 135.54 um (83,197 um2) |
 | Channels between slices, die shape | at most 12 um, about 5:1 | 11.88 um, 4.53:1 |
 | Routing layers | slice M1 to M5; top to M7, M8 and M9 power | held by the floorplan check and sign-off's routing check |
-| Static IR drop, functional and memory test | 1.0% slice, 2.0% top, 3% together | slice 0.82% VDD, 0.82% VSS, fed at its supply crossings; top 1.10% VDD, 0.95% VSS (memory test 0.99% and 0.89%), fed along its M9 pins with each slice's power at the crossings; 1.92% and 1.78% (memory test 1.81% and 1.72%) together |
+| Static IR drop, functional and memory test | 1.0% slice, 2.0% top, 3% together | slice 0.82% VDD, 0.82% VSS, fed at its supply crossings; top 1.14% VDD, 1.01% VSS (memory test 0.99% and 0.96%), fed along its M9 pins with each slice's power at the crossings; 1.96% and 1.84% (memory test 1.81% and 1.78%) together |
 | Descriptor to tag grant | at most 10 cycles | 9 |
 | Last ack to flush completion | at most 14 cycles | 11 |
 | Sustained write rate | at least 1.99 a cycle | 2.0001 |
 | One stream | half a write a cycle | 0.500 |
 | March C- over all 40 macros | at most 4,000 cycles | 1,451 |
-| Collar delay into a macro pin (design review R9) | at most 35 ps | 34.8 ps worst, 32.9 ps median, 0 of 410 pins over |
+| Collar delay into a macro pin (design review R9) | at most 35 ps | 33.9 ps worst, 32.1 ps median, 0 of 410 pins over |
 | Scan chains | 36, lengths within 10% per level | 32 of 922 or 923, 4 of 1,351 or 1,352; all 36 shift on the final netlists |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.7% |
 | Mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 18 of 20, top 26 of 30 and 14 of 20 |
-| DRC, LVS | clean | slice clean; top LVS clean, DRC open on its tool row (274 M4.W.3 markers, each on a macro pin inside a slice) |
-| Power | none | slice 38.8 mW, top 326.1 mW (workload run, typical corner) |
+| DRC, LVS | clean | clean at both levels (DRC on the windows that the sign-off draws: 36 of 77 at the slice, 174 of 868 at the top) |
+| Power | none | slice 38.8 mW, top 325.8 mW (workload run, typical corner) |
 
 ## Cells against the estimate
 
@@ -63,12 +56,12 @@ Standard cells without fill and taps, with `FLUSH_QUEUE_DEPTH` at 64:
 
 | Level | Planned | At synthesis | Placed | Routed |
 |---|---|---|---|---|
-| Slice, each | 24,000 | 18,836 | 21,291 | 21,842 |
-| Top | 14,000 | 19,215 | 34,748 | 36,988 |
-| Block: eight slices and the top | about 206,000 | 169,903 | 205,076 | 211,724 |
+| Slice, each | 24,000 | 18,836 | 21,510 | 21,926 |
+| Top | 14,000 | 19,294 | 34,551 | 36,644 |
+| Block: eight slices and the top | about 206,000 | 169,982 | 206,631 | 212,052 |
 
 The top holds more cells than planned because timing repair buffers its
-buses, which cross the die (17,612 of its routed cells are buffers); the
+buses, which cross the die (17,273 of its routed cells are buffers); the
 slice fewer, since the depth of 64 is the top of its range (doc/plan.rst,
 section Sizing parameter).
 
@@ -90,23 +83,22 @@ Closed:
   (runs/top_ir.rst);
 - the slice from RTL to GDS: SIGNOFF PASS, with the collar delay of design
   review R9 met (runs/collar_delay.rst);
-- the top from RTL to GDS: every sign-off check but DRC passes, its static
-  drop among them, in the sign-off's own analysis;
+- the top from RTL to GDS: SIGNOFF PASS, its static drop and DRC among the
+  checks, in the sign-off's own analyses;
 - every own check on the final layouts: scan shift through all 36 chains,
   SLVT share, collar delay, outline, the top's floorplan check with its
   self-test, the four-state reset check and flat timing in every mode;
-- the hand-off views of both levels (`make views`), whose read-back failed
-  once on make-signoff-2's layouts and passed after its fix (section
-  Releases), and the
-  integration reference with its generated pin, supply, drop, collar and
-  chain tables (doc/integration.rst).
+- the hand-off views of both levels (`make views`), read back on
+  make-signoff-3's layouts, and the integration reference with its generated
+  pin, supply, drop, collar and chain tables (doc/integration.rst).
 
-Open: nothing is in signoff/pending. The closing make signoff and the
-release runs of release 1.1 are still to run on the landed commit.
+Open: nothing. signoff/pending holds no row.
 
-Thin margins, not open items: hold at the top is +3.2 ps at FF in sign-off
-and +3.1 ps flat, and the ECO pads hold to 3 ps on the extracted wires
-(runs/extraction.rst).
+Thin margins, not open items: hold at the top is +4.0 ps at FF in sign-off
+and +3.9 ps flat, near the 3 ps to which the ECO pads hold on the extracted
+wires (runs/extraction.rst); the slice's setup is +6.1 ps, on an input port
+path through the hold delay that its port budget asks for
+(runs/make_signoff_3.rst).
 
 ## Releases
 
@@ -118,37 +110,43 @@ power at the ends of its 0.12 um straps). It is built by checking out that
 commit and running `make signoff`, as make-signoff-1 did; that build has not
 been repeated since.
 
-Release 1.1 changes the supply grid of both levels, the feed of the slice's
-drop in its sign-off configuration, the flow's extraction and the top's ECO,
-and nothing in the RTL, the constraints or the testbench:
+Release 1.1 is commit 086b16b, the commit of make-signoff-3. It changes the
+supply grid of both levels, the feed of the slice's drop in its sign-off
+configuration, the flow's extraction and the top's ECO, the M4 shape of the
+vias from the macros' supply bars to the slice's straps, and the buffers that
+drive the collar legs' select and test inputs. Nothing changed in the RTL,
+the constraints or the testbench:
 
-| | Release 1.0 (make-signoff-1) | Release 1.1 (make-signoff-2) |
+| | Release 1.0 (make-signoff-1) | Release 1.1 (make-signoff-3) |
 |---|---|---|
 | Slice straps | 0.12 um M5, whole straps as pins | 0.312 um M5, cut 0.156 um inside the north and south edges, pins at the 132 crossings per net |
 | Top M6 rows over the slices | 10.8 um apart, strap ends up to 7.5 um from a via | 10.752 um apart, a via within 0.5 um of every strap end; the strips keep rows of their own |
+| Macro pin vias | M4 shape as tall as the macro's 96 nm bar | M4 shape as tall as the cuts, inside the bar |
 | Slice drop | 0.66% VDD, 0.62% VSS, straps as ideal feeds | 0.82% VDD, 0.82% VSS, fed at the crossings |
-| Top drop | 7.56% VDD, 8.09% VSS (open, tool row) | 1.10% VDD, 0.95% VSS (memory test 0.99% and 0.89%) |
+| Top drop | 7.56% VDD, 8.09% VSS (open, tool row) | 1.14% VDD, 1.01% VSS (memory test 0.99% and 0.96%) |
 | Extraction in the flow | vias as shorts | the kit's via resistance, as sign-off extracts |
-| Slice setup / hold | +37.8 / +12.3 ps | +22.7 / +13.0 ps |
-| Top setup / hold | +58.5 / +3.0 ps | +11.2 / +3.2 ps |
-| Flat setup / hold | +47.5 / +4.2 ps | +33.9 / +3.1 ps |
-| Routed cells, slice / top | 21,806 / 36,935 | 21,842 / 36,988 |
-| Top verdict | SIGNOFF OPEN, drop on a tool row | SIGNOFF OPEN, DRC on a tool row (M4.W.3 on the macros' pins inside the slices) |
+| Slice setup / hold | +37.8 / +12.3 ps | +6.1 / +12.4 ps |
+| Top setup / hold | +58.5 / +3.0 ps | +25.1 / +4.0 ps |
+| Flat setup / hold | +47.5 / +4.2 ps | +30.0 / +3.9 ps |
+| Collar delay, worst | 34.7 ps | 33.9 ps |
+| Routed cells, slice / top | 21,806 / 36,935 | 21,926 / 36,644 |
+| Top verdict | SIGNOFF OPEN, drop on a tool row | SIGNOFF PASS |
 
-The record of the grid's trials is [runs/top_ir.rst](runs/top_ir.rst), and
-that of the extraction [runs/extraction.rst](runs/extraction.rst). The
-release runs (`signoff run --release`) on the layouts of make-signoff-2 have
-not run yet; with the DRC item open, the top's would fail on it.
-
-On the fresh clone, `make signoff` ran whole as the only command, exit
-0, in 107.9 minutes. `make views` then failed its read-back after 14
-minutes: the hand-off constraints gave the top +33.9 ps of setup against
-+12.4 ps in the routed report, since they chose the port budgets' reference
-register before the wires were read. That was fixed in the commit after
-make-signoff-2, and `make views` then passed on its layouts in 13.4
-minutes (exit 0) with that script changed; the
-record of the run, with the final-netlist simulations and flat timing, is
+The record of the grid's trials is [runs/top_ir.rst](runs/top_ir.rst), that
+of the extraction and the macro pin vias
+[runs/extraction.rst](runs/extraction.rst), and that of the collar's select
+buffers [runs/collar_delay.rst](runs/collar_delay.rst). An earlier `make
+signoff` of release 1.1 at a506cbc (make-signoff-2) left the top open on a
+DRC row, since removed; its record is
 [runs/make_signoff_2.rst](runs/make_signoff_2.rst).
+
+On the fresh clone at 086b16b, `make signoff` ran whole as the only command,
+exit 0, in 101.4 minutes, and `make views THREADS=8` then passed in 14.8
+minutes (exit 0). The release runs followed on the same layouts, one at a
+time: SIGNOFF PASS for the slice (29 checks, 19.3 minutes) and for the top
+(30 checks, 43.5 minutes). The record, with the final-netlist
+simulations and flat timing, is
+[runs/make_signoff_3.rst](runs/make_signoff_3.rst).
 
 ## Hand-off views
 
@@ -181,8 +179,10 @@ It runs the sign-off tool's lock, design, bench, coverage and mutant checks
 on both levels, side by side with the slice through placement with its
 equivalence proof and floorplan check, the slice's routing and views, the
 top's synthesis, and the early constraint checks of both levels. A clean
-clone on this machine passed it in 15.3 minutes at 5511dad, and in 21.5
-minutes at c60764e while a sign-off ran beside it.
+clone on this machine passed it in 15.8 minutes at b45a735 (exit 0), with
+the slice's release run beside it; the commits since change only documents,
+generated tables and pictures.
+
 Other targets:
 
 | Target | Result |
@@ -236,7 +236,8 @@ packages, compiles the protocol models.
 | [doc/integration.rst](doc/integration.rst) | hand-off views, clocks, resets and modes, port budgets, pins, supply grid, collars, chains, and how to run the memory test and a scan shift |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own checks |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
-| [runs/make_signoff_2.rst](runs/make_signoff_2.rst) | the make signoff of release 1.1: verdicts, own checks, final-netlist simulations, flat timing, and the figures against release 1.0 |
-| [runs/extraction.rst](runs/extraction.rst) | the vias' resistance in the flow's extraction, and the top's last misses |
+| [runs/make_signoff_3.rst](runs/make_signoff_3.rst) | the make signoff of release 1.1: verdicts, own checks, final-netlist simulations, flat timing, views and release runs |
+| [runs/make_signoff_2.rst](runs/make_signoff_2.rst) | the earlier make signoff at a506cbc, with the top open on its DRC row, and the figures against release 1.0 |
+| [runs/extraction.rst](runs/extraction.rst) | the vias' resistance in the flow's extraction, the top's last misses and the macro pin vias |
 | [runs/top_ir.rst](runs/top_ir.rst) | the supply grid across the levels and its judging runs |
 | [runs/make_signoff.rst](runs/make_signoff.rst) | the make signoff of release 1.0 (make-signoff-1) |
