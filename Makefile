@@ -29,6 +29,7 @@ include flow/slice/slice.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/top/top.mk
+-include flow/eco/eco.mk
 -include checks/checks.mk
 include doc/generate/integration.mk
 include flow/views.mk
