@@ -37,7 +37,7 @@ HASH_GDS_ARGS = -rd def_file=$(HASH)/final/pfp_top.def -rd gds_out=$(HASH)/final
   -rd cell_gds_files="$(KIT_GDS)" -rd block_gds_files=$(SLICE)/final/pfp_slice.gds -rd empty_cells="fakeregfile_*"
 
 .PHONY: synth-top-hash eco-top-hash eco-derive-selftest eco-wiring-selftest
-eco-top-hash: $(HASH)/final/pfp_top.gds $(HASH)/final/pfp_top.spef $(HASH)/final/wiring_check.txt
+eco-top-hash: $(HASH)/final/pfp_top.gds $(HASH)/final/wiring_check.txt $(HASH)/reports/timing.txt
 synth-top-hash: $(HASH)/synth/pfp_top.v
 
 $(HASH)/synth/inputs.sha: FORCE
@@ -152,3 +152,32 @@ eco-wiring-selftest: $(HASH)/final/pfp_top.odb flow/eco/wiring_check.py
 	@grep -F "miss: net $$(cat $(HASH)/selftest/moved_wire.txt) differs from the base" $(HASH)/selftest/wiring.txt
 	@rm $(HASH)/selftest/moved_wire.def
 	@echo "the wiring check failed the moved wire, as it should"
+
+# timing of the base and of the changed top on their extracted wires, in every mode at both corners, with the
+# worst slack of the paths through the changed gates and their spares
+HASH_TIMING_ENV = $(TOP_ENV) $(TOP_CORNER_ENV) PARASITICS=extracted CLOCK_TREE_BUILT=1 REPORTS=$(HASH)/reports
+HASH_TIMING_DB_base = $(ECO_BASE)/final/pfp_top.odb
+HASH_TIMING_DB_eco = $(HASH)/final/pfp_top.odb
+HASH_TIMING_SPEF_base = $(ECO_BASE)/final/pfp_top.spef
+HASH_TIMING_SPEF_eco = $(HASH)/final/pfp_top.spef
+HASH_TIMING_INPUTS_base = $(HASH)/base.sha
+HASH_TIMING_INPUTS_eco = $(HASH)/final/pfp_top.spef
+
+define hash_timing
+$(HASH)/reports/$(1).$(2).txt: $$(HASH_TIMING_INPUTS_$(1)) $(HASH)/eco/patched.def flow/eco/timing.tcl \
+  flow/top/stage_report.tcl flow/common/stage_report.tcl $(TOP_OPEN) $(TOP_SDC_DIR)/pfp_top.$(2).sdc
+	@mkdir -p $(HASH)/reports
+	@$$(HASH_TIMING_ENV) INPUT_DB=$$(HASH_TIMING_DB_$(1)) SPEF=$$(HASH_TIMING_SPEF_$(1)) \
+	  SDC=$(TOP_SDC_DIR)/pfp_top.$(2).sdc STAGE=$(1) MODE=$(2) REPORT_NAME=$(1).$(2) \
+	  CHANGED_CELLS="$$$$(cut -d' ' -f1 $(HASH)/eco/patch.txt) $$$$(cat $(HASH)/eco/used_spares.txt)" \
+	  $$(call lay_out,flow/eco/timing.tcl,$(HASH)/reports/$(1).$(2).log)
+	@$$(call check_constraints_log,$(HASH)/reports/$(1).$(2).log)
+endef
+$(foreach stage,base eco,$(foreach mode,$(TOP_MODES),$(eval $(call hash_timing,$(stage),$(mode)))))
+
+$(HASH)/reports/timing.txt: $(foreach stage,base eco,$(foreach mode,$(TOP_MODES),$(HASH)/reports/$(stage).$(mode).txt)) \
+  flow/common/stage_table.py flow/eco/changed_paths.py
+	@for stage in base eco; do python3 flow/common/stage_table.py --reports $(HASH)/reports --stage $$stage \
+	  --modes $(TOP_MODES) | head -9; echo; done > $@
+	@python3 flow/eco/changed_paths.py --reports $(HASH)/reports --modes $(TOP_MODES) >> $@
+	@cat $@
