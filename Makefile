@@ -30,6 +30,7 @@ include flow/slice/slice.mk
 -include model/model.mk
 -include flow/top/top.mk
 -include flow/eco/eco.mk
+-include checks/masks/masks.mk
 -include checks/checks.mk
 include doc/generate/integration.mk
 include flow/views.mk
