@@ -17,18 +17,23 @@ HASH_SYNTH_ENV = $(TOP_SYNTH_ENV) RTL_FILES="$(HASH_RTL)" SYNTH_NETLIST=$(HASH)/
 
 # patch
 # each gate whose function changes keeps its place and master, with one input on a spare gate and the other on a
-# register output. A spare master is taken in the order given.
-ECO_SPARE_FUNCTIONS ?= XNOR2x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+# register output. The spare is of the first two-input master of the spare plan that gives the new function.
+ECO_SPARE_FUNCTIONS ?= $(shell awk -F, 'NR > 1 && $$2 ~ /^(X?N?OR2|NAND2)x/ { print $$2 }' \
+  $(ECO_BASE)/place/spares.csv 2> /dev/null | sort -u)
 ECO_DERIVE = python3 flow/eco/derive_patch.py --base $(ECO_BASE)/synth/pfp_top.v --changed $(HASH)/synth/pfp_top.v \
   --liberty $(SLOW_LIBS) --block-lef $(SLICE_LEF)
 
 # routing of the changed nets
-# new wires go on M2 and M3 alone, with M1 and V1 into the pins. A net that lost pins loses its dead branches on
-# those layers, and what it had above them stays as a stub, so the masks above M3 stay the base's (doc/plan.rst,
-# section Metal-only changes).
+# every changed net loses its wires and is routed anew, the other nets held as they are. The changed nets' base
+# routes reach M7, so their masks up to M7 change whatever layers the new wires take, and of the top layers tried
+# only M7 left no violation (design plan, section Metal-only changes). ECO_CUT = branches keeps the wires of a
+# net that only lost pins above ECO_TOP_LAYER and has the router extend a net that gained pins; the router then
+# still moved the upper wires of the extended nets. A tapped net with wires above ECO_TOP_LAYER counts
+# ECO_TAP_PENALTY um farther.
 ECO_BOTTOM_LAYER = M2
-ECO_TOP_LAYER = M3
-ECO_CUT = branches
+ECO_TOP_LAYER = M7
+ECO_CUT = all
+ECO_TAP_PENALTY = 20
 ECO_LEFS = $(CELL_LEFS) $(abspath $(SLICE_LEF))
 ECO_LAYOUT_ENV = TECH_LEF=$(TECH_LEF) LEF_FILES="$(ECO_LEFS)"
 
@@ -79,9 +84,10 @@ eco-derive-selftest: $(HASH)/synth/pfp_top.v
 	@echo "the derivation refused the NAND2 spares and the unchanged netlist, as it should"
 
 # remapped gates and spares, with the changed nets still on the base's wires
-$(HASH)/eco/patched.def: $(HASH)/eco/patch.txt $(HASH)/base.sha flow/eco/remap.tcl
+$(HASH)/eco/patched.def: $(HASH)/eco/patch.txt $(HASH)/base.sha $(HASH)/eco/route.sha flow/eco/remap.tcl
 	@echo "$@"
 	@INPUT_DB=$(ECO_BASE)/final/pfp_top.odb PATCH=$< SPARE_PLAN=$(ECO_BASE)/place/spares.csv \
+	  ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_TAP_PENALTY=$(ECO_TAP_PENALTY) \
 	  ECO_REPORT=$(HASH)/eco/spares.txt CHANGED_NETS=$(HASH)/eco/changed_nets.txt USED_SPARES=$(HASH)/eco/used_spares.txt \
 	  DONT_TOUCH_LIST=$(HASH)/eco/dont_touch.txt PATCHED_DEF=$@ $(call lay_out,flow/eco/remap.tcl,$(HASH)/eco/remap.log)
 	@grep '^remap:' $(HASH)/eco/remap.log
@@ -91,7 +97,7 @@ $(HASH)/eco/patched.def: $(HASH)/eco/patch.txt $(HASH)/base.sha flow/eco/remap.t
 # and their wiring put into the patched layout
 $(HASH)/eco/route.sha: FORCE
 	$(call content_stamp,flow/eco/prune.py flow/eco/def_nets.py flow/eco/route.tcl flow/eco/splice.py,\
-	  $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_CUT) $(ECO_LAYOUT_ENV) $(TOOL_VERSIONS))
+	  $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_CUT) $(ECO_TAP_PENALTY) $(ECO_LAYOUT_ENV) $(TOOL_VERSIONS))
 
 $(HASH)/eco/pruned.def: $(HASH)/eco/patched.def $(HASH)/eco/route.sha
 	@python3 flow/eco/prune.py --base $(ECO_BASE)/final/pfp_top.def --patched $< \
@@ -104,14 +110,16 @@ $(HASH)/eco/routed.def: $(HASH)/eco/pruned.def
 	@echo "$@"
 	@$(ECO_LAYOUT_ENV) PATCHED_DEF=$< ROUTE_NETS=$(HASH)/eco/route_nets.txt ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) \
 	  ECO_TOP_LAYER=$(ECO_TOP_LAYER) ROUTE_DRC_REPORT=$(HASH)/eco/route.drc.rpt ROUTED_DEF=$@ \
+	  CHANGED_NETS=$(HASH)/eco/changed_nets.txt PATCH=$(HASH)/eco/patch.txt \
+	  ROUTE_NETS_OUT=$(HASH)/eco/routed_nets.txt SWAPPED_GATES=$(HASH)/eco/swapped_gates.txt \
 	  $(call lay_out,flow/eco/route.tcl,$(HASH)/eco/route.log)
 	@grep '^route:' $(HASH)/eco/route.log
 	@if grep -q '^violation type' $(HASH)/eco/route.drc.rpt; then \
-	  echo "$$(grep -c '^violation type' $(HASH)/eco/route.drc.rpt) router DRC violations"; rm $@; exit 1; fi
+	  echo "$$(grep -c '^violation type' $(HASH)/eco/route.drc.rpt) router DRC violations"; mv $@ $@.failed; exit 1; fi
 
 $(HASH)/eco/spliced.def: $(HASH)/eco/routed.def
 	@python3 flow/eco/splice.py --patched $(HASH)/eco/pruned.def --routed $< \
-	  --route-nets $(HASH)/eco/route_nets.txt --output $@
+	  --route-nets $(HASH)/eco/routed_nets.txt --swapped $(HASH)/eco/swapped_gates.txt --output $@
 
 # final layout, netlist, parasitics and GDS of the changed top
 $(HASH)/final/pfp_top.odb: $(HASH)/eco/spliced.def flow/eco/final.tcl
@@ -178,6 +186,6 @@ $(foreach stage,base eco,$(foreach mode,$(TOP_MODES),$(eval $(call hash_timing,$
 $(HASH)/reports/timing.txt: $(foreach stage,base eco,$(foreach mode,$(TOP_MODES),$(HASH)/reports/$(stage).$(mode).txt)) \
   flow/common/stage_table.py flow/eco/changed_paths.py
 	@for stage in base eco; do python3 flow/common/stage_table.py --reports $(HASH)/reports --stage $$stage \
-	  --modes $(TOP_MODES) | head -9; echo; done > $@
+	  --modes $(TOP_MODES) || exit 1; echo; done > $@
 	@python3 flow/eco/changed_paths.py --reports $(HASH)/reports --modes $(TOP_MODES) >> $@
 	@cat $@

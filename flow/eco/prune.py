@@ -206,6 +206,31 @@ def elements(statement, geometry):
     return found
 
 
+def footprint(statement, geometry):
+    """the rectangles of a statement's wires and vias, by layer"""
+    rects = []
+    for kind, layer, point, other in elements(statement, geometry):
+        if kind == "wire":
+            half = geometry.widths[layer] // 2
+            (x1, y1), (x2, y2) = sorted((point, other))
+            rects.append((layer, x1 - half, x2 + half, y1 - half, y2 + half))
+        elif kind == "via":
+            via = statement.split()[-1]
+            rects += [(name, point[0] + x1, point[0] + x2, point[1] + y1, point[1] + y2)
+                      for name, x1, x2, y1, y2 in geometry.vias[via]]
+    return rects
+
+
+def covers(statements, pins, geometry, layers):
+    """whether a wire or via on the given layers lies over one of the pins"""
+    for statement in statements:
+        for rect in footprint(statement, geometry):
+            if rect[0] in layers and any(rect[1] < pin[2] and pin[1] < rect[2] and rect[3] < pin[4] and
+                                         pin[3] < rect[4] for pin in pins):
+                return True
+    return False
+
+
 def inside(point, layer, rects):
     return any(rect[0] == layer and rect[1] <= point[0] <= rect[2] and rect[3] <= point[1] <= rect[4] for rect in rects)
 
@@ -353,6 +378,15 @@ def main():
         nets, order = def_nets.entries(patched, "NETS")
         report = []
         routed = []
+
+        # pins that change their net, which a held wire over them would shut off from the router
+        moved_pins = set()
+        for name in changed:
+            old_pins = def_nets.connections(base_nets[name]) if name in base_nets else []
+            moved_pins |= set(def_nets.connections(nets[name])) - set(old_pins)
+        moved_rects = pin_rects(sorted(moved_pins), placed, geometry)
+        access_layers = list(geometry.widths)[:2]
+
         for name in changed:
             pins = def_nets.connections(nets[name])
             old_pins = def_nets.connections(base_nets[name]) if name in base_nets else []
@@ -360,15 +394,21 @@ def main():
             lost = [pin for pin in old_pins if pin not in pins]
             gained = [pin for pin in pins if pin not in old_pins]
 
-            # a net that lost pins loses its dead branches below the top layer of the change, which leaves the
-            # masks above it as they were, and a net that gained pins is extended by the router
-            if arguments.cut == "all" or not wiring:
+            # a net whose wires lie on the layers of the change is routed anew. Of any other, a net that lost pins
+            # loses its dead branches below the top layer of the change, which leaves the masks above it as they
+            # were, and a net that gained pins is extended by the router.
+            stack = list(geometry.widths)
+            layers = {layer for statement in wiring for kind, layer, point, other in elements(statement, geometry)}
+            low = all(stack.index(layer) <= stack.index(arguments.top_layer) for layer in layers)
+            if arguments.cut == "all" or not wiring or low:
                 kept = []
             elif lost:
                 kept = prune(wiring, pin_rects(pins, placed, geometry), geometry, arguments.top_layer)
+                if not gained and covers(kept, moved_rects, geometry, access_layers):
+                    kept = []
             else:
                 kept = wiring
-            if gained or not kept and len(pins) > 1:
+            if (gained or not kept) and len(pins) > 1:
                 routed.append(name)
             report.append(f"{name}: {len(old_pins)} pins, {len(lost)} lost, {len(gained)} gained; "
                           f"keeps {len(kept)} of {len(wiring)} wires{'; routed' if name in routed else ''}")

@@ -51,13 +51,34 @@ proc signal_nets {net} {
   return $nets
 }
 
-# of those, the one with a pin nearest the new load
+# the highest routing layer of a net's wires
+proc top_layer {net} {
+  set top 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        set top [expr {max($top, [[$shape getTechLayer] getRoutingLevel])}]
+      }
+    }
+  }
+  return $top
+}
+
+# of those, the one with a pin nearest the new load. A net with wires above the change's top layer counts
+# ECO_TAP_PENALTY um farther, since its wires are laid anew and its upper masks would change.
+set change_top [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
 proc nearest_net {register pin load} {
+  global change_top dbu
   set best {}
   set point [centre [$load getBBox]]
   foreach net [signal_nets [[find_iterm [find_inst $register] $pin] getNet]] {
+    set penalty [expr {[top_layer $net] > $change_top ? round($::env(ECO_TAP_PENALTY) * $dbu) : 0}]
     foreach iterm [$net getITerms] {
-      set reach [distance $point [centre [$iterm getBBox]]]
+      set reach [expr {[distance $point [centre [$iterm getBBox]]] + $penalty}]
       if {$best eq {} || $reach < [lindex $best 0]} {
         set best [list $reach $net]
       }

@@ -10,11 +10,17 @@ def main():
     parser.add_argument("--patched", required=True, help="DEF of the patched layout as the router took it")
     parser.add_argument("--routed", required=True, help="DEF of the router's scratch session")
     parser.add_argument("--route-nets", required=True, help="the nets that the router routed, one name a line")
+    parser.add_argument("--swapped", required=True, help="gates whose two inputs traded nets, with those pins")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     try:
         changed = [line.strip() for line in open(arguments.route_nets) if line.strip()]
+        traded = set()
+        for line in open(arguments.swapped):
+            if line.strip():
+                gate, *pins = line.split()
+                traded |= {(gate, pin) for pin in pins}
         patched = def_nets.read(arguments.patched)
         routed = def_nets.read(arguments.routed)
 
@@ -32,8 +38,10 @@ def main():
         for name in changed:
             if name not in patched_nets or name not in routed_nets:
                 raise def_nets.DefError(f"changed net {name} is missing from a layout")
-            if def_nets.connections(patched_nets[name]) != def_nets.connections(routed_nets[name]):
-                raise def_nets.DefError(f"the router changed the pins of {name}")
+            before = set(def_nets.connections(patched_nets[name])) - traded
+            after = set(def_nets.connections(routed_nets[name])) - traded
+            if before != after:
+                raise def_nets.DefError(f"the router's session changed the pins of {name}")
             if not any("+ ROUTED" in line for line in routed_nets[name]):
                 raise def_nets.DefError(f"net {name} has no wiring in the router's layout")
             before = set(prune.statements(patched_nets[name])[2])
