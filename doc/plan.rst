@@ -621,3 +621,75 @@ feeds held as built and repeaters ahead of distant feeds (runs/collar_delay.rst)
 It computes the same function from the same inputs; the testbench passes on
 it unchanged, and the equivalence proof holds between the new RTL and the
 rebuilt slice (run make-signoff-1).
+
+Metal-only changes
+------------------
+
+A change of function after the base is signed off is made on the top's final
+database as a metal-only change: no cell is added, removed, resized or moved,
+fill and taps included. The changed logic goes onto gates that stay in place
+and onto spare cells, and only the nets whose pins change are routed again.
+Release 1.2's stream hash is built so by ``make eco-top-hash`` into
+``build/pfp_top_hash``.
+
+*Derivation.* The changed RTL is synthesized with the top's own settings, and
+that netlist is the reference of the change's equivalence check. Both
+synthesized netlists are simulated on 4,096 random vectors over the outputs of
+registers, macros and input ports, which pair by name. The points whose next
+state differs are the slice field of the four entries of each ingress queue,
+48 register inputs. Each is reached from one base net whose new function
+alone gives the new netlist's values, the output of one XNOR2 for each port
+and slice bit. Its old and new functions are tabulated over the registers
+that they read and mapped onto the gate kept as it is and one spare two-input
+gate. The whole patched base is then compared with the new netlist on fresh
+vectors. The derivation fails on a change of any other form.
+
+.. list-table:: Hash gate of slice bit 9 + j (j = 0 to 2) of each port, over the QN outputs q of ``pin_data_q``
+   :header-rows: 1
+
+   * - Gate
+     - Function
+   * - Base
+     - 1 ^ q[29+j] ^ q[17+j]
+   * - Changed
+     - q[24+j] ^ q[19+j] ^ q[16+j]
+   * - Spare
+     - XNOR2 of q[24+j] and q[19+j], into one input of the gate
+   * - Kept gate
+     - XNOR2 of the spare and q[16+j]
+
+*Mapping.* Each gate takes the nearest free spare of the mapped master,
+nearest pairs first, by the distance between cell centres. A spare is free
+while its output drives nothing and every input is on its group's tie net.
+Every other new input taps the register's output net or a net behind buffers
+on it, whichever has a pin nearest the new load. The twelve spares stand 5.4
+to 21.7 um from their gates.
+
+*Routing.* The changed nets are the gates' old input nets, the tapped nets,
+the spares' tie nets and the spares' new output nets, 71 in all. They lose
+their wires and are routed in a session of their own, read from the patched
+DEF, where every other net is held as special wiring. The router moves the
+wires of plain nets beside those that it routes, whatever their wire type, so
+the held nets keep exactly the base's wiring. The changed nets' base routes
+reach M7, so their masks up to M7 change whatever layers the new wires take.
+With M3, M4, M5 and M6 as top layer the route left 232, 9, 16 and 7
+violations after four rounds; with M7 it closed, so new wires run on M2 to
+M7, the top's own signal layers. Where a violation lies at a changed gate, the
+gate's two inputs may trade nets, since the mapped gates are symmetric: at one
+gate the spare's net could not reach its pin beside a held wire, and the
+register output's net could.
+
+Cutting a net that only lost pins back to its last junction, and having the
+router extend a net that gained pins from its wires, was tried to keep the
+upper masks. The router rips up and lays anew a plain net that it has to
+extend, and a held stub over a pin shuts that pin off, so the upper layers
+changed all the same.
+
+*Splice and checks.* The routed nets' wiring is put back into the patched
+DEF, which the final database is read from. Every other net's wiring, the
+supply wiring and every cell's place are compared with the base's DEF, the
+router's checker runs over the whole layout, and no net may be open. The
+change then differs from the base on 13 layers: M1 to M7 and V1 to V6. On the
+extracted wires the paths through the changed gates and spares keep 553.9 ps
+of setup at SS and 64.0 ps of hold at FF in every mode, against 651.5 and
+62.2 ps through the base's gates.
