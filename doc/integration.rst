@@ -407,6 +407,67 @@ the register map, all tracking and the memory-test results. The core reset
 then makes the slices write zeros to every table row, so nothing that was
 shifted in or held in the macros survives into the functional mode.
 
+Metal-only changes
+------------------
+
+Both levels hold spare cells, so that a later change of function can be made
+in metal alone. The spares stand in groups in one row each, a group at every
+point of a 10 um lattice over the core where a row has room for it. Every
+input of a group is held low by the group's own tie cell, and the spare flop
+is clocked from the core clock tree. Combinational spares and tie cells are
+fixed and dont_touch, so no repair takes them.
+
+.. list-table:: Cells of a spare group, in the row from west to east
+   :header-rows: 1
+
+   * - Cells
+     - Name
+   * - ``TIELOx1``
+     - ``spare_<group>_tie``, driving ``spare_<group>_tie_net``
+   * - two ``INVx2``, two ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,
+       ``OAI22x1``, ``XOR2x2``, two ``XNOR2x2``, ``AO22x1``
+     - ``spare_<group>_<master>_<n>``, numbered from 1 in the row, such as
+       ``spare_12_xnor2x2_10``
+   * - ``DFFHQNx1``, only in a group with a register of the design nearby, so
+       that the clock tree need not stretch to reach it
+     - ``spare_<group>_dffhqnx1_13``
+
+Each level's plan is ``build/LEVEL/place/spares.csv``, a line for each cell
+with its name, master, place in um, orientation and group. The top holds 132
+groups, 60 of them with a flop, and the slice 49.
+
+A change is made on the level's signed-off final database, as the stream hash
+change of release 1.2 is (design plan, section Metal-only changes):
+
+#. Change a copy of the RTL, never ``rtl/`` itself, and synthesize it with
+   the level's own settings, as ``make synth-top-hash`` does for the top.
+#. Derive the patch from the base's synthesized netlist and the new one
+   (``flow/eco/derive_patch.py``). It names each gate whose function changes,
+   its old and new function and the spare master that completes it, and it
+   fails on a change that the gate and one two-input spare cannot take.
+#. Give each changed gate the nearest free spare of that master, nearest
+   pairs first, by the distance between cell centres. A spare is free while
+   its output drives nothing and all its inputs are on its group's tie net,
+   so spares used by an earlier change are passed over. Each new input of a
+   spare or a gate taps the net with a pin nearest to it among the source's
+   output net and the nets behind buffers on it.
+#. Reconnect only the pins whose nets change. The database refuses to
+   connect a pin of a dont_touch cell or net, so lift the flag for the edit
+   and set it again.
+#. Route the changed nets in a session of their own, read from the patched
+   DEF with every other net held as special wiring, and splice their wiring
+   back into the patched DEF. Check that every other net's wiring and every
+   cell's place are the base's, run the router's checker over the whole
+   layout, then extract, stream the GDS and time every mode at SS and FF.
+#. List the used spares, one name a line, for the spare cell check, and sign
+   the change off with its own configuration: equivalence against the new
+   synthesis, and the frozen checks with the base's final layout as start.
+
+``make eco-top-hash`` runs these steps for the top, and ``make
+masks-top-hash`` names the layers on which its GDS differs from the base's.
+For another change of the top, point ``HASH_COPY`` at the changed copy; a
+change of the slice needs the same scripts with the slice's files.
+
 Generated tables
 ----------------
 
