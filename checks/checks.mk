@@ -10,7 +10,7 @@ CHECK_TIMER = openroad -no_splash -exit -threads $(THREADS)
 CHECK_LEFS_slice = $(CELL_LEFS) $(MACRO_LEFS)
 CHECK_LEFS_top = $(CELL_LEFS) $(SLICE_LEF)
 CHECK_LEFS = $(TECH_LEF) $(CHECK_LEFS_$(CHECK_LEVEL))
-OWN_CHECKS = scan-shift vt-share collar-delay outline
+OWN_CHECKS = scan-shift vt-share collar-delay outline spare-cells
 CHECK_MAKE = $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
@@ -132,3 +132,41 @@ outline-selftest: $(OUTLINE_DEF)
 	  cat $(CHECK_BROKEN)/outline.out; echo "the outline check passed a broken floorplan"; exit 1; fi
 	@grep -E '^(miss|outline)' $(CHECK_BROKEN)/outline.out
 	@echo "the outline check failed the broken floorplan, as it should"
+
+# spare cells against their plan: present, fixed where planned, inputs tied, outputs open, no scan flop, and each
+# spare flop clocked from a leaf of the core clock tree. SPARE_USED names the spares that a metal-only change took
+SPARE_DEF = $(CHECK_LAYOUT).def
+SPARE_NETLIST = $(CHECK_LAYOUT).v
+SPARE_PLAN_FILE = build/$(CHECK_DESIGN)/place/spares.csv
+SPARE_CLOCK_ROOT_slice = clk
+SPARE_CLOCK_ROOT_top = u_core_clock_mux.u_mux/Y
+SPARE_USED =
+
+spare-cells: $(SPARE_DEF) $(SPARE_NETLIST) $(SPARE_PLAN_FILE)
+	@mkdir -p $(CHECK_WORK)
+	@python3 checks/spare_cells/spare_cells.py --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --plan $(SPARE_PLAN_FILE) \
+	  --lef $(CHECK_LEFS) --liberty $(SLOW_LIBS) --clock-root $(SPARE_CLOCK_ROOT_$(CHECK_LEVEL)) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) --name "spare_cells $(CHECK_LEVEL) $(CHECK_STAGE)" \
+	  > $(CHECK_WORK)/spare_cells.txt; status=$$?; cat $(CHECK_WORK)/spare_cells.txt; exit $$status
+
+# the tenth planned spare moves one row up in the layout, and the eleventh's first input leaves its tie net in the
+# netlist for the net of another group's tie cell
+spare-cells-selftest: $(SPARE_DEF) $(SPARE_NETLIST) $(SPARE_PLAN_FILE)
+	@mkdir -p $(CHECK_BROKEN)
+	@moved=$$(sed -n 11p $(SPARE_PLAN_FILE) | cut -d, -f1); \
+	  awk -v name="$$moved" '$$1 == "-" && $$2 == name { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 2) += 270; break } } { print }' \
+	  $(SPARE_DEF) > $(CHECK_BROKEN)/spare_cells.def; \
+	  ! cmp -s $(SPARE_DEF) $(CHECK_BROKEN)/spare_cells.def && echo "moved $$moved"
+	@untied=$$(sed -n 12p $(SPARE_PLAN_FILE) | cut -d, -f1); \
+	  python3 -c 'import re, sys; text = open(sys.argv[1]).read(); name = sys.argv[2]; \
+	    start = text.index(" " + name + " ("); end = text.index(";", start); \
+	    cell = re.sub(r"\.(A|A1|A2|B)\((\S+?)\)", r".\1(spare_0_tie_net_other)", text[start:end], count=1); \
+	    sys.stdout.write(text[:start] + cell + text[end:])' $(SPARE_NETLIST) "$$untied" > $(CHECK_BROKEN)/spare_cells.v; \
+	  ! cmp -s $(SPARE_NETLIST) $(CHECK_BROKEN)/spare_cells.v && echo "untied $$untied"
+	@if $(CHECK_MAKE) spare-cells SPARE_DEF=$(CHECK_BROKEN)/spare_cells.def SPARE_NETLIST=$(CHECK_BROKEN)/spare_cells.v \
+	  CHECK_WORK=$(CHECK_BROKEN) > $(CHECK_BROKEN)/spare_cells.out 2>&1; then \
+	  cat $(CHECK_BROKEN)/spare_cells.out; echo "the spare cell check passed a moved and an untied spare"; exit 1; fi
+	@grep -E '^(miss|spare_cells)' $(CHECK_BROKEN)/spare_cells.out
+	@grep -q 'stands at' $(CHECK_BROKEN)/spare_cells.out
+	@grep -q 'not on a spare tie cell' $(CHECK_BROKEN)/spare_cells.out
+	@echo "the spare cell check failed the moved and the untied spare, as it should"

@@ -10,6 +10,9 @@ buffer_ports
 
 # placement again with the chains and port buffers, from where the cells stand
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+if {[info exists ::env(SPARE_CELLS)]} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
 
 # electrical repair, the scan enable tree included, setup repair on the estimated wires, then legal rows
 estimate_parasitics -placement

@@ -42,6 +42,17 @@ SLICE_PLACE_ENV = INPUT_DB=$(SLICE)/scan/pfp_slice.odb OUTPUT=$(SLICE)/place/pfp
   COLLAR_FEED_DISTANCE=0 COLLAR_FEED_CELL=BUFx3_ASAP7_75t_SL COLLAR_REPEATER_DISTANCE=15 COLLAR_REPEATER_CELL=BUFx4_ASAP7_75t_R \
   COLLAR_SELECT_FANOUT=8 COLLAR_SELECT_CELL=BUFx4_ASAP7_75t_R
 
+# spare cells
+# a group at every 10 um over the logic area keeps a detour to the nearest spare within about 15 um each way, some
+# 20 ps at SS (doc/plan.rst, section Spare cells). The kit has no two-input multiplexer: AO22x1 with a spare
+# inverter on its select serves as one
+SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R \
+  AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+SPARE_ENV = SPARE_CELLS="$(SPARE_CELLS)" SPARE_TIE_CELL=TIELOx1_ASAP7_75t_R SPARE_CLOCK_PIN=CLK SPARE_FLOP_REACH=10
+SLICE_SPARE_ENV = $(SPARE_ENV) SPARE_PITCH=10 SPARE_CLOCK_NET=clk SPARE_MACRO_CLEARANCE=$(SLICE_MACRO_HALO) \
+  SPARE_PLAN=$(SLICE)/place/spares.csv
+
 # timing report at the slow corner
 SLICE_REPORT_ENV = INPUT_DB=$(SLICE)/place/pfp_slice.odb REPORT_NAME=placed REPORT_PATHS=20
 
@@ -94,12 +105,12 @@ $(SLICE)/scan/pfp_slice.odb: $(SLICE)/scan/inputs.sha
 	@$(SLICE_ENV) $(SLICE_SCAN_ENV) $(call lay_out,flow/common/scan_swap.tcl,$(SLICE)/scan/scan.log)
 
 $(SLICE)/place/inputs.sha: $(SLICE)/scan/pfp_slice.odb FORCE
-	$(call content_stamp,$< $(SLICE_OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl flow/slice/collar_feed.tcl,\
-	  $(SLICE_ENV) $(SLICE_PLACE_ENV) $(TOOL_VERSIONS))
+	$(call content_stamp,$< $(SLICE_OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl \
+	  flow/common/spare_cells.tcl flow/slice/collar_feed.tcl,$(SLICE_ENV) $(SLICE_PLACE_ENV) $(SLICE_SPARE_ENV) $(TOOL_VERSIONS))
 
 $(SLICE)/place/pfp_slice.odb: $(SLICE)/place/inputs.sha
 	@echo "$@"
-	@$(SLICE_ENV) $(SLICE_PLACE_ENV) $(call lay_out,flow/common/place.tcl,$(SLICE)/place/place.log)
+	@$(SLICE_ENV) $(SLICE_PLACE_ENV) $(SLICE_SPARE_ENV) $(call lay_out,flow/common/place.tcl,$(SLICE)/place/place.log)
 
 $(SLICE)/reports/inputs.sha: $(SLICE)/place/pfp_slice.odb FORCE
 	$(call content_stamp,$< $(SLICE_OPEN) flow/common/report.tcl,$(SLICE_ENV) $(SLICE_REPORT_ENV) $(TOOL_VERSIONS))

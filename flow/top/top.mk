@@ -80,6 +80,12 @@ TOP_PLACE_ENV = INPUT_DB=$(TOP)/fences/pfp_top.odb OUTPUT=$(TOP)/place/pfp_top P
   SCAN_ORDER=loop SCAN_CLOCK_ROOTS="u_core_clock_mux.u_mux u_apb_clock_mux.u_mux" SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
   TAP_CELL=TAPCELL_ASAP7_75t_R
 
+# spare cells, with the slice's group over the strips, channels and west column at twice its pitch. At the
+# slice's pitch the top took 322 groups, 4,500 cells, and its spare flops in the channels drew the tap trees down
+# them: at global route the registers' clock came 95 ps later and setup started 154 ps short (runs/spare_cells.rst)
+TOP_SPARE_ENV = $(SPARE_ENV) SPARE_PITCH=20 SPARE_CLOCK_DRIVER=u_core_clock_mux.u_mux SPARE_MACRO_CLEARANCE=$(TOP_MACRO_HALO) \
+  SPARE_PLAN=$(TOP)/place/spares.csv
+
 # timing report at the slow corner
 TOP_REPORT_ENV = INPUT_DB=$(TOP)/place/pfp_top.odb REPORT_NAME=placed REPORT_PATHS=20
 
@@ -139,12 +145,12 @@ $(TOP)/fences/pfp_top.odb: $(TOP)/fences/inputs.sha
 	cat $(TOP)/reports/fences.txt
 
 $(TOP)/place/inputs.sha: $(TOP)/fences/pfp_top.odb FORCE
-	$(call content_stamp,$< $(TOP_OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl,\
-	  $(TOP_ENV) $(TOP_PLACE_ENV) $(TOOL_VERSIONS))
+	$(call content_stamp,$< $(TOP_OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl \
+	  flow/common/spare_cells.tcl,$(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_SPARE_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/place/pfp_top.odb: $(TOP)/place/inputs.sha
 	@echo "$@"
-	@$(TOP_ENV) $(TOP_PLACE_ENV) $(call lay_out,flow/common/place.tcl,$(TOP)/place/place.log)
+	@$(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_SPARE_ENV) $(call lay_out,flow/common/place.tcl,$(TOP)/place/place.log)
 	cat $(TOP)/reports/scan_chains.txt
 
 $(TOP)/reports/inputs.sha: $(TOP)/place/pfp_top.odb FORCE
