@@ -271,7 +271,7 @@ grt-top: $(TOP)/grt/pfp_top.odb
 route-top: $(TOP)/final/pfp_top.gds $(TOP)/pictures/routed.png \
   $(foreach stage,place cts grt route,$(TOP)/reports/$(stage).summary.txt)
 
-$(TOP)/cts/inputs.sha: $(TOP)/place/pfp_top.odb FORCE
+$(TOP)/cts/inputs.sha: $(TOP)/place/pfp_top.odb $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) $(TOP_SDC_DIR)/pfp_top.shift.sdc flow/top/clock_tree.tcl \
 	  flow/top/clock_timing.tcl flow/top/input_hold.tcl tools/cts_options.tcl tools/repair_options.tcl,$(TOP_ENV) $(TOP_CTS_ENV) $(TOOL_VERSIONS))
 
@@ -281,7 +281,7 @@ $(TOP)/cts/pfp_top.odb: $(TOP)/cts/inputs.sha
 	@$(call check_constraints_log,$(TOP)/cts/cts.log)
 	@grep -E '^(tap|slice registers|APB registers|worst)' $(TOP)/cts/cts.log
 
-$(TOP)/grt/inputs.sha: $(TOP)/cts/pfp_top.odb FORCE
+$(TOP)/grt/inputs.sha: $(TOP)/cts/pfp_top.odb $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/common/global_route.tcl flow/top/input_hold.tcl tools/repair_options.tcl,$(TOP_ENV) $(TOP_GRT_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/grt/pfp_top.odb: $(TOP)/grt/inputs.sha
@@ -289,7 +289,7 @@ $(TOP)/grt/pfp_top.odb: $(TOP)/grt/inputs.sha
 	@$(TOP_ENV) $(TOP_GRT_ENV) $(call lay_out,flow/common/global_route.tcl,$(TOP)/grt/grt.log)
 	@grep -E '^worst' $(TOP)/grt/grt.log
 
-$(TOP)/route/inputs.sha: $(TOP)/grt/pfp_top.odb FORCE
+$(TOP)/route/inputs.sha: $(TOP)/grt/pfp_top.odb $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/common/detail_route.tcl flow/common/supply_check.tcl,\
 	  $(TOP_ENV) $(TOP_ROUTE_ENV) $(TOOL_VERSIONS))
 
@@ -303,7 +303,7 @@ $(TOP)/route/pfp_top.spef: $(TOP)/route/pfp_top.odb flow/common/extract.tcl
 	@echo "$@"
 	@$(call extract,$(TOP)/route/pfp_top.def,$(CELL_LEFS) $(SLICE_LEF),$@,$(TOP)/route/extract.log)
 
-$(TOP)/eco/inputs.sha: $(TOP)/route/pfp_top.odb $(TOP)/route/pfp_top.spef FORCE
+$(TOP)/eco/inputs.sha: $(TOP)/route/pfp_top.odb $(TOP)/route/pfp_top.spef $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP)/route/pfp_top.spef $(TOP_BACK_OPEN) flow/top/eco.tcl flow/common/supply_check.tcl \
 	  tools/repair_options.tcl,\
 	  $(TOP_ENV) $(TOP_ECO_ENV) $(TOOL_VERSIONS))
@@ -315,7 +315,7 @@ $(TOP)/eco/pfp_top.odb: $(TOP)/eco/inputs.sha
 	@if grep -q '^violation type' $(TOP)/reports/eco.drc.rpt; then \
 	  echo "$$(grep -c '^violation type' $(TOP)/reports/eco.drc.rpt) router DRC violations after the ECO"; rm $@; exit 1; fi
 
-$(TOP)/final/inputs.sha: $(TOP)/eco/pfp_top.odb FORCE
+$(TOP)/final/inputs.sha: $(TOP)/eco/pfp_top.odb $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/top/final.tcl,$(TOP_ENV) $(TOP_FINAL_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/final/pfp_top.odb: $(TOP)/final/inputs.sha
