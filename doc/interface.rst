@@ -159,15 +159,72 @@ that preceded it on that stream are durable.
 Stream hash
 ~~~~~~~~~~~
 
-The 16-bit requester ID ``rid`` maps to a 12-bit stream number::
+The 16-bit requester ID ``rid``, with bus ``b`` in bits 15:8, device ``d`` in
+bits 7:3 and function ``f`` in bits 2:0, maps to a 12-bit stream number::
+
+   stream[11:9] = rid[10:8] ^ rid[5:3] ^ rid[2:0]
+   stream[8]    = rid[12]   ^ rid[0]
+   stream[7:0]  = rid[7:0]  ^ rid[15:8]
+
+Stream bits 11:9 select the slice and bits 8:0 the stream within it. The
+slice is thus ``b[2:0] ^ d[2:0] ^ f``, and no other bus or device bit reaches
+it. Two requesters with the same stream number share one epoch ring. This can
+delay a flush of either, and never completes one early.
+
+The hash is linear over GF(2). An ID ``x`` maps to stream 0 only when
+``x[15:8] = x[7:0]``, ``x[12] = x[0]`` and
+``x[10:8] ^ x[5:3] ^ x[2:0] = 0``. With the first condition the last becomes
+``x[5:3] = 0``, so ``x[4]``, and with it ``x[12]`` and ``x[0]``, are 0. The
+IDs of stream 0 are therefore those with bits 1, 2, 6 and 7 chosen freely and
+repeated in bits 9, 10, 14 and 15. There are 16 of them, so the hash has rank
+12: every one of the 4,096 streams is reached, by exactly 16 IDs that differ
+from each other by an ID of stream 0 (``rid`` and ``rid ^ 0x0202`` share a
+stream).
+
+The slices of the usual requester sets follow from ``b[2:0] ^ d[2:0] ^ f``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Requesters
+     - Slices
+     - Reason
+   * - device 0, function 0 on any eight consecutive buses (one endpoint per
+       root port, or the endpoints below a switch)
+     - eight different
+     - the slice is ``b[2:0]``, which takes all eight values on eight
+       consecutive buses
+   * - the eight functions of one device, on any bus
+     - eight different
+     - the slice is a constant XOR ``f``
+   * - devices 0 to 7 of one bus, all with the same function
+     - eight different
+     - the slice is a constant XOR ``d[2:0]``
+   * - the 256 functions of one bus with alternative routing-ID
+       interpretation (function number in bits 7:0)
+     - 32 in each
+     - the slice is a constant XOR ``rid[5:3] ^ rid[2:0]``, and for each of
+       the 32 values of ``rid[7:3]`` the eight values of ``rid[2:0]`` reach
+       every slice once
+
+The first row needs the slice to read bus bits 2:0 and no higher bus bit. A
+hash that also had bus bit 3 in slice bit 2 would keep the other rows, but
+with 16 buses per root port the endpoints on buses 18 to 25, the first eight
+of the port that owns buses 18 to 33, would use six slices.
+
+This is the hash of release 1.2. The base design, whose RTL the project
+holds and from which its layouts are built, keeps the hash of release 1.1::
 
    stream[11:8] = rid[15:12] ^ rid[3:0]
    stream[7:0]  = rid[7:0]   ^ rid[15:8]
 
-Every one of the 4,096 streams is reached. Stream bits 11:9 select the slice
-and bits 8:0 the stream within it. Two requesters with the same stream
-number share one epoch ring. This can delay a
-flush of either, and never completes one early.
+Stream bits 8:0 are the same in both. Release 1.1's slice is
+``rid[15:13] ^ rid[3:1]``, so single-function endpoints on buses 0 to 31 all
+use slice 0, the eight functions of one device use slices 0, 0, 1, 1, 2, 2,
+3, 3, and devices 0 to 7 of one bus use two slices; only the 256 functions of
+one bus spread evenly, 32 to each slice. Release 1.2 is the base with the
+metal-only change of the design plan, section Stream hash change.
 
 Completion status
 ~~~~~~~~~~~~~~~~~
@@ -319,6 +376,39 @@ the rate of its two ack ports, when:
   are acked within 64 / (that port's writes per cycle to that slice) cycles,
   so that no tag budget runs dry. At two writes per cycle spread evenly
   over four ports and eight slices that is 1,024 cycles.
+
+Traffic that reaches only some slices is bounded by their updates and by the
+tag budgets of the ports that use them. A unit of a port's tag budget for a
+slice is spent at the edge at which the crossbar stage takes the write, and
+can be spent again 16 cycles plus the fabric's ack latency later: 7 cycles to
+the grant at the root port, the ack latency, 6 cycles from the ack pin to the
+update that frees the tag, and 3 through the slice's credit register, the
+north-strip register and the budget. A wait for an ack port or an update slot
+adds to this. A port whose writes all go to one slice therefore sustains at
+most 64 / (16 + mean ack latency) writes per cycle, and a slice at most
+1 / (2 + 1 / g) writes per cycle, where g is the mean number of writes
+between two flushes.
+
+The testbench's workload has ack latencies spread evenly over 16 to 256
+cycles (mean 136, so the budget's mean round trip is 152 cycles) and 4 to 28
+writes between two flushes of a requester (mean 16). With one single-function
+endpoint behind each root port, the four in four different slices, the block
+is bounded by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Each port or slice
+     - Four together
+   * - tag budget, 64 / 152
+     - 0.421
+     - 1.684
+   * - updates, 1 / (2 + 1/16)
+     - 0.485
+     - 1.939
+
+The bound of that set is the smaller, 1.684 writes per cycle.
 
 Latency
 ~~~~~~~

@@ -621,3 +621,65 @@ feeds held as built and repeaters ahead of distant feeds (runs/collar_delay.rst)
 It computes the same function from the same inputs; the testbench passes on
 it unchanged, and the equivalence proof holds between the new RTL and the
 rebuilt slice (run make-signoff-1).
+
+Stream hash change
+------------------
+
+Release 1.2 changes the ingress hash (interface specification, section Stream
+hash) as a metal-only change of the release 1.1 layouts. Release 1.1's hash
+puts every single-function endpoint on buses 0 to 31 into slice 0, so one
+endpoint per root port on buses 1 to 4 is retired at half a write per cycle
+instead of two. The workload run picks its requesters slice by slice and
+never met such a set. The hash only decides which requesters share an epoch
+ring, so correctness does not depend on it.
+
+Only the three slice bits change. Each is now a three-input XOR of requester
+bits 10:8, 5:3 and 2:0 where it was a two-input XOR of bits 15:13 and 3:1, so
+in each of the four ingress copies the gates of the old slice bits are
+reconnected and one spare XNOR cell per slice bit is added, twelve in all.
+Stream bits 8:0 keep their gates and nets, and the slices, the crossbar's
+stream bus and everything below it see nothing new.
+
+The base design keeps release 1.1's hash in its RTL and is built from it. The
+change is held as a patch of the RTL and the testbench under ``eco/``;
+``make eco-copy`` applies it to a copy in ``build/eco/hash``, with a design
+description that points into the copy, and the copy has its own sign-off
+configuration, ``signoff/pfp_top_hash.toml``. An exhaustive check
+(``make stream-hash``) reads the hash from the copy's ingress and confirms
+every property of the interface specification's section Stream hash over all
+65,536 requester IDs.
+
+The testbench's workload run measures four requester sets after its own
+window, each with the workload's mix of writes, flushes and reads and its ack
+latencies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Requesters
+     - Target
+   * - ``root_port_endpoints_rate``
+     - one single-function endpoint per root port, root port ``p`` on bus
+       ``1 + p``
+     - 95% of the bound in the interface specification, section Throughput
+       (``root_port_endpoints_bound``)
+   * - ``endpoint_functions_rate``
+     - one endpoint per root port on bus ``1 + p``, functions 0 to 7
+     - 1.99
+   * - ``switch_endpoints_rate``
+     - a switch below each root port, which owns buses ``16p + 2`` to
+       ``16p + 17``; device 0 on the first eight of them
+     - 1.99
+   * - ``ari_functions_rate``
+     - one endpoint per root port on bus ``1 + p``, with alternative routing-ID
+       interpretation, functions 0 to 63
+     - 1.99
+
+The workload's own traffic ends before the sets start, at the time that the
+run prints as ``power_end_ns``, and the change's sign-off configuration ends
+its power window there. The run fails when a set misses its target. With ``+hash=base`` the
+testbench's reference model and requester helpers use release 1.1's hash, so
+that the same testbench measures the sets on the base RTL; the targets are
+then printed and not enforced.
