@@ -21,6 +21,7 @@ help:
 	@echo "signoff          both levels rebuilt to GDS, the sign-off command on each, and the own checks on the final layouts"
 	@echo "ci               what CI runs at every landing"
 	@echo "integration-tables   the pin, supply, budget, collar and chain tables of doc/integration.rst"
+	@echo "stream-hash      release 1.2's stream hash checked over every requester ID, with stream-hash-selftest"
 	@echo "THREADS=$(THREADS) sets the threads of each run"
 
 include tools/tools.mk
@@ -33,6 +34,7 @@ include flow/slice/slice.mk
 include doc/generate/integration.mk
 include flow/views.mk
 include checks/views_readback/views_readback.mk
+include checks/stream_hash/stream_hash.mk
 
 clean-slice:
 	rm -rf build/pfp_slice/synth build/pfp_slice/floorplan build/pfp_slice/pdn build/pfp_slice/scan \
