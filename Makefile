@@ -35,6 +35,7 @@ include doc/generate/integration.mk
 include flow/views.mk
 include checks/views_readback/views_readback.mk
 include checks/stream_hash/stream_hash.mk
+include eco/eco.mk
 
 clean-slice:
 	rm -rf build/pfp_slice/synth build/pfp_slice/floorplan build/pfp_slice/pdn build/pfp_slice/scan \

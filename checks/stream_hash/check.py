@@ -9,22 +9,47 @@ SLICES = 8
 
 ASSIGN = re.compile(r'^\s*assign\s+stream\s*\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\]\s*=\s*([^;]*);')
 TERM = re.compile(r'^requester\s*\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\]$')
+ZEROS = re.compile(r"^(\d+)'[bdh]0+$")
 SLICE_SELECT = re.compile(r'^\s*assign\s+arriving\.slice\s*=\s*stream\s*\[\s*11\s*:\s*9\s*\]\s*;')
+REQUESTER_SELECT = re.compile(r'^\s*assign\s+requester\s*=\s*pin_data_q\s*\[\s*31\s*:\s*16\s*\]\s*;')
 
 
 class ParseError(Exception):
     pass
 
 
+# a term's requester bits from its least significant bit up, None for a zero bit
+def read_term(text):
+    if text.startswith('{') and text.endswith('}'):
+        bits = []
+        for item in reversed(text[1:-1].split(',')):
+            bits += read_term(item.strip())
+        return bits
+    zeros = ZEROS.match(text)
+    if zeros:
+        return [None] * int(zeros.group(1))
+    term = TERM.match(text)
+    if not term:
+        raise ParseError(f'unread term "{text}"')
+    high = int(term.group(1))
+    low = int(term.group(2)) if term.group(2) is not None else high
+    if low > high or high > 15:
+        raise ParseError(f'requester[{high}:{low}] is out of range')
+    return list(range(low, high + 1))
+
+
 # rows[k]: the requester bits whose xor is stream bit k
 def read_hash(path):
     rows = [None] * STREAM_BITS
     slice_select = False
+    requester_select = False
     with open(path) as source:
         for number, line in enumerate(source, 1):
             line = line.split('//')[0]
             if SLICE_SELECT.match(line):
                 slice_select = True
+            if REQUESTER_SELECT.match(line):
+                requester_select = True
             match = ASSIGN.match(line)
             if not match:
                 if re.search(r'\bstream\s*\[', line) and re.search(r'\bassign\b', line) \
@@ -38,15 +63,15 @@ def read_hash(path):
                 raise ParseError(f'{path}:{number}: stream[{high}:{low}] is out of range')
             terms = [[] for _ in range(width)]
             for text in match.group(3).split('^'):
-                term = TERM.match(text.strip())
-                if not term:
-                    raise ParseError(f'{path}:{number}: unread term "{text.strip()}"')
-                term_high = int(term.group(1))
-                term_low = int(term.group(2)) if term.group(2) is not None else term_high
-                if term_high - term_low + 1 != width or term_high > 15:
-                    raise ParseError(f'{path}:{number}: requester[{term_high}:{term_low}] does not fit stream[{high}:{low}]')
+                try:
+                    term = read_term(text.strip())
+                except ParseError as error:
+                    raise ParseError(f'{path}:{number}: {error}')
+                if len(term) != width:
+                    raise ParseError(f'{path}:{number}: "{text.strip()}" is {len(term)} bits wide, stream[{high}:{low}] {width}')
                 for offset in range(width):
-                    terms[offset].append(term_low + offset)
+                    if term[offset] is not None:
+                        terms[offset].append(term[offset])
             for offset in range(width):
                 bit = low + offset
                 if rows[bit] is not None:
@@ -58,6 +83,8 @@ def read_hash(path):
     missing = [bit for bit in range(STREAM_BITS) if rows[bit] is None]
     if missing:
         raise ParseError(f'{path}: stream bits {missing} are never assigned')
+    if not requester_select:
+        raise ParseError(f'{path}: no "assign requester = pin_data_q[31:16];", so the requester ID is unknown')
     if not slice_select:
         raise ParseError(f'{path}: no "assign arriving.slice = stream[11:9];", so the slice bits are unknown')
     return rows

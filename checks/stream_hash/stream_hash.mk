@@ -1,16 +1,17 @@
 STREAM_HASH_WORK = build/stream_hash
-STREAM_HASH_INGRESS ?= build/eco/hash/rtl/top/pfp_ingress.sv
+STREAM_HASH_INGRESS = $(ECO_HASH)/rtl/top/pfp_ingress.sv
 
 .PHONY: stream-hash stream-hash-selftest
 
 # the four properties of release 1.2's hash over every requester ID, read from the patched ingress
-stream-hash:
+stream-hash: eco-copy
 	@mkdir -p $(STREAM_HASH_WORK)
 	@python3 checks/stream_hash/check.py --ingress $(STREAM_HASH_INGRESS) --name "stream_hash release 1.2" \
 	  > $(STREAM_HASH_WORK)/result.txt; status=$$?; cat $(STREAM_HASH_WORK)/result.txt; exit $$status
 
-# release 1.1's hash, read from the base RTL, must break properties 2 and 3 and keep 1 and 4
-stream-hash-selftest:
+# release 1.1's hash, read from the base RTL, must break properties 2 and 3 and keep 1 and 4. Release 1.2's hash
+# with bus bit 3 added to slice bit 2 must break property 2 alone.
+stream-hash-selftest: eco-copy
 	@mkdir -p $(STREAM_HASH_WORK)
 	@if python3 checks/stream_hash/check.py --ingress rtl/top/pfp_ingress.sv --name "stream_hash release 1.1" \
 	  > $(STREAM_HASH_WORK)/selftest_base.txt; then \
@@ -18,3 +19,12 @@ stream-hash-selftest:
 	@grep -E '^(property|stream_hash)' $(STREAM_HASH_WORK)/selftest_base.txt
 	@grep -q '^stream_hash release 1.1: FAIL, properties 2, 3 broken$$' $(STREAM_HASH_WORK)/selftest_base.txt
 	@echo "the hash check failed release 1.1's hash on properties 2 and 3, as it should"
+	@sed -E 's/^( *assign stream\[11:9\] = .*requester\[2:0\]);/\1 ^ {requester[11], 2'"'"'b00};/' $(STREAM_HASH_INGRESS) \
+	  > $(STREAM_HASH_WORK)/bus_bit_3.sv
+	@! cmp -s $(STREAM_HASH_INGRESS) $(STREAM_HASH_WORK)/bus_bit_3.sv
+	@if python3 checks/stream_hash/check.py --ingress $(STREAM_HASH_WORK)/bus_bit_3.sv --name "stream_hash bus bit 3" \
+	  > $(STREAM_HASH_WORK)/selftest_bus_bit_3.txt; then \
+	  cat $(STREAM_HASH_WORK)/selftest_bus_bit_3.txt; echo "the hash check passed a hash with bus bit 3"; exit 1; fi
+	@grep -E '^(property|stream_hash)' $(STREAM_HASH_WORK)/selftest_bus_bit_3.txt
+	@grep -q '^stream_hash bus bit 3: FAIL, property 2 broken$$' $(STREAM_HASH_WORK)/selftest_bus_bit_3.txt
+	@echo "the hash check failed the hash with bus bit 3 on property 2, as it should"
