@@ -20,3 +20,33 @@ eco-copy:
 	  rm -rf $(ECO_HASH); exit 1; fi; \
 	echo "$$digest" > $(ECO_HASH)/digest; \
 	cat $(ECO_HASH).patch.log; echo "$(ECO_HASH) made from $(ECO_HASH_PATCH)"
+
+# the patched testbench's workload run, with its requester sets, on the patched RTL and, with +hash=base, on the
+# base RTL
+ECO_BENCH = build/eco/bench
+ECO_TB = $(ECO_HASH)/tb
+eco_rtl = $(1)/common/pfp_pkg.sv $(filter-out $(1)/common/pfp_pkg.sv,$(sort $(wildcard $(1)/common/*.sv))) \
+  $(sort $(wildcard $(1)/slice/*.sv)) $(sort $(wildcard $(1)/top/*.sv)) $(sort $(wildcard $(1)/models/*.v))
+eco_bench_sources = $(ECO_TB)/pfp_fault_pkg.sv $(call eco_rtl,$(1)) sim/kit_cells.sv $(ECO_TB)/pfp_bench_pkg.sv \
+  $(ECO_TB)/pfp_reference_pkg.sv $(ECO_TB)/pfp_agents_pkg.sv $(ECO_TB)/pfp_tb.sv
+
+# $(call eco_verilate,NAME,RTL_FOLDER)
+eco_verilate = mkdir -p $(ECO_BENCH)/$(1) && verilator --binary --timing -j $(THREADS) --top-module pfp_tb -I$(ECO_TB) \
+  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Mdir $(ECO_BENCH)/$(1) $(call eco_bench_sources,$(2)) \
+  > $(ECO_BENCH)/$(1).log 2>&1 || { tail -30 $(ECO_BENCH)/$(1).log; exit 1; }
+
+$(ECO_BENCH)/hash/Vpfp_tb: $(call eco_bench_sources,$(ECO_HASH)/rtl) $(ECO_TB)/pfp_runs.svh
+	$(call eco_verilate,hash,$(ECO_HASH)/rtl)
+
+$(ECO_BENCH)/base/Vpfp_tb: $(call eco_bench_sources,rtl) $(ECO_TB)/pfp_runs.svh
+	$(call eco_verilate,base,rtl)
+
+.PHONY: hash-sets hash-sets-base
+
+hash-sets: eco-copy
+	@$(MAKE) --no-print-directory $(ECO_BENCH)/hash/Vpfp_tb
+	tb/run_bench.sh $(ECO_BENCH)/hash_logs workload $(ECO_BENCH)/hash/Vpfp_tb
+
+hash-sets-base: eco-copy
+	@$(MAKE) --no-print-directory $(ECO_BENCH)/base/Vpfp_tb
+	tb/run_bench.sh $(ECO_BENCH)/base_logs workload $(ECO_BENCH)/base/Vpfp_tb +hash=base

@@ -12,11 +12,39 @@ index 027c327..f61a9ad 100644
    assign stream[7:0] = requester[7:0] ^ requester[15:8];
    assign malformed = !(opcode inside {OPCODE_WRITE, OPCODE_ZERO_LENGTH_READ, OPCODE_FLUSH}) | (|pin_data_q[63:32]);
  
+diff --git a/tb/pfp_agents_pkg.sv b/tb/pfp_agents_pkg.sv
+index b50cde5..0ddf441 100644
+--- a/tb/pfp_agents_pkg.sv
++++ b/tb/pfp_agents_pkg.sv
+@@ -42,6 +42,13 @@ package pfp_agents_pkg;
+       end
+     endfunction
+ 
++    function void clear_requesters();
++      for (int port = 0; port < PORTS; port++) begin
++        requesters[port].delete();
++        writes_left[port].delete();
++      end
++    endfunction
++
+     function void add_requester(int port, logic [15:0] requester);
+       requesters[port].push_back(requester);
+       writes_left[port].push_back(random.range(flush_gap_min, flush_gap_max));
 diff --git a/tb/pfp_bench_pkg.sv b/tb/pfp_bench_pkg.sv
-index 3827b68..9d74cef 100644
+index 3827b68..f81856d 100644
 --- a/tb/pfp_bench_pkg.sv
 +++ b/tb/pfp_bench_pkg.sv
-@@ -49,9 +49,17 @@ package pfp_bench_pkg;
+@@ -15,6 +15,9 @@ package pfp_bench_pkg;
+   // a tag can come back no earlier than its ack's trip to the update stage and a new grant's trip out
+   localparam int TAG_REUSE_MIN = 10;
+ 
++  // a unit of a port's tag budget can be spent again this many cycles plus the ack latency after it was spent
++  localparam int TAG_BUDGET_LOOP = 16;
++
+   localparam int READY_AFTER_RESET_MIN = 130;
+ 
+   localparam logic [31:0] ID_VALUE = 32'h5046_5001;
+@@ -49,9 +52,17 @@ package pfp_bench_pkg;
      KIND_MALFORMED
    } request_kind_t;
  
@@ -35,7 +63,7 @@ index 3827b68..9d74cef 100644
      stream[7:0] = requester[7:0] ^ requester[15:8];
      return stream;
    endfunction
-@@ -62,19 +70,33 @@ package pfp_bench_pkg;
+@@ -62,19 +73,42 @@ package pfp_bench_pkg;
      return int'(stream[11:9]);
    endfunction
  
@@ -72,14 +100,125 @@ index 3827b68..9d74cef 100644
 +  // another requester ID of the same slice and stream bit 8, whose stream differs in every one of bits 7:0
 +  function automatic logic [15:0] opposite_of(logic [15:0] requester);
 +    return requester ^ (base_hash ? 16'h0ff0 : 16'h01fe);
++  endfunction
++
++  function automatic logic [15:0] routing_id(int bus, int device, int function_number);
++    return {8'(bus), 5'(device), 3'(function_number)};
++  endfunction
++
++  // alternative routing-ID interpretation: the function number takes bits 7:0
++  function automatic logic [15:0] ari_routing_id(int bus, int function_number);
++    return {8'(bus), 8'(function_number)};
    endfunction
  
    function automatic logic [63:0] make_descriptor(logic [3:0] opcode, logic [11:0] handle, logic [15:0] requester, logic [31:0] reserved);
 diff --git a/tb/pfp_runs.svh b/tb/pfp_runs.svh
-index 650636a..742cb6c 100644
+index 650636a..fae0b5a 100644
 --- a/tb/pfp_runs.svh
 +++ b/tb/pfp_runs.svh
-@@ -642,7 +642,7 @@
+@@ -221,7 +221,7 @@
+ 
+   task automatic run_workload();
+     real rate;
+-    watchdog_edges = 16000;
++    watchdog_edges = 32000;
+     scoreboard.grant_limit = 2000;
+     scoreboard.flush_limit = 2000;
+     idle_noise = 1'b0;
+@@ -256,6 +256,92 @@
+     end
+     check_register("STATUS", REG_STATUS, status_value(1, 0, 0, 0, 0));
+     check_error_registers();
++    $display("FIGURE power_end_ns %0.1f", $realtime);
++    measure_requester_sets();
++  endtask
++
++  // requester sets of common topologies, on the workload's traffic and ack latencies
++
++  localparam int SET_WARMUP = 500;
++  localparam int SET_WINDOW = 2500;
++
++  task automatic measure_set(input string name, input real target);
++    real rate;
++    string spread;
++    int slices_used;
++    window_grants = 0;
++    window_edges = 0;
++    for (int slice = 0; slice < SLICES; slice++) begin
++      slice_window_grants[slice] = 0;
++    end
++    traffic.enabled = 1'b1;
++    wait_edges(SET_WARMUP);
++    window_on = 1'b1;
++    wait_edges(SET_WINDOW);
++    window_on = 1'b0;
++    traffic.enabled = 1'b0;
++    wait_quiet(4000);
++    rate = real'(window_grants) / real'(window_edges);
++    spread = "";
++    slices_used = 0;
++    for (int slice = 0; slice < SLICES; slice++) begin
++      spread = {spread, $sformatf(" %0.3f", real'(slice_window_grants[slice]) / real'(window_edges))};
++      slices_used += slice_window_grants[slice] > 0;
++    end
++    $display("%s: %0d slices, writes per cycle in slices 0 to 7:%s", name, slices_used, spread);
++    $display("FIGURE %s %0.4f", name, rate);
++    if (base_hash) begin
++      $display("%s: target %0.4f not applied to release 1.1's hash", name, target);
++    end else if (rate < target) begin
++      fail($sformatf("%s: %0.4f writes granted per cycle, the target is %0.4f", name, rate, target));
++    end
++  endtask
++
++  task automatic measure_requester_sets();
++    real latency;
++    real flush_gap;
++    real bound;
++    latency = real'(fabric.latency_min + fabric.latency_max) / 2.0;
++    flush_gap = real'(traffic.flush_gap_min + traffic.flush_gap_max) / 2.0;
++
++    // one single-function endpoint per root port, each in a slice of its own, bounded by the tag budgets
++    bound = real'(PORTS * TAGS_PER_PORT) / (real'(TAG_BUDGET_LOOP) + latency);
++    if (real'(PORTS) / (2.0 + 1.0 / flush_gap) < bound) begin
++      bound = real'(PORTS) / (2.0 + 1.0 / flush_gap);
++    end
++    $display("FIGURE root_port_endpoints_bound %0.4f", bound);
++    traffic.clear_requesters();
++    for (int port = 0; port < PORTS; port++) begin
++      traffic.add_requester(port, routing_id(1 + port, 0, 0));
++    end
++    measure_set("root_port_endpoints_rate", 0.95 * bound);
++
++    // eight functions of one endpoint per root port
++    traffic.clear_requesters();
++    for (int port = 0; port < PORTS; port++) begin
++      for (int function_number = 0; function_number < 8; function_number++) begin
++        traffic.add_requester(port, routing_id(1 + port, 0, function_number));
++      end
++    end
++    measure_set("endpoint_functions_rate", 1.99);
++
++    // a switch below each root port, which owns buses 16p + 2 to 16p + 17, with endpoints on the first eight
++    traffic.clear_requesters();
++    for (int port = 0; port < PORTS; port++) begin
++      for (int bus = 16 * port + 2; bus < 16 * port + 10; bus++) begin
++        traffic.add_requester(port, routing_id(bus, 0, 0));
++      end
++    end
++    measure_set("switch_endpoints_rate", 1.99);
++
++    // 64 functions of one endpoint per root port, with alternative routing-ID interpretation
++    traffic.clear_requesters();
++    for (int port = 0; port < PORTS; port++) begin
++      for (int function_number = 0; function_number < 64; function_number++) begin
++        traffic.add_requester(port, ari_routing_id(1 + port, function_number));
++      end
++    end
++    measure_set("ari_functions_rate", 1.99);
+   endtask
+ 
+   // exact uncontended latencies
+@@ -642,7 +728,7 @@
        for (int slice = 0; slice < SLICES; slice++) begin
          port = (slice + lane) % PORTS;
          first[slice] = new_requester(slice);
