@@ -22,6 +22,8 @@ help:
 	@echo "ci               what CI runs at every landing"
 	@echo "integration-tables   the pin, supply, budget, collar and chain tables of doc/integration.rst"
 	@echo "stream-hash      release 1.2's stream hash checked over every requester ID, with stream-hash-selftest"
+	@echo "eco-copy         rtl/, tb/ and design.json copied to build/eco/hash with eco/stream_hash.patch applied"
+	@echo "hash-sets, hash-sets-base   the patched workload run's requester sets on the patched RTL, and on the base RTL"
 	@echo "THREADS=$(THREADS) sets the threads of each run"
 
 include tools/tools.mk
@@ -42,22 +44,33 @@ clean-slice:
 	  build/pfp_slice/place build/pfp_slice/reports build/pfp_slice/pictures build/pfp_slice/equivalence
 
 # what CI runs at every landing: the sign-off tool's function checks on both levels with coverage and the mutant
-# draws, the slice through placement with its equivalence proof, the early constraint checks of both levels and the
-# floorplan check's self-test; the top's early check reads the slice's routed views, so the slice is routed too. The
-# top's mutant draw is the longest step, so the three groups run side by side on 7, 3 and 5 threads.
+# draws, the same on the top with release 1.2's stream hash patched in, the stream hash check with its self-test,
+# the slice through placement with its equivalence proof, the early constraint checks of both levels and the
+# floorplan check's self-test; the top's early check reads the slice's routed views, so the slice is routed too.
+# The two mutant draws of the top are the longest steps, so they run side by side on 5 threads each, beside the
+# slice's function checks followed by the flow on the other 5.
 CI_THREADS = 5
 SIGNOFF_RUN = signoff run -j $(CI_THREADS)
 
-.PHONY: ci ci-top-function ci-slice-function ci-flow
+.PHONY: ci ci-top-function ci-hash-function ci-slice ci-slice-function ci-flow
 ci:
 	signoff lock
-	$(MAKE) --no-print-directory -j 3 ci-top-function ci-slice-function ci-flow
+	$(MAKE) --no-print-directory eco-copy stream-hash stream-hash-selftest
+	$(MAKE) --no-print-directory -j 3 ci-top-function ci-hash-function ci-slice
 
 ci-top-function:
-	signoff run -j 7 signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/pfp_top.function
+	$(SIGNOFF_RUN) signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/pfp_top.function
+
+ci-hash-function:
+	$(SIGNOFF_RUN) signoff/pfp_top_hash.toml --only lock,design,bench,coverage,mutants \
+	  --out build/ci/pfp_top_hash.function
+
+ci-slice:
+	$(MAKE) --no-print-directory ci-slice-function
+	$(MAKE) --no-print-directory ci-flow
 
 ci-slice-function:
-	signoff run -j 3 signoff/pfp_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/pfp_slice.function
+	$(SIGNOFF_RUN) signoff/pfp_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/pfp_slice.function
 
 ci-flow:
 	$(MAKE) place-slice equivalence-slice floorplan-targets-selftest THREADS=$(CI_THREADS)

@@ -113,7 +113,7 @@ index 3827b68..f81856d 100644
  
    function automatic logic [63:0] make_descriptor(logic [3:0] opcode, logic [11:0] handle, logic [15:0] requester, logic [31:0] reserved);
 diff --git a/tb/pfp_runs.svh b/tb/pfp_runs.svh
-index 650636a..fae0b5a 100644
+index 650636a..4b52636 100644
 --- a/tb/pfp_runs.svh
 +++ b/tb/pfp_runs.svh
 @@ -221,7 +221,7 @@
@@ -227,6 +227,16 @@ index 650636a..fae0b5a 100644
          for (int index = 0; index < 4; index++) begin
            held.push_back(send(port, OPCODE_WRITE, index == lane ? first[slice] : new_requester(slice)));
          end
+@@ -1266,6 +1352,9 @@
+     apb_write(REG_MBIST_TIMEOUT, MBIST_TIMEOUT_RESET);
+     check_register("MBIST_TIMEOUT", REG_MBIST_TIMEOUT, MBIST_TIMEOUT_RESET);
+     check_error_registers();
++
++    // the power window of the memory-test activity ends with the run
++    $display("FIGURE power_end_ns %0.1f", $realtime);
+   endtask
+ 
+   // stuck cells in single macros
 diff --git a/tb/pfp_tb.sv b/tb/pfp_tb.sv
 index 59f3f83..054d859 100644
 --- a/tb/pfp_tb.sv
