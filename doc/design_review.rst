@@ -168,3 +168,50 @@ against the budgets.
      - A via row at both ends of every strap at the 10.8 um M6 pitch needs 108.672 um against the slice's 108.54 um, so one net misses its row at the north end. One die-wide M6 pattern moved to fit the slices drops the south strip's rows.
      - M6 pitch over the slices 10.752 um (168 M6 tracks, within the 10.787 um that fits), the slice's straps all cut 0.156 um inside its north and south edges, and a separate M6 stripe set for the strips.
      - the top's floorplan check on the placed top: every slice strap has a via within 0.5 um of each end, the strips keep their rows (seen to fail on release 1.0's placed top, 384 misses, and in its self-test); the top's routing overflow before and after (runs/top_ir.rst)
+
+Stream hash change
+------------------
+
+Release 1.1's hash puts every single-function endpoint on buses 0 to 31 into
+slice 0, so one endpoint per root port on buses 1 to 4 is retired at half a
+write per cycle instead of two, and the functions of one device, the devices
+of one bus or the endpoints below a switch use one to four slices. The workload run picks its
+requesters slice by slice and never met such a set. Release 1.2's hash
+(interface specification, section Stream hash) is applied as a metal-only
+change (design plan, section Stream hash change). The findings below concern
+that change.
+
+The weakness itself is covered by the workload run of the patched testbench on
+both hashes: with ``+hash=base`` on the base RTL, one endpoint per root port
+reaches 0.48 writes per cycle in one slice and the switch set 0.96 in two; on
+the patched RTL they reach 1.62 and 2.00 (runs/stream_hash.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - The sets must be measured, but the testbench may have at most twelve runs and 40 seconds for all of them
+       together, and it already has twelve. A run per set would break the design check, and measuring the sets on
+       release 1.2's hash alone gives nothing to compare them with.
+     - The four sets are measured inside the workload run, after its own window, whose ``write_rate`` figure
+       stays as it was, in windows of 2,500 cycles. The power window ends where the workload's own traffic ends
+       (``FIGURE power_end_ns``). Release 1.1's figures come from the same testbench on the base RTL with
+       ``+hash=base``, outside the configuration's runs, where the targets are only printed.
+     - sign-off design and bench checks of the change's configuration (twelve runs); ``make hash-sets-base`` and
+       ``make hash-sets`` (runs/stream_hash.rst)
+   * - E2
+     - high
+     - A hash with bus bit 3 in the slice bits has rank 12 and spreads the functions of a device and devices 0 to
+       7 of a bus over eight slices, yet with 16 buses per root port the endpoints on buses 18 to 25, the first
+       eight of the port that owns buses 18 to 33, use six slices.
+     - The slice bits are bus bits 2:0 (requester bits 10:8), device bits 2:0 (requester bits 5:3) and function
+       bits 2:0, and no other requester bit.
+     - the stream hash check's property 2, whose self-test fails a hash with bus bit 3; the workload run's switch
+       set (``switch_endpoints_rate`` at least 1.99, root port 1 on buses 18 to 25)

@@ -45,7 +45,14 @@ Checks
      - at most 0.5 um at both ends, and at least one row of each net in each strip
      - ``place-top`` (report ``floorplan_targets.txt``)
 
-``make own-checks`` runs the first four. Each target has a self-test, named
+   * - Stream hash
+     - release 1.2's stream hash, read from the patched ingress, over all 65,536 requester IDs (interface
+       specification, section Stream hash)
+     - the four properties of that section
+     - ``stream-hash``
+
+``make own-checks`` runs the first four; the stream hash check reads only the
+RTL and runs in CI with its self-test. Each target has a self-test, named
 ``scan-shift-selftest`` and so on, that gives the check a broken input in
 ``build/own_checks/selftest`` and passes only when the check fails on it.
 ``make own-checks-selftest`` runs the four self-tests. The flat timing reads
@@ -196,6 +203,40 @@ DEF (``checks/floorplan_targets/break_grid.py``) without the VDD vias of the
 lowest row over the slices and without the M6 rows of the south strip, and
 passes only when the check misses the south ends of the VDD straps and both
 nets' south rows.
+
+Stream hash
+-----------
+
+``make stream-hash`` makes the patched copy (``make eco-copy``) and reads the
+hash out of its ingress: the ``assign`` lines of ``stream``, whose terms must
+be requester bit ranges, concatenations of them with zeros, and XORs of those,
+together with the lines that take the requester ID from descriptor bits 31:16
+and the slice from stream bits 11:9. Any other assignment to ``stream``, a bit
+assigned twice or never, or an unread term fails the check. The check then
+computes the stream of every one of the 65,536 requester IDs and tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Property
+     - Holds when
+   * - 1
+     - every stream is reached by exactly 16 IDs (rank 12)
+   * - 2
+     - device 0, function 0 on buses ``s`` to ``s + 7`` use eight slices, for every ``s`` from 0 to 248
+   * - 3
+     - the eight functions of every device of every bus use eight slices, and so do devices 0 to 7 of every
+       bus with each function
+   * - 4
+     - the 256 functions of every bus (alternative routing-ID interpretation) give 32 to each slice
+
+It prints the hash it read, the requester bits that reach the slice, one line
+per property and a result line, and exits non-zero when a property fails or
+the hash cannot be read. The self-test ``stream-hash-selftest`` runs it on the
+base RTL's ingress, which holds release 1.1's hash and must break properties
+2 and 3 alone, and on the copy's ingress with bus bit 3 added to slice bit 2,
+which must break property 2 alone. It passes only when both fail that way.
 
 Macro pin markers, retired
 --------------------------

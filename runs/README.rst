@@ -431,6 +431,17 @@ design follow the table.
      - 0
      - slice 2,878.6, top 5,153.5
 
+   * - hash-sets-1
+     - fdc7ee8
+     - top, RTL
+     - release 1.2's stream hash as a patched copy: lock, design, bench, coverage and mutants of its configuration pass at the base's bars (26 of 30, 14 of 20); requester sets on both hashes, one endpoint per root port 0.4836 on release 1.1 and 1.6180 on release 1.2 (runs/stream_hash.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 Records
 -------
 
@@ -449,6 +460,8 @@ Records
   top open on its DRC row, and its figures against release 1.0.
 * runs/make_signoff_3.rst: the make signoff of release 1.1, both levels
   signed off, with the views and the release runs.
+* runs/stream_hash.rst: release 1.2's stream hash, its requester sets on
+  both hashes and the function checks of its configuration.
 * runs/top_ir.rst: the sign-off's drop at one node per slice, the top's drop
   to the slices' supply connections that stood in for it in release 1.0, and
   the supply grid across the levels of release 1.1 with its judging runs.
