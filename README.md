@@ -175,13 +175,18 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off tool's lock, design, bench, coverage and mutant checks
-on both levels, side by side with the slice through placement with its
-equivalence proof and floorplan check, the slice's routing and views, the
-top's synthesis, and the early constraint checks of both levels. A clean
-clone on this machine passed it in 15.8 minutes at b45a735 (exit 0), with
-the slice's release run beside it; the commits since change only documents,
-generated tables and pictures.
+It makes the copy with release 1.2's stream hash (`make eco-copy`) and runs
+the stream hash check with its self-test. It then runs the sign-off tool's
+lock, design, bench, coverage and mutant checks on both levels and on the top
+with the new hash (signoff/pfp_top_hash.toml), side by side with the slice
+through placement with its equivalence proof and floorplan check, the slice's
+routing and views, the top's synthesis, and the early constraint checks of
+both levels. A clean clone at aba84a3 passed it in 27.1 minutes (exit 0)
+while other work shared the machine, at a load average of about 22 on its 15
+cores. The two function runs of the top, on 5 threads each, ended last at
+26.7 and 27.1 minutes; the slice's function run ended at 8.4 minutes and the
+flow after it at 22.2. Before the hash configuration was added, a clean clone
+passed in 15.8 minutes at b45a735.
 
 Other targets:
 
@@ -196,6 +201,9 @@ Other targets:
 | `make four-state-reset` | the four-state reset check, with its self-test `four-state-reset-selftest` |
 | `make own-checks` | scan shift, SLVT share, collar delay and outline (`CHECK_LEVEL=slice` or `top`, `CHECK_STAGE=place` or `final`), each with a self-test |
 | `make floorplan-targets-top-selftest` | the top's floorplan check, which also holds a via within 0.5 um of every slice strap end, failed on a broken grid |
+| `make eco-copy` | rtl/, tb/ and design.json copied to build/eco/hash with release 1.2's stream hash patch (eco/stream_hash.patch) applied, the input of signoff/pfp_top_hash.toml |
+| `make stream-hash` | release 1.2's stream hash checked over all 65,536 requester IDs, with its self-test `stream-hash-selftest` |
+| `make hash-sets`, `make hash-sets-base` | the patched workload run with its four requester sets, on the patched RTL and, with `+hash=base`, on the base RTL (runs/stream_hash.rst) |
 | `make model` | the two protocol models (outside CI) |
 | `make runs-pictures` | the small pictures under runs/ |
 | `make integration-tables` | the generated tables of doc/integration.rst, from the final layouts, netlists and constraints |
