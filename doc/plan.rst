@@ -680,6 +680,6 @@ latencies:
 The workload's own traffic ends before the sets start, at the time that the
 run prints as ``power_end_ns``, and the change's sign-off configuration ends
 its power window there. The run fails when a set misses its target. With ``+hash=base`` the
-testbench's reference model and requester helpers use release 1.1's hash, so
+testbench's reference model and requester functions use release 1.1's hash, so
 that the same testbench measures the sets on the base RTL; the targets are
 then printed and not enforced.

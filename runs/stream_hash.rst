@@ -13,7 +13,7 @@ function number (interface specification, section Stream hash). It is held as
 The patched testbench's workload run measures four requester sets after its
 own window. ``make hash-sets`` runs it on the patched RTL, and
 ``make hash-sets-base`` runs the same testbench with ``+hash=base`` on the
-base RTL, where the reference model and the requester helpers use release
+base RTL, where the reference model and the requester functions use release
 1.1's hash and the targets are only printed. Both ran at fdc7ee8, with
 identical figures at 83a5bfc:
 
