@@ -34,6 +34,14 @@ Checks
      - the slice's utilisation at the starting floorplan, and the top's channels between slices and die aspect ratio
      - 54% within 1 point at the slice, channels of at most 12 um and an aspect ratio of 5 within 0.5 at the top
      - ``outline``
+   * - Spare cells
+     - every planned spare present, fixed at its planned place and orientation, its inputs on a spare tie cell
+       within the fanout limit, its outputs open, no scan flop, and each spare flop's clock pin on a leaf of the
+       core clock tree; with a list of the spares that a metal-only change used, those are held present and
+       placed and let drive logic. It also prints, for each kind, the count, area and the largest distance from a
+       logic cell to the nearest unused spare of that kind
+     - no miss
+     - ``spare-cells``
    * - Flat timing
      - setup and hold of the routed top with the eight routed slices in place, in every mode at SS and FF
      - no negative slack, and parasitics on every net that has a load
@@ -51,11 +59,13 @@ Checks
      - the four properties of that section
      - ``stream-hash``
 
-``make own-checks`` runs the first four; the stream hash check reads only the
+``make own-checks`` runs the first five; the stream hash check reads only the
 RTL and runs in CI with its self-test. Each target has a self-test, named
 ``scan-shift-selftest`` and so on, that gives the check a broken input in
 ``build/own_checks/selftest`` and passes only when the check fails on it.
-``make own-checks-selftest`` runs the four self-tests. The flat timing reads
+``make own-checks-selftest`` runs the five self-tests. The spare cell check's
+self-test moves one spare a row up in the layout and puts another's input on a
+net that no tie cell drives, and passes when both are reported. The flat timing reads
 the final layouts of both levels and runs on its own, with its self-test
 ``flat-timing-selftest``. The supply crossings are part of the floorplan
 check of the placed top; its self-test ``floorplan-targets-top-selftest``

@@ -588,6 +588,95 @@ to the straps stay two cuts wide, as on 0.12 um straps: drawn as wide as a
 0.312 um strap they took about eight M3 tracks at every rail beside each
 strap, and the collar delay into the tag table's pins rose over its 35 ps.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix after release can be made in the
+metal layers alone. They stand in groups, each a single row of these cells
+with a tie cell at its west end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversion, a multiplexer's select
+   * - ``BUFx4``
+     - 2
+     - a repeater, a hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - gating
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-level logic
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 and 2
+     - parity and hashing
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with a spare inverter on its select; the kit
+       has no multiplexer cell
+   * - ``DFFHQNx1``
+     - 1, where a register of the design stands within 10 um
+     - a register on the core clock
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+The exclusive-or cells are the x2 sizes because the x1 sizes and the flop
+carry second-metal shapes, which the placement check refuses under the
+grid's third-metal via pads; those pads stand every 2.7 um along each row, so
+a group with three such cells in a row found no place in the top's channels.
+
+The groups are placed after global placement on a square lattice over the
+core. Each lattice point takes a group in the nearest free stretch of a row
+within half a pitch, clear of fixed cells, macros and their 2 um (slice) or
+1 um (top) clearance, and is left out where there is none. The groups are
+fixed. The combinational spares and the tie cells are dont_touch, so no repair
+resizes, buffers or removes them. The spare flops are fixed but not
+dont_touch, because the clock tree builder stops on a dont_touch sink; they
+are connected to the core clock before the tree is built (the slice's ``clk``,
+the top's core clock multiplexer output), and the tree takes them as leaves.
+A group far from every register of the design takes no flop, since its flop
+would draw its tap's tree out to it: with a flop in every group, the top's
+spare flops in the channels made the registers' clock 95 ps later at global
+route. The scan chains are stitched before the spares exist, and the spare
+flops are not scan flops, so no spare is in a chain.
+
+The pitch comes from the delay that a detour to a spare may add at SS. A
+function moved into a spare at a Manhattan distance D from the logic it
+serves adds a wire of 2D, out and back. With the flow's wire estimate
+(32.3 ohm and 0.173 fF per um) and an XNOR2x1's 3.2 ps per fF at SS, that is
+about 1.1 D + 0.011 D\ :sup:`2` ps: 19 ps at 15 um, 27 ps at 20 um and 35 ps
+at 25 um. The budget is 30 ps at SS, about 3% of the period, so every cell
+should have a spare of each kind within about 22 um. A lattice point lies
+within one pitch of any point, and a group may stand up to half a pitch from
+its point:
+
+* in the slice, the macros' clearance and the collar legs beside their pins
+  leave no room for a group at many lattice points, so the pitch is 10 um.
+  49 groups (686 cells, 85 um2) leave every cell within 15.7 um of a spare of
+  each kind, and within 12 um of a spare flop.
+* at the top, the strips, channels and west column are long and narrow and
+  take a group at most lattice points, so the pitch is 20 um. 132 groups
+  (1,776 cells, 60 of the groups with a flop, 208 um2) leave 99.9% of the
+  cells within 18 um of a spare of each kind; the farthest, the repeaters in
+  the 4 um margin east of the last slice, lie 28 um from a tie cell and 24 to
+  27 um from the others. At the slice's pitch the top took 322 groups
+  (4,500 cells, 12% of its cells).
+
+The figures are those of the own check ``spare-cells`` on the final layouts
+of the base (doc/own_checks.rst), which also holds every planned spare
+present, fixed where planned, tied, open, out of the chains and, for a flop,
+clocked from a leaf of the core clock tree. Spares are counted apart from the
+design's cells. The outline, the die and the slice's starting utilization are
+those of release 1.1, since the core is sized from the synthesized netlist
+before the spares are placed.
+
 Thresholds
 ----------
 
