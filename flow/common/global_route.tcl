@@ -33,6 +33,9 @@ global_route -start_incremental
 if {![info exists ::env(ROUTED_DESIGN_REPAIR)] || $::env(ROUTED_DESIGN_REPAIR)} {
   repair_design
 }
+if {[info exists setup_first_options]} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_first_options
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_options
 detailed_placement
