@@ -4,18 +4,18 @@ pfp_slice,bench_grant_latency_max,9
 pfp_slice,bench_mbist_cycles,1451
 pfp_slice,bench_single_stream_rate,0.5
 pfp_slice,bench_write_rate,2.0001
-pfp_slice,cell_area_um2,2878.65
+pfp_slice,cell_area_um2,2963.33
 pfp_slice,core_area_um2,6869.28
 pfp_slice,die_area_um2,6869.28
 pfp_slice,excepted_endpoints,0
 pfp_slice,exceptions,4
-pfp_slice,hold_slack_ns,0.012422
+pfp_slice,hold_slack_ns,0.010948
 pfp_slice,period_ns,1.111
-pfp_slice,power_mw,38.7723
-pfp_slice,setup_slack_ns,0.006135
+pfp_slice,power_mw,38.8644
+pfp_slice,setup_slack_ns,0.027658
 pfp_slice,synth_cells,18836
 pfp_slice,timed_endpoints,23379
-pfp_slice,wire_length_um,141906
+pfp_slice,wire_length_um,144852
 pfp_top,bench_flush_latency_max,11
 pfp_top,bench_grant_latency_max,9
 pfp_top,bench_mbist_cycles,1451
