@@ -48,8 +48,11 @@ remove_fillers
 global_route -start_incremental
 
 # a load far from its driver gets a repeater halfway, since no driver's size mends the edge at the end of a long
-# wire: two loads 158 and 188 um from their drivers stayed over the slew limit with the drivers resized
-set repeated {}
+# wire: two loads 158 and 188 um from their drivers stayed over the slew limit with the drivers resized. The far
+# loads of one net share repeaters, one for each cluster of loads within ECO_REPEAT_DISTANCE of its first: with a
+# repeater for each, 27 loads of one bus put 27 repeater inputs on its driver, whose edge then broke the limit at
+# all of them
+set far {}
 foreach name $misses {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq "" || [get_property $pin direction] ne "input"} {
@@ -64,11 +67,42 @@ foreach name $misses {
   if {abs($driver_x - $load_x) + abs($driver_y - $load_y) <= $::env(ECO_REPEAT_DISTANCE) * $dbu} {
     continue
   }
-  set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $::env(ECO_REPEATER) -load_pins $pin -location $location -buffer_name eco_repeater \
-    -net_name eco_repeater_net
-  lappend repeated $name
-  puts "eco: a repeater halfway to $name"
+  dict lappend far [get_full_name $driver] [list $load_x $load_y $driver_x $driver_y $name]
+}
+set repeated {}
+set reach [expr {$::env(ECO_REPEAT_DISTANCE) * $dbu}]
+dict for {driver loads} $far {
+  set loads [lsort -integer -index 0 $loads]
+  while {[llength $loads]} {
+    lassign [lindex $loads 0] first_x first_y
+    set cluster {}
+    set rest {}
+    foreach load $loads {
+      lassign $load load_x load_y
+      if {abs($load_x - $first_x) + abs($load_y - $first_y) <= $reach} {
+        lappend cluster $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set loads $rest
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $cluster {
+      lassign $load load_x load_y driver_x driver_y name
+      incr sum_x $load_x
+      incr sum_y $load_y
+      lappend pins [get_pins [string map {[ \\[ ] \\]} $name]]
+      lappend repeated $name
+    }
+    set count [llength $cluster]
+    set location [list [expr {($driver_x + double($sum_x) / $count) / 2.0 / $dbu}] \
+      [expr {($driver_y + double($sum_y) / $count) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $::env(ECO_REPEATER) -load_pins $pins -location $location -buffer_name eco_repeater \
+      -net_name eco_repeater_net
+    puts "eco: a repeater halfway to $count loads of $driver, such as [lindex $cluster 0 4]"
+  }
 }
 
 set nets {}
