@@ -80,6 +80,12 @@ TOP_PLACE_ENV = INPUT_DB=$(TOP)/fences/pfp_top.odb OUTPUT=$(TOP)/place/pfp_top P
   SCAN_ORDER=loop SCAN_CLOCK_ROOTS="u_core_clock_mux.u_mux u_apb_clock_mux.u_mux" SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R \
   TAP_CELL=TAPCELL_ASAP7_75t_R
 
+# spare cells, with the slice's group over the strips, channels and west column at twice its pitch. At the
+# slice's pitch the top took 322 groups, 4,500 cells, and its spare flops in the channels drew the tap trees down
+# them: at global route the registers' clock came 95 ps later and setup started 154 ps short (runs/spare_cells.rst)
+TOP_SPARE_ENV = $(SPARE_ENV) SPARE_PITCH=20 SPARE_CLOCK_DRIVER=u_core_clock_mux.u_mux SPARE_MACRO_CLEARANCE=$(TOP_MACRO_HALO) \
+  SPARE_PLAN=$(TOP)/place/spares.csv
+
 # timing report at the slow corner
 TOP_REPORT_ENV = INPUT_DB=$(TOP)/place/pfp_top.odb REPORT_NAME=placed REPORT_PATHS=20
 
@@ -139,12 +145,12 @@ $(TOP)/fences/pfp_top.odb: $(TOP)/fences/inputs.sha
 	cat $(TOP)/reports/fences.txt
 
 $(TOP)/place/inputs.sha: $(TOP)/fences/pfp_top.odb FORCE
-	$(call content_stamp,$< $(TOP_OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl,\
-	  $(TOP_ENV) $(TOP_PLACE_ENV) $(TOOL_VERSIONS))
+	$(call content_stamp,$< $(TOP_OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/supply_check.tcl \
+	  flow/common/spare_cells.tcl,$(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_SPARE_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/place/pfp_top.odb: $(TOP)/place/inputs.sha
 	@echo "$@"
-	@$(TOP_ENV) $(TOP_PLACE_ENV) $(call lay_out,flow/common/place.tcl,$(TOP)/place/place.log)
+	@$(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_SPARE_ENV) $(call lay_out,flow/common/place.tcl,$(TOP)/place/place.log)
 	cat $(TOP)/reports/scan_chains.txt
 
 $(TOP)/reports/inputs.sha: $(TOP)/place/pfp_top.odb FORCE
@@ -265,7 +271,7 @@ grt-top: $(TOP)/grt/pfp_top.odb
 route-top: $(TOP)/final/pfp_top.gds $(TOP)/pictures/routed.png \
   $(foreach stage,place cts grt route,$(TOP)/reports/$(stage).summary.txt)
 
-$(TOP)/cts/inputs.sha: $(TOP)/place/pfp_top.odb FORCE
+$(TOP)/cts/inputs.sha: $(TOP)/place/pfp_top.odb $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) $(TOP_SDC_DIR)/pfp_top.shift.sdc flow/top/clock_tree.tcl \
 	  flow/top/clock_timing.tcl flow/top/input_hold.tcl tools/cts_options.tcl tools/repair_options.tcl,$(TOP_ENV) $(TOP_CTS_ENV) $(TOOL_VERSIONS))
 
@@ -275,7 +281,7 @@ $(TOP)/cts/pfp_top.odb: $(TOP)/cts/inputs.sha
 	@$(call check_constraints_log,$(TOP)/cts/cts.log)
 	@grep -E '^(tap|slice registers|APB registers|worst)' $(TOP)/cts/cts.log
 
-$(TOP)/grt/inputs.sha: $(TOP)/cts/pfp_top.odb FORCE
+$(TOP)/grt/inputs.sha: $(TOP)/cts/pfp_top.odb $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/common/global_route.tcl flow/top/input_hold.tcl tools/repair_options.tcl,$(TOP_ENV) $(TOP_GRT_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/grt/pfp_top.odb: $(TOP)/grt/inputs.sha
@@ -283,7 +289,7 @@ $(TOP)/grt/pfp_top.odb: $(TOP)/grt/inputs.sha
 	@$(TOP_ENV) $(TOP_GRT_ENV) $(call lay_out,flow/common/global_route.tcl,$(TOP)/grt/grt.log)
 	@grep -E '^worst' $(TOP)/grt/grt.log
 
-$(TOP)/route/inputs.sha: $(TOP)/grt/pfp_top.odb FORCE
+$(TOP)/route/inputs.sha: $(TOP)/grt/pfp_top.odb $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/common/detail_route.tcl flow/common/supply_check.tcl,\
 	  $(TOP_ENV) $(TOP_ROUTE_ENV) $(TOOL_VERSIONS))
 
@@ -297,7 +303,7 @@ $(TOP)/route/pfp_top.spef: $(TOP)/route/pfp_top.odb flow/common/extract.tcl
 	@echo "$@"
 	@$(call extract,$(TOP)/route/pfp_top.def,$(CELL_LEFS) $(SLICE_LEF),$@,$(TOP)/route/extract.log)
 
-$(TOP)/eco/inputs.sha: $(TOP)/route/pfp_top.odb $(TOP)/route/pfp_top.spef FORCE
+$(TOP)/eco/inputs.sha: $(TOP)/route/pfp_top.odb $(TOP)/route/pfp_top.spef $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP)/route/pfp_top.spef $(TOP_BACK_OPEN) flow/top/eco.tcl flow/common/supply_check.tcl \
 	  tools/repair_options.tcl,\
 	  $(TOP_ENV) $(TOP_ECO_ENV) $(TOOL_VERSIONS))
@@ -309,7 +315,7 @@ $(TOP)/eco/pfp_top.odb: $(TOP)/eco/inputs.sha
 	@if grep -q '^violation type' $(TOP)/reports/eco.drc.rpt; then \
 	  echo "$$(grep -c '^violation type' $(TOP)/reports/eco.drc.rpt) router DRC violations after the ECO"; rm $@; exit 1; fi
 
-$(TOP)/final/inputs.sha: $(TOP)/eco/pfp_top.odb FORCE
+$(TOP)/final/inputs.sha: $(TOP)/eco/pfp_top.odb $(SLICE_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$< $(TOP_BACK_OPEN) flow/top/final.tcl,$(TOP_ENV) $(TOP_FINAL_ENV) $(TOOL_VERSIONS))
 
 $(TOP)/final/pfp_top.odb: $(TOP)/final/inputs.sha
