@@ -23,6 +23,10 @@ help:
 	@echo "integration-tables   the pin, supply, budget, collar and chain tables of doc/integration.rst"
 	@echo "stream-hash      release 1.2's stream hash checked over every requester ID, with stream-hash-selftest"
 	@echo "eco-copy         rtl/, tb/ and design.json copied to build/eco/hash with eco/stream_hash.patch applied"
+	@echo "synth-top-hash   the top synthesized from the patched copy, the reference of the hash change"
+	@echo "eco-top-hash     the hash change on the base's final top in metal alone, with its GDS, wiring check and timing"
+	@echo "masks-top-hash   the layers on which the changed top's GDS differs from the base's"
+	@echo "eco-derive-selftest, eco-wiring-selftest, masks-selftest   the change's own checks seen to fail"
 	@echo "hash-sets, hash-sets-base   the patched workload run's requester sets on the patched RTL, and on the base RTL"
 	@echo "THREADS=$(THREADS) sets the threads of each run"
 

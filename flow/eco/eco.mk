@@ -1,5 +1,5 @@
 HASH = build/pfp_top_hash
-HASH_COPY = build/eco/hash
+HASH_COPY = $(ECO_HASH)
 HASH_RTL = $(patsubst rtl/%,$(HASH_COPY)/rtl/%,$(TOP_RTL))
 
 # the signed-off top that the change starts from, read as it stands: no base file is a prerequisite and only the
@@ -45,7 +45,7 @@ HASH_GDS_ARGS = -rd def_file=$(HASH)/final/pfp_top.def -rd gds_out=$(HASH)/final
 eco-top-hash: $(HASH)/final/pfp_top.gds $(HASH)/final/wiring_check.txt $(HASH)/reports/timing.txt
 synth-top-hash: $(HASH)/synth/pfp_top.v
 
-$(HASH)/synth/inputs.sha: FORCE
+$(HASH)/synth/inputs.sha: eco-copy FORCE
 	$(call content_stamp,$(HASH_RTL) $(SLICE_LIB) $(SLICE_LEF) tools/synth.tcl $(TOP_SDC),$(HASH_SYNTH_ENV) $(TOOL_VERSIONS))
 
 $(HASH)/synth/pfp_top.v: $(HASH)/synth/inputs.sha
