@@ -411,8 +411,10 @@ Metal-only changes
 ------------------
 
 Both levels hold spare cells, so that a later change of function can be made
-in metal alone. The spares stand in groups in one row each, a group at every
-point of a 10 um lattice over the core where a row has room for it. Every
+in metal alone. The spares stand in groups in one row each, a group near
+every point of a square lattice over the core, of 10 um in the slice and
+20 um at the top, where a row has room for it (design plan, section Spare
+cells). Every
 input of a group is held low by the group's own tie cell, and the spare flop
 is clocked from the core clock tree. Combinational spares and tie cells are
 fixed and dont_touch, so no repair takes them.
