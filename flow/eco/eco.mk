@@ -24,15 +24,15 @@ ECO_DERIVE = python3 flow/eco/derive_patch.py --base $(ECO_BASE)/synth/pfp_top.v
   --liberty $(SLOW_LIBS) --block-lef $(SLICE_LEF)
 
 # routing of the changed nets
-# every changed net loses its wires and is routed anew, the other nets held as they are. The changed nets' base
-# routes reach M7, so their masks up to M7 change whatever layers the new wires take, and of the top layers tried
-# only M7 left no violation (design plan, section Metal-only changes). ECO_CUT = branches keeps the wires of a
-# net that only lost pins above ECO_TOP_LAYER and has the router extend a net that gained pins; the router then
-# still moved the upper wires of the extended nets. A tapped net with wires above ECO_TOP_LAYER counts
-# ECO_TAP_PENALTY um farther.
+# every changed net loses its wires and is routed anew, the other nets held as they are. The nets that lose the
+# gates' old inputs run up to M7 in the base, so their masks up to M7 change whatever layers the new wires take,
+# and of the top layers tried only M7 left no violation (design plan, section Metal-only changes). With
+# ECO_CUT = branches a net that only lost pins keeps its wires above ECO_TOP_LAYER; that closed with M4 as top
+# layer and changed the same masks. A tapped net with wires above ECO_TAP_LAYER counts ECO_TAP_PENALTY um farther.
 ECO_BOTTOM_LAYER = M2
 ECO_TOP_LAYER = M7
 ECO_CUT = all
+ECO_TAP_LAYER = M3
 ECO_TAP_PENALTY = 20
 ECO_LEFS = $(CELL_LEFS) $(abspath $(SLICE_LEF))
 ECO_LAYOUT_ENV = TECH_LEF=$(TECH_LEF) LEF_FILES="$(ECO_LEFS)"
@@ -87,7 +87,7 @@ eco-derive-selftest: $(HASH)/synth/pfp_top.v
 $(HASH)/eco/patched.def: $(HASH)/eco/patch.txt $(HASH)/base.sha $(HASH)/eco/route.sha flow/eco/remap.tcl
 	@echo "$@"
 	@INPUT_DB=$(ECO_BASE)/final/pfp_top.odb PATCH=$< SPARE_PLAN=$(ECO_BASE)/place/spares.csv \
-	  ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_TAP_PENALTY=$(ECO_TAP_PENALTY) \
+	  ECO_TAP_LAYER=$(ECO_TAP_LAYER) ECO_TAP_PENALTY=$(ECO_TAP_PENALTY) \
 	  ECO_REPORT=$(HASH)/eco/spares.txt CHANGED_NETS=$(HASH)/eco/changed_nets.txt USED_SPARES=$(HASH)/eco/used_spares.txt \
 	  DONT_TOUCH_LIST=$(HASH)/eco/dont_touch.txt PATCHED_DEF=$@ $(call lay_out,flow/eco/remap.tcl,$(HASH)/eco/remap.log)
 	@grep '^remap:' $(HASH)/eco/remap.log
@@ -97,7 +97,7 @@ $(HASH)/eco/patched.def: $(HASH)/eco/patch.txt $(HASH)/base.sha $(HASH)/eco/rout
 # and their wiring put into the patched layout
 $(HASH)/eco/route.sha: FORCE
 	$(call content_stamp,flow/eco/prune.py flow/eco/def_nets.py flow/eco/route.tcl flow/eco/splice.py,\
-	  $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_CUT) $(ECO_TAP_PENALTY) $(ECO_LAYOUT_ENV) $(TOOL_VERSIONS))
+	  $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_CUT) $(ECO_TAP_LAYER) $(ECO_TAP_PENALTY) $(ECO_LAYOUT_ENV) $(TOOL_VERSIONS))
 
 $(HASH)/eco/pruned.def: $(HASH)/eco/patched.def $(HASH)/eco/route.sha
 	@python3 flow/eco/prune.py --base $(ECO_BASE)/final/pfp_top.def --patched $< \

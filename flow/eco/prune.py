@@ -394,21 +394,19 @@ def main():
             lost = [pin for pin in old_pins if pin not in pins]
             gained = [pin for pin in pins if pin not in old_pins]
 
-            # a net whose wires lie on the layers of the change is routed anew. Of any other, a net that lost pins
-            # loses its dead branches below the top layer of the change, which leaves the masks above it as they
-            # were, and a net that gained pins is extended by the router.
+            # every changed net is routed anew, save, with branches cut, a net that only lost pins and has wires
+            # above the top layer of the change. That net loses its dead branches up to that layer and keeps the
+            # rest as it was, so that its upper masks stay the base's, unless what is left lies over a pin that
+            # changes its net and would shut it off from the router.
             stack = list(geometry.widths)
             layers = {layer for statement in wiring for kind, layer, point, other in elements(statement, geometry)}
             low = all(stack.index(layer) <= stack.index(arguments.top_layer) for layer in layers)
-            if arguments.cut == "all" or not wiring or low:
-                kept = []
-            elif lost:
+            kept = []
+            if arguments.cut == "branches" and wiring and lost and not gained and not low:
                 kept = prune(wiring, pin_rects(pins, placed, geometry), geometry, arguments.top_layer)
-                if not gained and covers(kept, moved_rects, geometry, access_layers):
+                if covers(kept, moved_rects, geometry, access_layers):
                     kept = []
-            else:
-                kept = wiring
-            if (gained or not kept) and len(pins) > 1:
+            if not kept and len(pins) > 1:
                 routed.append(name)
             report.append(f"{name}: {len(old_pins)} pins, {len(lost)} lost, {len(gained)} gained; "
                           f"keeps {len(kept)} of {len(wiring)} wires{'; routed' if name in routed else ''}")

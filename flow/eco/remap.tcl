@@ -68,9 +68,9 @@ proc top_layer {net} {
   return $top
 }
 
-# of those, the one with a pin nearest the new load. A net with wires above the change's top layer counts
-# ECO_TAP_PENALTY um farther, since its wires are laid anew and its upper masks would change.
-set change_top [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+# of those, the one with a pin nearest the new load. A net with wires above ECO_TAP_LAYER counts ECO_TAP_PENALTY um
+# farther, since its wires are laid anew and its upper masks would change.
+set change_top [[[ord::get_db_tech] findLayer $::env(ECO_TAP_LAYER)] getRoutingLevel]
 proc nearest_net {register pin load} {
   global change_top dbu
   set best {}
