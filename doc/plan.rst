@@ -817,30 +817,53 @@ on it, whichever has a pin nearest the new load. The twelve spares stand 5.4
 to 21.7 um from their gates.
 
 *Routing.* The changed nets are the gates' old input nets, the tapped nets,
-the spares' tie nets and the spares' new output nets, 71 in all. They lose
+the spares' tie nets and the spares' new output nets, 72 in all. They lose
 their wires and are routed in a session of their own, read from the patched
 DEF, where every other net is held as special wiring. The router moves the
 wires of plain nets beside those that it routes, whatever their wire type, so
-the held nets keep exactly the base's wiring. The changed nets' base routes
-reach M7, so their masks up to M7 change whatever layers the new wires take.
-With M3, M4, M5 and M6 as top layer the route left 232, 9, 16 and 7
-violations after four rounds; with M7 it closed, so new wires run on M2 to
-M7, the top's own signal layers. Where a violation lies at a changed gate, the
-gate's two inputs may trade nets, since the mapped gates are symmetric: at one
-gate the spare's net could not reach its pin beside a held wire, and the
-register output's net could.
+the held nets keep exactly the base's wiring. A tapped net with wires above M3
+counts 20 um farther, so that the taps favour nets on the lower layers.
 
-Cutting a net that only lost pins back to its last junction, and having the
-router extend a net that gained pins from its wires, was tried to keep the
-upper masks. The router rips up and lays anew a plain net that it has to
-extend, and a held stub over a pin shuts that pin off, so the upper layers
-changed all the same.
+Two of the changed nets run on M7 in the base, among them the old input net of
+a hash gate, so the masks up to M7 change whatever layers the new wires take.
+With M3, M4 and M6 as top layer the route left 3, 1 and 1 violations after
+four rounds, and with M5 and M7 it closed. The new wires run on M2 to M7, the
+top's own signal layers, because no lower top layer spares a mask and the
+widest range leaves the router the most room on a rebuilt base. Where a violation
+lies at a changed gate, the gate's two inputs may trade nets, since the
+mapped gates are symmetric: on an earlier build of the base, the spare's net
+could reach one gate's pin beside a held wire only after the trade.
+
+Cutting a net that only lost pins back to its last junction and keeping its
+wires above the top layer, so as to leave the upper masks, was tried
+(``ECO_CUT = branches``). A held stub that lies over a pin that changes its
+net shuts that pin off from the router, so such a net is routed anew all the
+same, and here one of them runs on M7: with M4 as top layer the route closed
+and changed the same masks. Extending a net that gained pins from its base
+wires does not serve either, because the router rips up and lays anew a plain
+net that it has to extend.
 
 *Splice and checks.* The routed nets' wiring is put back into the patched
 DEF, which the final database is read from. Every other net's wiring, the
 supply wiring and every cell's place are compared with the base's DEF, the
 router's checker runs over the whole layout, and no net may be open. The
-change then differs from the base on 13 layers: M1 to M7 and V1 to V6. On the
-extracted wires the paths through the changed gates and spares keep 553.9 ps
-of setup at SS and 64.0 ps of hold at FF in every mode, against 651.5 and
-62.2 ps through the base's gates.
+change differs from the base on 13 layers: M1 to M7 and V1 to V6.
+
+.. list-table:: Slack on the extracted wires, ps, in every mode
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS, base
+     - Setup at SS, changed
+     - Hold at FF, base
+     - Hold at FF, changed
+   * - All
+     - 34.4
+     - 33.7
+     - 3.7
+     - 3.0
+   * - Through the hash gates, and the spares when changed
+     - 649.5
+     - 573.9
+     - 63.7
+     - 63.7

@@ -24,9 +24,9 @@ ECO_DERIVE = python3 flow/eco/derive_patch.py --base $(ECO_BASE)/synth/pfp_top.v
   --liberty $(SLOW_LIBS) --block-lef $(SLICE_LEF)
 
 # routing of the changed nets
-# every changed net loses its wires and is routed anew, the other nets held as they are. The nets that lose the
-# gates' old inputs run up to M7 in the base, so their masks up to M7 change whatever layers the new wires take,
-# and of the top layers tried only M7 left no violation (design plan, section Metal-only changes). With
+# every changed net loses its wires and is routed anew, the other nets held as they are. Two changed nets run on
+# M7 in the base, so the masks up to M7 change whatever layers the new wires take. M5 and M7 closed as top layer
+# and M3, M4 and M6 did not, and M7 leaves the router the most room (design plan, section Metal-only changes). With
 # ECO_CUT = branches a net that only lost pins keeps its wires above ECO_TOP_LAYER; that closed with M4 as top
 # layer and changed the same masks. A tapped net with wires above ECO_TAP_LAYER counts ECO_TAP_PENALTY um farther.
 ECO_BOTTOM_LAYER = M2

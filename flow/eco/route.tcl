@@ -10,32 +10,12 @@ set file [open $::env(ROUTE_NETS)]
 set routed [split [string trim [read $file]] "\n"]
 close $file
 
-# the router lays anew any net with wires above its top layer, so its top layer is that of the highest wire left on
-# a net that it routes, and the nets are asked to keep their new wires on the layers of the change
-set layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    lappend layers [$layer getName]
-  }
-}
-set top [lsearch $layers $::env(ECO_TOP_LAYER)]
-set shape [odb::dbShape]
 foreach name $routed {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    error "net $name is not a signal net of the patched layout"
-  }
-  if {[$net getWire] ne "NULL"} {
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {![$shape isVia]} {
-        set top [expr {max($top, [lsearch $layers [[$shape getTechLayer] getName]])}]
-      }
-    }
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} {
+    error "net $name is not a signal net without wires in the patched layout"
   }
 }
-set wire_top [lindex $layers $top]
 
 # every other net becomes a special net with its shapes as special wiring, which the router neither moves nor rips
 # up; as plain nets it would move them to make way
@@ -69,11 +49,10 @@ puts "route: $held nets held as special wiring, [llength $routed] nets to route"
 # the changed nets alone, on the layers of the change
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER) \
   -clock $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
-set_net_routing -layers $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER) [get_nets $routed]
 global_route -verbose
 file mkdir [file dirname $::env(ROUTE_DRC_REPORT)]
-puts "route: new wires on $::env(ECO_BOTTOM_LAYER) to $::env(ECO_TOP_LAYER), the router's top layer $wire_top"
-detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $wire_top \
+puts "route: new wires on $::env(ECO_BOTTOM_LAYER) to $::env(ECO_TOP_LAYER)"
+detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
   -output_drc $::env(ROUTE_DRC_REPORT) -no_timing -verbose 1
 
 # what a violation left by the router touches is routed again, up to four times: the routed nets lose their wires,
@@ -155,9 +134,8 @@ for {set round 1} {$round <= 4} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  set_net_routing -layers $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER) [get_nets $routed]
   global_route
-  detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $wire_top \
+  detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
     -output_drc $::env(ROUTE_DRC_REPORT) -no_timing -verbose 1
 }
 
