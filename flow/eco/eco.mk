@@ -25,12 +25,13 @@ ECO_DERIVE = python3 flow/eco/derive_patch.py --base $(ECO_BASE)/synth/pfp_top.v
 
 # routing of the changed nets
 # every changed net loses its wires and is routed anew, the other nets held as they are. Two changed nets run on
-# M7 in the base, so the masks up to M7 change whatever layers the new wires take. M5 and M7 closed as top layer
-# and M3, M4 and M6 did not, and M7 leaves the router the most room (design plan, section Metal-only changes). With
-# ECO_CUT = branches a net that only lost pins keeps its wires above ECO_TOP_LAYER; that closed with M4 as top
-# layer and changed the same masks. A tapped net with wires above ECO_TAP_LAYER counts ECO_TAP_PENALTY um farther.
+# M7 in the base, so the masks up to M7 change whatever layers the new wires take. Of the top layers, M3, M4 and
+# M6 left violations and M5 and M7 closed, and with M5 setup and hold kept 0.6 ps more than with M7, whose new wires
+# ran beside the clock trunks (design plan, section Metal-only changes). With ECO_CUT = branches a net that only
+# lost pins keeps its wires above the top layer; that closed with M4 and changed the same masks. A tapped net with
+# wires above ECO_TAP_LAYER counts ECO_TAP_PENALTY um farther.
 ECO_BOTTOM_LAYER = M2
-ECO_TOP_LAYER = M7
+ECO_TOP_LAYERS = M5 M6 M7
 ECO_CUT = all
 ECO_TAP_LAYER = M3
 ECO_TAP_PENALTY = 20
@@ -94,28 +95,28 @@ $(HASH)/eco/patched.def: $(HASH)/eco/patch.txt $(HASH)/base.sha $(HASH)/eco/rout
 	@cat $(HASH)/eco/spares.txt
 
 # the changed nets' wires cut back, then the nets that gained pins or have none routed in a session of their own,
-# and their wiring put into the patched layout
+# with each top layer of ECO_TOP_LAYERS in turn until the route closes, and their wiring put into the patched layout
 $(HASH)/eco/route.sha: FORCE
 	$(call content_stamp,flow/eco/prune.py flow/eco/def_nets.py flow/eco/route.tcl flow/eco/splice.py,\
-	  $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_CUT) $(ECO_TAP_LAYER) $(ECO_TAP_PENALTY) $(ECO_LAYOUT_ENV) $(TOOL_VERSIONS))
+	  $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYERS) $(ECO_CUT) $(ECO_TAP_LAYER) $(ECO_TAP_PENALTY) $(ECO_LAYOUT_ENV) $(TOOL_VERSIONS))
 
-$(HASH)/eco/pruned.def: $(HASH)/eco/patched.def $(HASH)/eco/route.sha
-	@python3 flow/eco/prune.py --base $(ECO_BASE)/final/pfp_top.def --patched $< \
-	  --changed $(HASH)/eco/changed_nets.txt --lef $(TECH_LEF) $(ECO_LEFS) --cut $(ECO_CUT) --top-layer $(ECO_TOP_LAYER) \
-	  --output $@.next --route-nets $(HASH)/eco/route_nets.txt > $(HASH)/eco/prune.log; \
-	  status=$$?; tail -1 $(HASH)/eco/prune.log; test $$status -eq 0
-	@mv $@.next $@
-
-$(HASH)/eco/routed.def: $(HASH)/eco/pruned.def
+$(HASH)/eco/routed.def: $(HASH)/eco/patched.def $(HASH)/eco/route.sha
 	@echo "$@"
-	@$(ECO_LAYOUT_ENV) PATCHED_DEF=$< ROUTE_NETS=$(HASH)/eco/route_nets.txt ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) \
-	  ECO_TOP_LAYER=$(ECO_TOP_LAYER) ROUTE_DRC_REPORT=$(HASH)/eco/route.drc.rpt ROUTED_DEF=$@ \
-	  CHANGED_NETS=$(HASH)/eco/changed_nets.txt PATCH=$(HASH)/eco/patch.txt \
-	  ROUTE_NETS_OUT=$(HASH)/eco/routed_nets.txt SWAPPED_GATES=$(HASH)/eco/swapped_gates.txt \
-	  $(call lay_out,flow/eco/route.tcl,$(HASH)/eco/route.log)
-	@grep '^route:' $(HASH)/eco/route.log
-	@if grep -q '^violation type' $(HASH)/eco/route.drc.rpt; then \
-	  echo "$$(grep -c '^violation type' $(HASH)/eco/route.drc.rpt) router DRC violations"; mv $@ $@.failed; exit 1; fi
+	@rm -f $@ $(HASH)/eco/top_layer.txt
+	@for top in $(ECO_TOP_LAYERS); do \
+	  python3 flow/eco/prune.py --base $(ECO_BASE)/final/pfp_top.def --patched $< \
+	    --changed $(HASH)/eco/changed_nets.txt --lef $(TECH_LEF) $(ECO_LEFS) --cut $(ECO_CUT) --top-layer $$top \
+	    --output $(HASH)/eco/pruned.def --route-nets $(HASH)/eco/route_nets.txt > $(HASH)/eco/prune.log \
+	    || { tail -1 $(HASH)/eco/prune.log; exit 1; }; \
+	  $(ECO_LAYOUT_ENV) PATCHED_DEF=$(HASH)/eco/pruned.def ROUTE_NETS=$(HASH)/eco/route_nets.txt \
+	    ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$$top ROUTE_DRC_REPORT=$(HASH)/eco/route.$$top.drc.rpt \
+	    ROUTED_DEF=$(HASH)/eco/routed.$$top.def CHANGED_NETS=$(HASH)/eco/changed_nets.txt PATCH=$(HASH)/eco/patch.txt \
+	    ROUTE_NETS_OUT=$(HASH)/eco/routed_nets.txt SWAPPED_GATES=$(HASH)/eco/swapped_gates.txt \
+	    $(call lay_out,flow/eco/route.tcl,$(HASH)/eco/route.$$top.log); \
+	  violations=$$(grep -c '^violation type' $(HASH)/eco/route.$$top.drc.rpt); \
+	  echo "route: $(ECO_BOTTOM_LAYER) to $$top, $$violations router DRC violations left"; \
+	  if [ $$violations -eq 0 ]; then mv $(HASH)/eco/routed.$$top.def $@; echo $$top > $(HASH)/eco/top_layer.txt; break; fi; \
+	done; test -f $@
 
 $(HASH)/eco/spliced.def: $(HASH)/eco/routed.def
 	@python3 flow/eco/splice.py --patched $(HASH)/eco/pruned.def --routed $< \
