@@ -457,8 +457,9 @@ change of release 1.2 is (design plan, section Metal-only changes):
    connect a pin of a dont_touch cell or net, so lift the flag for the edit
    and set it again.
 #. Route the changed nets in a session of their own, read from the patched
-   DEF with every other net held as special wiring, and splice their wiring
-   back into the patched DEF. Check that every other net's wiring and every
+   DEF with every other net held as special wiring, on the lowest top layer
+   that lets the route close, and splice their wiring back into the patched
+   DEF. Check that every other net's wiring and every
    cell's place are the base's, run the router's checker over the whole
    layout, then extract, stream the GDS and time every mode at SS and FF.
 #. List the used spares, one name a line, for the spare cell check, and sign

@@ -826,13 +826,47 @@ counts 20 um farther, so that the taps favour nets on the lower layers.
 
 Two of the changed nets run on M7 in the base, among them the old input net of
 a hash gate, so the masks up to M7 change whatever layers the new wires take.
-With M3, M4 and M6 as top layer the route left 3, 1 and 1 violations after
-four rounds, and with M5 and M7 it closed. The new wires run on M2 to M7, the
-top's own signal layers, because no lower top layer spares a mask and the
-widest range leaves the router the most room on a rebuilt base. Where a violation
-lies at a changed gate, the gate's two inputs may trade nets, since the
-mapped gates are symmetric: on an earlier build of the base, the spare's net
-could reach one gate's pin beside a held wire only after the trade.
+The top layer of the new wires is the lowest that lets the route close, tried
+in turn from M5 to M7 by ``ECO_TOP_LAYERS``:
+
+.. list-table:: Top layer of the new wires
+   :header-rows: 1
+
+   * - Top layer
+     - Violations left after four rounds
+     - Setup at SS, all paths (ps)
+     - Hold at FF, all paths (ps)
+   * - M3
+     - 3
+     - not timed
+     - not timed
+   * - M4
+     - 1
+     - not timed
+     - not timed
+   * - M5
+     - 0
+     - 34.3
+     - 3.6
+   * - M6
+     - 1
+     - not timed
+     - not timed
+   * - M7
+     - 0
+     - 33.7
+     - 3.0
+
+With M7 the new wires ran on M6 and M7 beside the clock tree's wires, which
+made the clock of the worst hold path's registers 0.4 and 1.1 ps later; with
+M5 these arrivals stay the base's. M3 and M4 are left out of the list to save
+the two routes that fail for this change, and a change whose nets stay low
+should start from M3.
+
+Where a violation lies at a changed gate, the gate's two inputs may trade
+nets, since the mapped gates are symmetric. On an earlier build of the base,
+the spare's net reached one gate's pin beside a held wire only after the
+trade.
 
 Cutting a net that only lost pins back to its last junction and keeping its
 wires above the top layer, so as to leave the upper masks, was tried
@@ -859,11 +893,11 @@ change differs from the base on 13 layers: M1 to M7 and V1 to V6.
      - Hold at FF, changed
    * - All
      - 34.4
-     - 33.7
+     - 34.3
      - 3.7
-     - 3.0
+     - 3.6
    * - Through the hash gates, and the spares when changed
      - 649.5
-     - 573.9
+     - 563.1
      - 63.7
-     - 63.7
+     - 63.9
