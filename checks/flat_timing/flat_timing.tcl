@@ -52,6 +52,10 @@ foreach line [split $annotation \n] {
     set port [get_ports -quiet $name]
     if {$port ne ""} {
       set pins [concat $name [get_pins -quiet -of_objects [get_nets -of_objects $port]]]
+    } elseif {[string match spare_* [lindex [split $name /] end-1]]} {
+      # an unused spare cell's output is on no net (the spare cell check holds them open); the report names it
+      # without its hierarchy, so a slice's spare reads as the top's of the same name
+      set pins [list $name]
     } else {
       set pins [get_pins -of_objects [get_nets -of_objects [get_pins $name]]]
     }
