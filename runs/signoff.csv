@@ -21,16 +21,16 @@ pfp_top,bench_grant_latency_max,9
 pfp_top,bench_mbist_cycles,1451
 pfp_top,bench_single_stream_rate,0.5
 pfp_top,bench_write_rate,2.0001
-pfp_top,cell_area_um2,5153.52
+pfp_top,cell_area_um2,5200.95
 pfp_top,core_area_um2,83196.9
 pfp_top,die_area_um2,83196.9
 pfp_top,excepted_endpoints,782
 pfp_top,exceptions,14
-pfp_top,hold_slack_ns,0.00395
+pfp_top,hold_slack_ns,0.003701
 pfp_top,max_delays_ns,11.111
 pfp_top,period_ns,1.111
-pfp_top,power_mw,325.831
-pfp_top,setup_slack_ns,0.025118
-pfp_top,synth_cells,19294
+pfp_top,power_mw,326.516
+pfp_top,setup_slack_ns,0.030939
+pfp_top,synth_cells,19237
 pfp_top,timed_endpoints,36538
-pfp_top,wire_length_um,663733
+pfp_top,wire_length_um,681269
