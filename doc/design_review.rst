@@ -196,7 +196,7 @@ the patched RTL they reach 1.62 and 2.00 (runs/stream_hash.rst).
      - Fix
      - Covered by
    * - E1
-     - medium
+     - high
      - The sets must be measured, but the testbench may have at most twelve runs and 40 seconds for all of them
        together, and it already has twelve. A run per set would break the design check, and measuring the sets on
        release 1.2's hash alone gives nothing to compare them with.
@@ -207,7 +207,7 @@ the patched RTL they reach 1.62 and 2.00 (runs/stream_hash.rst).
      - sign-off design and bench checks of the change's configuration (twelve runs); ``make hash-sets-base`` and
        ``make hash-sets`` (runs/stream_hash.rst)
    * - E2
-     - high
+     - medium
      - A hash with bus bit 3 in the slice bits has rank 12 and spreads the functions of a device and devices 0 to
        7 of a bus over eight slices, yet with 16 buses per root port the endpoints on buses 18 to 25, the first
        eight of the port that owns buses 18 to 33, use six slices.

@@ -660,7 +660,7 @@ its point:
 * in the slice, the macros' clearance and the collar legs beside their pins
   leave no room for a group at many lattice points, so the pitch is 10 um.
   49 groups (686 cells, 85 um2) leave every cell within 15.7 um of a spare of
-  each kind, and within 12 um of a spare flop.
+  each kind, and within 12.2 um of a spare flop.
 * at the top, the strips, channels and west column are long and narrow and
   take a group at most lattice points, so the pitch is 20 um. 132 groups
   (1,776 cells, 60 of the groups with a flop, 208 um2) leave 99.9% of the
