@@ -772,3 +772,98 @@ its power window there. The run fails when a set misses its target. With ``+hash
 testbench's reference model and requester functions use release 1.1's hash, so
 that the same testbench measures the sets on the base RTL; the targets are
 then printed and not enforced.
+
+Metal-only changes
+------------------
+
+A change of function after the base is signed off is made on the top's final
+database as a metal-only change: no cell is added, removed, resized or moved,
+fill and taps included. The changed logic goes onto gates that stay in place
+and onto spare cells, and only the nets whose pins change are routed again.
+Release 1.2's stream hash is built so by ``make eco-top-hash`` into
+``build/pfp_top_hash``.
+
+*Derivation.* The changed RTL is synthesized with the top's own settings, and
+that netlist is the reference of the change's equivalence check. Both
+synthesized netlists are simulated on 4,096 random vectors over the outputs of
+registers, macros and input ports, which pair by name. The points whose next
+state differs are the slice field of the four entries of each ingress queue,
+48 register inputs. Each is reached from one base net whose new function
+alone gives the new netlist's values, the output of one XNOR2 for each port
+and slice bit. Its old and new functions are tabulated over the registers
+that they read and mapped onto the gate kept as it is and one spare two-input
+gate. The whole patched base is then compared with the new netlist on fresh
+vectors. The derivation fails on a change of any other form.
+
+.. list-table:: Hash gate of slice bit 9 + j (j = 0 to 2) of each port, over the QN outputs q of ``pin_data_q``
+   :header-rows: 1
+
+   * - Gate
+     - Function
+   * - Base
+     - 1 ^ q[29+j] ^ q[17+j]
+   * - Changed
+     - q[24+j] ^ q[19+j] ^ q[16+j]
+   * - Spare
+     - XNOR2 of q[24+j] and q[19+j], into one input of the gate
+   * - Kept gate
+     - XNOR2 of the spare and q[16+j]
+
+*Mapping.* Each gate takes the nearest free spare of the mapped master,
+nearest pairs first, by the distance between cell centres. A spare is free
+while its output drives nothing and every input is on its group's tie net.
+Every other new input taps the register's output net or a net behind buffers
+on it, whichever has a pin nearest the new load. The twelve spares stand 5.4
+to 21.7 um from their gates.
+
+*Routing.* The changed nets are the gates' old input nets, the tapped nets,
+the spares' tie nets and the spares' new output nets, 72 in all. They lose
+their wires and are routed in a session of their own, read from the patched
+DEF, where every other net is held as special wiring. The router moves the
+wires of plain nets beside those that it routes, whatever their wire type, so
+the held nets keep exactly the base's wiring. A tapped net with wires above M3
+counts 20 um farther, so that the taps favour nets on the lower layers.
+
+Two of the changed nets run on M7 in the base, among them the old input net of
+a hash gate, so the masks up to M7 change whatever layers the new wires take.
+With M3, M4 and M6 as top layer the route left 3, 1 and 1 violations after
+four rounds, and with M5 and M7 it closed. The new wires run on M2 to M7, the
+top's own signal layers, because no lower top layer spares a mask and the
+widest range leaves the router the most room on a rebuilt base. Where a violation
+lies at a changed gate, the gate's two inputs may trade nets, since the
+mapped gates are symmetric: on an earlier build of the base, the spare's net
+could reach one gate's pin beside a held wire only after the trade.
+
+Cutting a net that only lost pins back to its last junction and keeping its
+wires above the top layer, so as to leave the upper masks, was tried
+(``ECO_CUT = branches``). A held stub that lies over a pin that changes its
+net shuts that pin off from the router, so such a net is routed anew all the
+same, and here one of them runs on M7: with M4 as top layer the route closed
+and changed the same masks. Extending a net that gained pins from its base
+wires does not serve either, because the router rips up and lays anew a plain
+net that it has to extend.
+
+*Splice and checks.* The routed nets' wiring is put back into the patched
+DEF, which the final database is read from. Every other net's wiring, the
+supply wiring and every cell's place are compared with the base's DEF, the
+router's checker runs over the whole layout, and no net may be open. The
+change differs from the base on 13 layers: M1 to M7 and V1 to V6.
+
+.. list-table:: Slack on the extracted wires, ps, in every mode
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS, base
+     - Setup at SS, changed
+     - Hold at FF, base
+     - Hold at FF, changed
+   * - All
+     - 34.4
+     - 33.7
+     - 3.7
+     - 3.0
+   * - Through the hash gates, and the spares when changed
+     - 649.5
+     - 573.9
+     - 63.7
+     - 63.7
