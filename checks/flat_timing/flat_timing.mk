@@ -1,13 +1,15 @@
 # flat timing of the routed top with every slice instance in place of its timing view
-FLAT = $(TOP)/flat_timing
+# the top under check: the base by default, or a metal-only change of it
+FLAT_LEVEL = $(TOP)
+FLAT = $(FLAT_LEVEL)/flat_timing
 FLAT_MODES = func memtest shift
 FLAT_CORNERS = SS FF
 FLAT_SLICES = $(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice))
 FLAT_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
-FLAT_TOP_SPEF = $(TOP)/final/pfp_top.spef
+FLAT_TOP_SPEF = $(FLAT_LEVEL)/final/pfp_top.spef
 FLAT_SLICE_SPEF = $(SLICE)/final/pfp_slice.spef
-FLAT_INPUTS = $(TOP)/final/pfp_top.v $(SLICE)/final/pfp_slice.v $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) \
+FLAT_INPUTS = $(FLAT_LEVEL)/final/pfp_top.v $(SLICE)/final/pfp_slice.v $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) \
   $(FLAT)/macro_derates.sdc checks/flat_timing/flat_timing.tcl
 FLAT_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/slice/$(mode).$(corner).txt))
 
@@ -24,7 +26,7 @@ flat_time = mkdir -p $(1) && LIB_FILES="$(FLAT_LIBS_$(3))" MODE=$(2) CORNER=$(3)
   $(4) $(LAYOUT) checks/flat_timing/flat_timing.tcl > $(1)/$(2).$(3).log 2>&1 || { tail -5 $(1)/$(2).$(3).log; exit 1; }
 
 # $(call flat_top,SDC,TOP_SPEF,SLICES): the top with the slices in place
-flat_top = LEVEL=flat DESIGN=pfp_top NETLISTS="$(SLICE)/final/pfp_slice.v $(TOP)/final/pfp_top.v" SPEF=$(2) \
+flat_top = LEVEL=flat DESIGN=pfp_top NETLISTS="$(SLICE)/final/pfp_slice.v $(FLAT_LEVEL)/final/pfp_top.v" SPEF=$(2) \
   SLICE_SPEF=$(FLAT_SLICE_SPEF) SLICES="$(3)" INSIDE="$(3)" SDC=$(1) MACRO_DERATES=$(FLAT)/macro_derates.sdc COMPARE=
 
 # $(call flat_alone,MODE,COMPARE): the slice alone, with the paths that the flat run found worst
