@@ -7,6 +7,15 @@ synth = "build/pfp_top_hash/synth/pfp_top.v"
 def = "build/pfp_top_hash/final/pfp_top.def"
 gds = "build/pfp_top_hash/final/pfp_top.gds"
 
+# the change is made on the base's final top as a metal-only revision: its cells, their places, the fill, the
+# clock tree, pins and outline stay the base's, and so do the masks that the change does not cut, the supply's M8
+# and M9 among them. The change cuts M1 to M7 and V1 to V6 (design plan, section Metal-only changes)
+[frozen]
+start = "build/pfp_top/final/pfp_top.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.2's stream hash as a metal-only change of the signed-off base"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pfp_top.func.sdc"]
