@@ -86,7 +86,8 @@ ci-flow:
 
 # sign-off: both levels rebuilt to GDS, the sign-off command on each with the functional workload and, for the
 # drop, the memory-test workload, then the project's own checks on the final layouts. The slice's sign-off runs
-# beside the top's build, on 7 threads against 8. Every step runs, and the target fails if any of them failed.
+# beside the top's build, on 7 threads against 8, and the hash change follows the base. Every step runs, and the
+# target fails if any of them failed.
 SIGNOFF_THREADS = 8
 SIGNOFF_SIDE_THREADS = 7
 SIGNOFF_SLICE_STEPS = "signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/pfp_slice.toml" \
@@ -97,22 +98,31 @@ SIGNOFF_TOP_STEPS = "signoff run -j $(SIGNOFF_THREADS) signoff/pfp_top.toml" \
   "signoff run -j $(SIGNOFF_THREADS) signoff/pfp_top.toml -D activity=memory_test --only ir \
     --out build/signoff/pfp_top.memory_test" \
   "$(MAKE) own-checks CHECK_LEVEL=top CHECK_STAGE=final THREADS=$(SIGNOFF_THREADS)" \
+  "$(MAKE) spare-cells-selftest CHECK_LEVEL=top CHECK_STAGE=final THREADS=$(SIGNOFF_THREADS)" \
   "$(MAKE) floorplan-targets-top-selftest THREADS=$(SIGNOFF_THREADS)" \
   "$(MAKE) four-state-reset THREADS=$(SIGNOFF_THREADS)" \
   "$(MAKE) flat-timing THREADS=$(SIGNOFF_THREADS)"
+
+# release 1.2's stream hash as a metal-only change of the base's final top, its own sign-off, the own checks on
+# the changed top and the count of the masks that it cuts, with that count's self-test
+SIGNOFF_HASH_STEPS = "$(MAKE) eco-top-hash THREADS=$(SIGNOFF_THREADS)" \
+  "signoff run -j $(SIGNOFF_THREADS) signoff/pfp_top_hash.toml" \
+  "$(MAKE) own-checks-top-hash THREADS=$(SIGNOFF_THREADS)" \
+  "$(MAKE) masks-top-hash masks-selftest THREADS=$(SIGNOFF_THREADS)"
 
 # $(call run_steps,STEPS): every step runs, and the recipe fails if any failed
 run_steps = status=0; for step in $(1); do \
   echo "== $$step"; if ! bash -c "$$step"; then echo "== failed: $$step"; status=1; fi; \
   done; exit $$status
 
-.PHONY: signoff signoff-slice-steps signoff-top-steps
+.PHONY: signoff signoff-slice-steps signoff-top-steps signoff-hash-steps
 signoff:
 	$(MAKE) route-slice views-slice THREADS=$(SIGNOFF_THREADS)
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-slice-steps route-top THREADS=$(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-top-steps || status=1; \
+	$(MAKE) --no-print-directory signoff-hash-steps || status=1; \
 	exit $$status
 
 signoff-slice-steps:
@@ -120,6 +130,9 @@ signoff-slice-steps:
 
 signoff-top-steps:
 	@$(call run_steps,$(SIGNOFF_TOP_STEPS))
+
+signoff-hash-steps:
+	@$(call run_steps,$(SIGNOFF_HASH_STEPS))
 
 # the small pictures under runs/, which are committed: the slice routed and the top placed and routed
 .PHONY: runs-pictures
