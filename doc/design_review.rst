@@ -215,3 +215,31 @@ the patched RTL they reach 1.62 and 2.00 (runs/stream_hash.rst).
        bits 2:0, and no other requester bit.
      - the stream hash check's property 2, whose self-test fails a hash with bus bit 3; the workload run's switch
        set (``switch_endpoints_rate`` at least 1.99, root port 1 on buses 18 to 25)
+   * - E3
+     - medium
+     - Spare flip-flops made dont_touch with the other spares stop the clock tree builder, so the base does not
+       build at either level.
+     - Only the combinational spares and the tie cells are dont_touch. The spare flops are fixed but free, are
+       connected to the core clock before the tree is built, and the tree takes them as leaves (design plan,
+       section Spare cells).
+     - the base built and signed off at both levels (slice-record-4, top-record-7); the spare cell check on both
+       final layouts, which holds every spare flop's clock pin on a leaf of the core clock tree; the sign-off's
+       clock checks
+   * - E4
+     - medium
+     - The change started from the base's routed database, before its own ECO stage and fill, lacks the
+       repeaters, resized drivers, hold buffers and fill of the final layout that the frozen table names, so
+       ``base_layers`` fails.
+     - The change starts from the base's final database, written after its ECO stage and fill, and the frozen
+       table names that layout's DEF.
+     - the change's ``frozen`` check (``base_layers``, ``placement``), with no cell added, removed, resized or
+       moved (run hash-eco-2)
+   * - E5
+     - medium
+     - An incremental route moves neighbouring wires and the clock trunk in the north strip, where top hold is
+       thin, and a frozen table that held only M8 and M9 would pass it with most masks changed.
+     - Only the changed nets are routed, in a session where every other net is held as special wiring, and
+       their new wiring is spliced back. The frozen table keeps ``clock_tree`` and lists every layer that the
+       change is not meant to cut.
+     - the unchanged-wiring check (every other net's wiring the base's); the ``frozen`` layer items; flat hold at
+       FF in all three modes on the changed layout; the count of changed masks (run hash-eco-2)

@@ -407,6 +407,48 @@ the register map, all tracking and the memory-test results. The core reset
 then makes the slices write zeros to every table row, so nothing that was
 shifted in or held in the macros survives into the functional mode.
 
+Stream hash
+-----------
+
+Release 1.2 hashes the 16-bit requester ID r (bus 15:8, device 7:3,
+function 2:0) into its stream as
+
+* stream bits 11:9, the slice: r[10:8] ^ r[5:3] ^ r[2:0];
+* stream bit 8: r[12] ^ r[0];
+* stream bits 7:0: r[7:0] ^ r[15:8],
+
+a linear map onto all 4,096 streams (interface specification, section Stream
+hash). Release 1.1, whose function rtl/ still holds, took the slice from
+r[15:13] ^ r[3:1]. An enumerated system's requesters reach these slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requesters
+     - Release 1.2
+     - Release 1.1
+   * - one single-function endpoint per root port on buses b to b+3 (device 0,
+       function 0)
+     - four slices, (b to b+3) mod 8
+     - one slice
+   * - device-0 endpoints below a switch on any eight consecutive buses
+     - all eight slices
+     - one slice, or two where the buses cross a multiple of 32
+   * - the eight functions of one device
+     - all eight slices
+     - slices 0, 0, 1, 1, 2, 2, 3, 3
+   * - devices 0 to 7 of one bus, function 0
+     - all eight slices
+     - slices 0 and 4
+   * - the 256 functions of one bus (alternative routing-ID interpretation)
+     - 32 in each slice
+     - 32 in each slice
+
+A slice retires at most half a write a cycle, so requesters that share a
+slice share that rate. With one endpoint per root port the block reaches
+1.62 writes a cycle under the workload's mix, bounded by the 64 tags a port
+holds in a slice over the round trip of its acks (runs/stream_hash.rst).
+
 Metal-only changes
 ------------------
 
