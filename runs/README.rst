@@ -442,6 +442,77 @@ design follow the table.
      - not run
      - not run
 
+   * - spares-slice-1
+     - 8bc2492 (draft)
+     - slice
+     - placement: three XOR2x1 spares refused under the grid's M3 wire (DPL-0010); with M2 cells kept clear of M3 shapes, 17 groups at 15 um and a spare 24.7 um from the farthest cell (runs/spare_cells.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - spares-top-1
+     - 8bc2492 (draft)
+     - top
+     - global route stopped at its floor: 322 groups at 10 um with a flop in each, the registers' clock 95 ps later (runs/spare_cells.rst)
+     - -154.5 (global route)
+     - -7,309
+     - not run
+     - 52 gcell edges
+     - not run
+     - not run
+   * - spares-top-2
+     - 8bc2492 (draft)
+     - top
+     - routed at 20 um with flops near registers only, but no group in the channels, whose via pads refuse the x1 exclusive-ors (runs/spare_cells.rst)
+     - +35.1 (route stage)
+     - 0
+     - +5.1 (FF, route stage, against a stale view of the slice)
+     - not recorded
+     - not run
+     - 5,248.0
+   * - slice-record-4
+     - 8bc2492
+     - slice
+     - the base with 49 spare groups: whole sign-off with --record, SIGNOFF PASS, 28 checks (runs/spare_cells.rst)
+     - +27.7
+     - 0
+     - +10.9 (FF)
+     - not recorded
+     - 0
+     - 2,963.3
+   * - top-record-7
+     - bef9f4e
+     - top
+     - the base with 132 spare groups: whole sign-off with --record, SIGNOFF PASS, 29 checks; flat +38.0 / +3.7 ps (runs/spare_cells.rst)
+     - +30.9
+     - 0
+     - +3.7 (FF)
+     - 18 gcell edges at global route
+     - 0
+     - 5,201.0
+   * - hash-eco-1
+     - 5ed896d
+     - top, change
+     - the change routed on M2 to M7; its sign-off was stopped after five checks when the route on M2 to M5 closed, which keeps the hold path's clock as in the base (runs/hash_eco.rst)
+     - +33.7 (flow)
+     - 0
+     - +3.0 (FF, flow)
+     - not run
+     - 0
+     - 5,201.0
+   * - hash-eco-2
+     - 5ed896d
+     - top, change
+     - release 1.2's stream hash on the base's final top, new wires on M2 to M5: whole sign-off of signoff/pfp_top_hash.toml with --record, SIGNOFF PASS, 30 checks; 0 cells added, removed, resized or moved, 13 masks changed (runs/hash_eco.rst)
+     - +31.0
+     - 0
+     - +3.6 (FF)
+     - none: only the 72 changed nets routed
+     - 0
+     - 5,201.0
+
 Records
 -------
 
@@ -462,6 +533,10 @@ Records
   signed off, with the views and the release runs.
 * runs/stream_hash.rst: release 1.2's stream hash, its requester sets on
   both hashes and the function checks of its configuration.
+* runs/spare_cells.rst: the spare cells of release 1.2's base, their trials
+  and the base's sign-off against make-signoff-3.
+* runs/hash_eco.rst: the stream hash as a metal-only change of the base's
+  final top, and its sign-off.
 * runs/top_ir.rst: the sign-off's drop at one node per slice, the top's drop
   to the slices' supply connections that stood in for it in release 1.0, and
   the supply grid across the levels of release 1.1 with its judging runs.

@@ -34,3 +34,27 @@ pfp_top,setup_slack_ns,0.030939
 pfp_top,synth_cells,19237
 pfp_top,timed_endpoints,36538
 pfp_top,wire_length_um,681269
+pfp_top_hash,bench_ari_functions_rate,1.9992
+pfp_top_hash,bench_endpoint_functions_rate,2.0004
+pfp_top_hash,bench_flush_latency_max,11
+pfp_top_hash,bench_grant_latency_max,9
+pfp_top_hash,bench_mbist_cycles,1451
+pfp_top_hash,bench_power_end_ns,11188.7
+pfp_top_hash,bench_root_port_endpoints_bound,1.6842
+pfp_top_hash,bench_root_port_endpoints_rate,1.618
+pfp_top_hash,bench_single_stream_rate,0.5
+pfp_top_hash,bench_switch_endpoints_rate,1.9992
+pfp_top_hash,bench_write_rate,2.0001
+pfp_top_hash,cell_area_um2,5200.95
+pfp_top_hash,core_area_um2,83196.9
+pfp_top_hash,die_area_um2,83196.9
+pfp_top_hash,excepted_endpoints,782
+pfp_top_hash,exceptions,14
+pfp_top_hash,hold_slack_ns,0.003647
+pfp_top_hash,max_delays_ns,11.111
+pfp_top_hash,period_ns,1.111
+pfp_top_hash,power_mw,326.512
+pfp_top_hash,setup_slack_ns,0.030974
+pfp_top_hash,synth_cells,19343
+pfp_top_hash,timed_endpoints,36538
+pfp_top_hash,wire_length_um,682012

@@ -18,9 +18,17 @@ empty build folder at 086b16b (run make-signoff-3 in
 [runs/README.rst](runs/README.rst)) gives SIGNOFF PASS for the slice (29
 checks) and for the top (30 checks), with every own check and flat timing
 passing, and `signoff run --release` passes at both levels on its layouts.
-Nothing stands in signoff/pending. The static drop,
-open in release 1.0, is signed off at both levels. Release 1.0 is commit
-1859488 (section Releases).
+Release 1.0 is commit 1859488 (section Releases).
+
+**Release 1.2 is built, not yet signed off by one closing run.** It adds
+spare cells to both levels as a new base and ships a new stream hash, made as
+a metal-only change of that base (section Release 1.2). The base's slice and
+top and the change each passed a whole sign-off run of their own
+(slice-record-4, top-record-7, hash-eco-2), with every own check; the closing
+`make signoff` from a fresh clone (make-signoff-4), `make views` of the base's
+slice and the changed top, and the release runs are still to be run. rtl/ and
+tb/ hold the base, release 1.1's function; the change's RTL and testbench are
+the patch eco/stream_hash.patch, which `make eco-copy` applies to a copy.
 
 ## Targets and measured results
 
@@ -52,13 +60,18 @@ at FF with 10 ps. Every figure is from run make-signoff-3 at 086b16b.
 
 ## Cells against the estimate
 
-Standard cells without fill and taps, with `FLUSH_QUEUE_DEPTH` at 64:
+Standard cells without fill and taps, with `FLUSH_QUEUE_DEPTH` at 64. The
+figures are release 1.1's (make-signoff-3); the base of release 1.2 adds
+spare cells, counted apart in the last row, and its design cells are those of
+runs slice-record-4 and top-record-7:
 
 | Level | Planned | At synthesis | Placed | Routed |
 |---|---|---|---|---|
 | Slice, each | 24,000 | 18,836 | 21,510 | 21,926 |
 | Top | 14,000 | 19,294 | 34,551 | 36,644 |
 | Block: eight slices and the top | about 206,000 | 169,982 | 206,631 | 212,052 |
+| Release 1.2 base, design cells: slice / top | | 18,836 / 19,237 | | 21,950 / 36,883 |
+| Release 1.2 base, spare cells: slice / top | | | 686 / 1,776 | 686 / 1,776 |
 
 The top holds more cells than planned because timing repair buffers its
 buses, which cross the die (17,273 of its routed cells are buffers); the
@@ -92,13 +105,83 @@ Closed:
   make-signoff-3's layouts, and the integration reference with its generated
   pin, supply, drop, collar and chain tables (doc/integration.rst).
 
-Open: nothing. signoff/pending holds no row.
+Closed for release 1.2, each in a whole sign-off run of its own at the commits
+named in section Release 1.2:
 
-Thin margins, not open items: hold at the top is +4.0 ps at FF in sign-off
-and +3.9 ps flat, near the 3 ps to which the ECO pads hold on the extracted
-wires (runs/extraction.rst); the slice's setup is +6.1 ps, on an input port
-path through the hold delay that its port budget asks for
-(runs/make_signoff_3.rst).
+- spare cells at both levels, placed after global placement by a stage of
+  their own, with the own check `spare-cells` on both final layouts; the base
+  rebuilt and signed off at both levels, runs/signoff.csv renewed by
+  `--record`;
+- the new hash's specification, its exhaustive check with a self-test on
+  release 1.1's hash, the patch, and the four requester sets in the workload
+  run, each at its target (runs/stream_hash.rst); the testbench's runs,
+  coverage and mutant draw pass on the patched copy at the same bars;
+- the metal-only change on the base's final top, with its own sign-off
+  configuration (signoff/pfp_top_hash.toml) and a frozen table; scan shift,
+  SLVT share, outline, spare cells, the four-state reset check and flat
+  timing on the changed top; the mask count with its self-test.
+
+Open: the closing `make signoff` of release 1.2 from a fresh clone
+(make-signoff-4), `make views` of the base's slice and the changed top, and
+`signoff run --release` on the slice and on the change's configuration. The
+views target still writes the base's top; a view of the changed top has not
+been written. signoff/pending holds no row.
+
+Thin margins and weaknesses, not open items: hold at the top is +3.7 ps at FF
+in sign-off (+3.6 ps on the changed top, flat), near the 3 ps to which the ECO
+pads hold on the extracted wires; the change cuts 13 masks, M1 to M7 and V1 to
+V6, because two of its nets run on M7 in the base and the router rips up
+every net that it has to extend (doc/plan.rst, section Metal-only changes);
+the set with one endpoint per root port reaches 1.6144 to 1.6400 writes a
+cycle over seven seeds against its target of 1.60.
+
+## Release 1.2
+
+Release 1.1's hash gives the slice from requester bits 15:13 XOR 3:1, so
+four single-function endpoints, one per root port on buses 1 to 4, all fall in
+slice 0, and the block retires about half a write per cycle instead of two.
+Release 1.2's hash takes the slice from bus bits 2:0, device bits 2:0 and
+function bits 2:0 (doc/interface.rst, section Stream hash); stream bits 8:0
+stay as they were, so the slices see nothing new. The change is made on the
+base's final top by re-wiring the three hash gates of each ingress and twelve
+spare XNOR2 cells (doc/plan.rst, sections Spare cells and Metal-only changes).
+
+| Target | Limit | Measured |
+|---|---|---|
+| One endpoint per root port on four consecutive buses | 95% of the 1.6842 writes a cycle that 64 tags a port in a slice allow at the workload's latency | 1.6180 (release 1.1's hash: 0.4836) |
+| Eight functions per endpoint | at least 1.99 writes a cycle | 2.0004 (1.8432) |
+| A switch with eight device-0 endpoints below each root port | at least 1.99 | 1.9992 (0.9608) |
+| 64 functions per endpoint, alternative routing-ID interpretation | at least 1.99 | 1.9992 (2.0004) |
+| Hash properties over all 65,536 requester IDs | the four of the specification | all four (the stream hash check) |
+| Cells added, removed, resized, moved by the change | 0 | 0, 0, 0, 0; 72 nets routed again (sign-off `frozen`) |
+| Masks that the change cuts | as few as the change allows | 13 of the 51 layers of the GDS: M1 to M7 and V1 to V6 |
+| Setup / hold of the changed top, sign-off, three modes | 0 | +31.0 ps at SS / +3.6 ps at FF; SIGNOFF PASS pfp_top_hash, 30 checks |
+| Flat timing of the changed top with the base's slices | no negative slack | +38.3 ps setup, +3.6 ps hold, every mode |
+
+The throughput figures are from the patched workload run at fdc7ee8, release
+1.1's in parentheses from the same bench on the base RTL with `+hash=base`
+(runs/stream_hash.rst). The change's own figures are from run hash-eco-2 at
+6e7a514.
+
+The base's figures against release 1.1 (runs/spare_cells.rst, runs
+slice-record-4 and top-record-7 on the layouts of bef9f4e):
+
+| | Release 1.1 (make-signoff-3) | Base of release 1.2 |
+|---|---|---|
+| Spare cells, slice / top | none | 686 in 49 groups (85.0 um2) / 1,776 in 132 groups (208.0 um2) |
+| Farthest logic cell from a spare of each kind, slice / top | none | 15.7 um / 28.2 um (99.9% of the top's cells within 18 um) |
+| Slice setup / hold | +6.1 / +12.4 ps | +27.7 / +10.9 ps |
+| Top setup / hold | +25.1 / +4.0 ps | +30.9 / +3.7 ps |
+| Flat setup / hold | +30.0 / +3.9 ps | +38.0 / +3.7 ps |
+| Slice utilization at sign-off | 62.2% | 63.4% |
+| Leakage at TT, slice / top | 0.671 / 0.122 mW | 0.677 / 0.110 mW |
+| Power, slice / top | 38.8 / 325.8 mW | 38.9 / 326.5 mW |
+| Static drop, slice / top (memory test) | 0.82% / 1.14% (0.82% / 0.99%) | 0.82% / 1.08% (0.82% / 1.10%) |
+| SLVT share, slice / top | 8.8% / 11.5% | 12.5% / 10.7% |
+
+Top hold at FF is 0.3 ps under release 1.1's +4.0 ps: the slice rebuilt with
+its spares drives its grant and completion outputs up to 11 ps sooner at FF,
+and the top's ECO stage keeps 3 ps of hold in hand on its own extraction.
 
 ## Releases
 
@@ -179,14 +262,13 @@ It makes the copy with release 1.2's stream hash (`make eco-copy`) and runs
 the stream hash check with its self-test. It then runs the sign-off tool's
 lock, design, bench, coverage and mutant checks on both levels and on the top
 with the new hash (signoff/pfp_top_hash.toml), side by side with the slice
-through placement with its equivalence proof and floorplan check, the slice's
-routing and views, the top's synthesis, and the early constraint checks of
-both levels. A clean clone at aba84a3 passed it in 27.1 minutes (exit 0)
-while other work shared the machine, at a load average of about 22 on its 15
-cores. The two function runs of the top, on 5 threads each, ended last at
-26.7 and 27.1 minutes; the slice's function run ended at 8.4 minutes and the
-flow after it at 22.2. Before the hash configuration was added, a clean clone
-passed in 15.8 minutes at b45a735.
+through placement, spare cells included, with its equivalence proof and
+floorplan check, the slice's routing and views, the top's synthesis, and the
+early constraint checks of both levels. A clean clone at 6e7a514 passed
+`.ci/run` in 25.7 minutes (exit 0) while the hash change's whole sign-off ran
+beside it on 8 threads; an earlier clean clone at aba84a3 took 27.1 minutes
+on a machine as loaded. The commits since change documents, generated tables,
+pictures and records only.
 
 Other targets:
 
@@ -194,16 +276,20 @@ Other targets:
 |---|---|
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, through routing and GDS, and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make place-top`, `make route-top` | the top through placement, and through its clock tree, routing, ECO, fill and GDS |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the memory-test IR variant of each, and the own checks, the top's floorplan check self-test, four-state reset and flat timing on the final layouts |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the memory-test IR variant of each, and the own checks, the top's floorplan check self-test, four-state reset and flat timing on the final layouts; then the hash change, its own sign-off, the own checks on the changed top and the mask count |
 | `make views` | the hand-off views of both levels under build/views, each read back once, with its self-test `views-readback-selftest` |
 | `make flat-timing` | the routed top timed flat with its eight routed slices in every mode, with its self-test `flat-timing-selftest` |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make four-state-reset` | the four-state reset check, with its self-test `four-state-reset-selftest` |
-| `make own-checks` | scan shift, SLVT share, collar delay and outline (`CHECK_LEVEL=slice` or `top`, `CHECK_STAGE=place` or `final`), each with a self-test |
+| `make own-checks` | scan shift, SLVT share, collar delay, outline and spare cells (`CHECK_LEVEL=slice` or `top`, `CHECK_STAGE=place` or `final`), each with a self-test |
 | `make floorplan-targets-top-selftest` | the top's floorplan check, which also holds a via within 0.5 um of every slice strap end, failed on a broken grid |
 | `make eco-copy` | rtl/, tb/ and design.json copied to build/eco/hash with release 1.2's stream hash patch (eco/stream_hash.patch) applied, the input of signoff/pfp_top_hash.toml |
 | `make stream-hash` | release 1.2's stream hash checked over all 65,536 requester IDs, with its self-test `stream-hash-selftest` |
 | `make hash-sets`, `make hash-sets-base` | the patched workload run with its four requester sets, on the patched RTL and, with `+hash=base`, on the base RTL (runs/stream_hash.rst) |
+| `make eco-top-hash` | release 1.2's stream hash as a metal-only change of the base's final top, in build/pfp_top_hash: the patched copy's synthesis, the derived patch, the re-wired gates and spares, the changed nets routed alone, extraction, GDS and timing (doc/plan.rst, section Metal-only changes) |
+| `make masks-top-hash` | the layers on which the changed top's GDS differs from the base's, with its self-test `masks-selftest` |
+| `make own-checks-top-hash` | scan shift, SLVT share, outline and spare cells on the changed top, the four-state reset check on the patched copy, and flat timing of the changed top with the base's slices |
+| `make spare-cells` | the spare cell check (`CHECK_LEVEL`, `CHECK_STAGE` as for the own checks), with its self-test `spare-cells-selftest` |
 | `make model` | the two protocol models (outside CI) |
 | `make runs-pictures` | the small pictures under runs/ |
 | `make integration-tables` | the generated tables of doc/integration.rst, from the final layouts, netlists and constraints |
@@ -244,6 +330,9 @@ packages, compiles the protocol models.
 | [doc/integration.rst](doc/integration.rst) | hand-off views, clocks, resets and modes, port budgets, pins, supply grid, collars, chains, and how to run the memory test and a scan shift |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own checks |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
+| [runs/spare_cells.rst](runs/spare_cells.rst) | the spare cells of release 1.2's base: trials, and the base's sign-off against make-signoff-3 |
+| [runs/stream_hash.rst](runs/stream_hash.rst) | release 1.2's stream hash: the requester sets on both hashes and the function checks of its configuration |
+| [runs/hash_eco.rst](runs/hash_eco.rst) | the stream hash as a metal-only change of the base's final top, and its sign-off |
 | [runs/make_signoff_3.rst](runs/make_signoff_3.rst) | the make signoff of release 1.1: verdicts, own checks, final-netlist simulations, flat timing, views and release runs |
 | [runs/make_signoff_2.rst](runs/make_signoff_2.rst) | the earlier make signoff at a506cbc, with the top open on its DRC row, and the figures against release 1.0 |
 | [runs/extraction.rst](runs/extraction.rst) | the vias' resistance in the flow's extraction, the top's last misses and the macro pin vias |
