@@ -503,7 +503,7 @@ design follow the table.
      - 0
      - 5,201.0
    * - hash-eco-2
-     - 5ed896d
+     - 182f5c3
      - top, change
      - release 1.2's stream hash on the base's final top, new wires on M2 to M5: whole sign-off of signoff/pfp_top_hash.toml with --record, SIGNOFF PASS, 30 checks; 0 cells added, removed, resized or moved, 13 masks changed (runs/hash_eco.rst)
      - +31.0

@@ -93,7 +93,7 @@ Sign-off
 --------
 
 hash-eco-2 ran the change's configuration whole with ``--record``, which added
-its rows to runs/signoff.csv, on 8 threads in 61 minutes::
+its rows to runs/signoff.csv, on 8 threads in 66 minutes, on the configuration of 182f5c3::
 
    PASS  frozen       11 of 11 items passed
    PASS  equiv        6 of 6 items passed

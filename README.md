@@ -161,7 +161,7 @@ spare XNOR2 cells (doc/plan.rst, sections Spare cells and Metal-only changes).
 The throughput figures are from the patched workload run at fdc7ee8, release
 1.1's in parentheses from the same bench on the base RTL with `+hash=base`
 (runs/stream_hash.rst). The change's own figures are from run hash-eco-2 at
-6e7a514.
+182f5c3.
 
 The base's figures against release 1.1 (runs/spare_cells.rst, runs
 slice-record-4 and top-record-7 on the layouts of bef9f4e):
