@@ -14,35 +14,38 @@ slice-route-3 and top-route-6 (see Generated tables).
 Hand-off
 --------
 
-``make views`` writes the hand-off views of both levels from their final
-layouts into ``build/views``, runs the layout stages first where their
-outputs are missing or out of date, and reads every view back once. The
-views are built, not committed.
+``make views`` writes the hand-off views of the release from the final
+layouts into ``build/views``: the base's slice, and the top with release
+1.2's stream hash (the metal-only change, section Stream hash), whose cell is
+``pfp_top`` as before. It runs the layout stages and the change first where
+their outputs are missing or out of date, and reads every view back once.
+``make views VIEW_LEVELS="pfp_slice pfp_top"`` writes the base's top in
+``build/views/pfp_top`` instead. The views are built, not committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Slice
-     - Top
+     - Top (release 1.2)
    * - GDS
      - ``build/views/pfp_slice/pfp_slice.gds``
-     - ``build/views/pfp_top/pfp_top.gds``
+     - ``build/views/pfp_top_hash/pfp_top.gds``
    * - Abstract (LEF)
      - ``build/views/pfp_slice/pfp_slice.lef``
-     - ``build/views/pfp_top/pfp_top.lef``
+     - ``build/views/pfp_top_hash/pfp_top.lef``
    * - Timing views (Liberty, SS, TT and FF)
      - ``build/views/pfp_slice/pfp_slice_{ss,tt,ff}.lib``
-     - ``build/views/pfp_top/pfp_top_{ss,tt,ff}.lib``
+     - ``build/views/pfp_top_hash/pfp_top_{ss,tt,ff}.lib``
    * - Netlist
      - ``build/views/pfp_slice/pfp_slice.v``
-     - ``build/views/pfp_top/pfp_top.v``
+     - ``build/views/pfp_top_hash/pfp_top.v``
    * - Parasitics (SPEF, SS, TT and FF)
      - ``build/views/pfp_slice/pfp_slice_{ss,tt,ff}.spef``
-     - ``build/views/pfp_top/pfp_top_{ss,tt,ff}.spef``
+     - ``build/views/pfp_top_hash/pfp_top_{ss,tt,ff}.spef``
    * - Constraints (SDC, by mode)
      - ``build/views/pfp_slice/pfp_slice.{func,memtest,shift}.sdc``
-     - ``build/views/pfp_top/pfp_top.{func,memtest,shift}.sdc``
+     - ``build/views/pfp_top_hash/pfp_top.{func,memtest,shift}.sdc``
 
 The top's GDS already holds the slices' layouts. Each abstract shows the
 signal pins as drawn. The slice's supply pins are the M5 rectangles at its
@@ -100,7 +103,10 @@ For each level and mode, OpenSTA reads the written netlist, the SS and FF
 parasitics and the written constraints alone. It fails on any warning while
 these are read, such as an object that is not found, and when the worst setup
 or hold slack at SS or FF differs from the flow's final stage report by more
-than 5 ps. The top's shift mode is held to 25 ps, because its worst path runs
+than 5 ps; the changed top's are compared with the change's timing report on
+its extracted wires (``build/pfp_top_hash/reports/eco.MODE.txt``), the
+base's levels with their routed stage's. The top's shift mode is held to
+25 ps, because its worst path runs
 from a lockup latch on the falling edge to a flop, and on that pair of edges
 OpenSTA credits 71 ps of clock reconvergence pessimism at SS where the
 router's timer credits 49 ps.

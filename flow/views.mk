@@ -1,13 +1,19 @@
-# hand-off views of both levels
+# hand-off views
 # each level's views are written from its final stage outputs into a folder of their own, the slice's by copying
-# what its flow writes for the top
+# what its flow writes for the top. The release's views are the base's slice and the top with the stream-hash change
+# (pfp_top_hash, whose cell is pfp_top); VIEW_LEVELS="pfp_slice pfp_top" writes the base's top instead.
 VIEWS = build/views
-VIEW_LEVELS = pfp_slice pfp_top
+VIEW_LEVELS ?= pfp_slice pfp_top_hash
+VIEW_CELL_pfp_slice = pfp_slice
+VIEW_CELL_pfp_top = pfp_top
+VIEW_CELL_pfp_top_hash = pfp_top
+# $(call view_prefix,LEVEL): the folder and file prefix of a level's views
+view_prefix = $(VIEWS)/$(1)/$(VIEW_CELL_$(1))
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func memtest shift
 VIEW_TIMER = openroad -no_splash -exit -threads $(THREADS)
 
-VIEW_FILES = $(foreach level,$(VIEW_LEVELS),$(addprefix $(VIEWS)/$(level)/$(level),.gds .lef .v \
+VIEW_FILES = $(foreach level,$(VIEW_LEVELS),$(addprefix $(call view_prefix,$(level)),.gds .lef .v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc)))
 
 .PHONY: views
@@ -44,6 +50,37 @@ $(VIEWS)/pfp_top/pfp_top.v: $(TOP)/final/pfp_top.odb
 	@mkdir -p $(@D)
 	@cp $(TOP)/final/pfp_top.v $@
 
+# top with the stream-hash change: its final layout's GDS and netlist, and an abstract, timing models and parasitics
+# written from it as the base top's are
+$(VIEWS)/pfp_top_hash/pfp_top.gds: $(HASH)/final/pfp_top.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(VIEWS)/pfp_top_hash/pfp_top.v: $(HASH)/final/pfp_top.odb
+	@mkdir -p $(@D)
+	@cp $(HASH)/final/pfp_top.v $@
+
+$(VIEWS)/pfp_top_hash/pfp_top.lef: $(HASH)/final/pfp_top.odb flow/common/abstract.tcl flow/common/clip_abstract.py $(TOP_OPEN)
+	@echo "$@"
+	@mkdir -p $(@D) $(HASH)/views
+	@$(TOP_ENV) INPUT_DB=$< CLOCK_TREE_BUILT=1 VIEW_LEF=$(HASH)/views/pfp_top.unclipped.lef SUPPLY_PIN_LAYER=M9 \
+	  $(call lay_out,flow/common/abstract.tcl,$(HASH)/views/pfp_top.lef.log)
+	@python3 flow/common/clip_abstract.py $(HASH)/views/pfp_top.unclipped.lef $@
+
+define hash_timing_view
+$(VIEWS)/pfp_top_hash/pfp_top_$(1).lib $(VIEWS)/pfp_top_hash/pfp_top_$(1).spef &: $(HASH)/final/pfp_top.odb \
+  $(HASH)/final/pfp_top.spef $(TOP)/views/pfp_top.sdc $(SLICE_VIEWS_FINAL)_$(1).lib flow/common/timing_view.tcl $(TOP_OPEN)
+	@echo "$(VIEWS)/pfp_top_hash/pfp_top_$(1).lib"
+	@mkdir -p $(VIEWS)/pfp_top_hash $(HASH)/views
+	@$$(TOP_ENV) LIB_FILES="$$(TOP_VIEW_LIBS_$(1)) $(SLICE_VIEWS_FINAL)_$(1).lib" MACRO_LIB_FILES= INPUT_DB=$$< \
+	  SDC=$(TOP)/views/pfp_top.sdc CLOCK_TREE_BUILT=1 FINAL_SPEF=$(HASH)/final/pfp_top.spef \
+	  VIEW_SPEF=$(VIEWS)/pfp_top_hash/pfp_top_$(1).spef \
+	  VIEW_LIB=$(VIEWS)/pfp_top_hash/pfp_top_$(1).lib VIEW_LIBRARY=pfp_top_$(1) \
+	  $$(call lay_out,flow/common/timing_view.tcl,$(HASH)/views/pfp_top_$(1).log)
+	@$$(call check_constraints_log,$(HASH)/views/pfp_top_$(1).log)
+endef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call hash_timing_view,$(corner))))
+
 # constraints
 # each mode's constraints are read on the final netlist with the tree built and written out resolved, so that the
 # port budgets name the register nearest the mean clock arrival and the file needs no script to read. They are read
@@ -51,29 +88,33 @@ $(VIEWS)/pfp_top/pfp_top.v: $(TOP)/final/pfp_top.odb
 VIEW_REPORT_CORNERS = SS FF
 VIEW_LEFS_pfp_slice = $(CELL_LEFS) $(MACRO_LEFS)
 VIEW_LEFS_pfp_top = $(CELL_LEFS) $(VIEWS)/pfp_slice/pfp_slice.lef
+VIEW_LEFS_pfp_top_hash = $(VIEW_LEFS_pfp_top)
 VIEW_LIBS_pfp_slice_SS = $(SLOW_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_pfp_slice_FF = $(FAST_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_pfp_top_SS = $(SLOW_LIBS) $(VIEWS)/pfp_slice/pfp_slice_ss.lib
 VIEW_LIBS_pfp_top_FF = $(FAST_LIBS) $(VIEWS)/pfp_slice/pfp_slice_ff.lib
+VIEW_LIBS_pfp_top_hash_SS = $(VIEW_LIBS_pfp_top_SS)
+VIEW_LIBS_pfp_top_hash_FF = $(VIEW_LIBS_pfp_top_FF)
 VIEW_SDC_DIR_pfp_slice = constraints
 VIEW_SDC_DIR_pfp_top = $(TOP_SDC_DIR)
+VIEW_SDC_DIR_pfp_top_hash = $(TOP_SDC_DIR)
 
 # $(call view_timing_env,LEVEL): the level's netlist, libraries and parasitics at the corners of the flow's reports
-view_timing_env = DESIGN=$(1) NETLIST=$(VIEWS)/$(1)/$(1).v CORNERS="$(VIEW_REPORT_CORNERS)" \
+view_timing_env = DESIGN=$(VIEW_CELL_$(1)) NETLIST=$(call view_prefix,$(1)).v CORNERS="$(VIEW_REPORT_CORNERS)" \
   $(foreach corner,$(VIEW_REPORT_CORNERS),LIB_FILES_$(corner)="$(VIEW_LIBS_$(1)_$(corner))" \
-  SPEF_$(corner)=$(VIEWS)/$(1)/$(1)_$(call lower,$(corner)).spef)
+  SPEF_$(corner)=$(call view_prefix,$(1))_$(call lower,$(corner)).spef)
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 define view_sdc
-$(VIEWS)/$(1)/$(1).$(2).sdc: $(VIEWS)/$(1)/$(1).v $(foreach corner,$(VIEW_REPORT_CORNERS),\
-  $(VIEW_LIBS_$(1)_$(corner)) $(VIEWS)/$(1)/$(1)_$(call lower,$(corner)).spef) $(VIEW_LEFS_$(1)) \
-  $(wildcard $(VIEW_SDC_DIR_$(1))/$(1).*.sdc) flow/common/handoff_sdc.tcl
+$(call view_prefix,$(1)).$(2).sdc: $(call view_prefix,$(1)).v $(foreach corner,$(VIEW_REPORT_CORNERS),\
+  $(VIEW_LIBS_$(1)_$(corner)) $(call view_prefix,$(1))_$(call lower,$(corner)).spef) $(VIEW_LEFS_$(1)) \
+  $(wildcard $(VIEW_SDC_DIR_$(1))/$(VIEW_CELL_$(1)).*.sdc) flow/common/handoff_sdc.tcl
 	@echo "$$@"
 	@mkdir -p build/$(1)/views
 	@$$(call view_timing_env,$(1)) TECH_LEF=$$(TECH_LEF) LEF_FILES="$$(VIEW_LEFS_$(1))" \
-	  SDC=$(VIEW_SDC_DIR_$(1))/$(1).$(2).sdc VIEW_SDC=$$@.part \
-	  $$(VIEW_TIMER) flow/common/handoff_sdc.tcl > build/$(1)/views/$(1).$(2).sdc.log 2>&1 || \
-	  { tail -5 build/$(1)/views/$(1).$(2).sdc.log; exit 1; }
+	  SDC=$(VIEW_SDC_DIR_$(1))/$(VIEW_CELL_$(1)).$(2).sdc VIEW_SDC=$$@.part \
+	  $$(VIEW_TIMER) flow/common/handoff_sdc.tcl > build/$(1)/views/$(VIEW_CELL_$(1)).$(2).sdc.log 2>&1 || \
+	  { tail -5 build/$(1)/views/$(VIEW_CELL_$(1)).$(2).sdc.log; exit 1; }
 	@if grep -n -E '^source|/opt/|$$(CURDIR)|mean_arrival' $$@.part; then echo "$$@ names a script or a path"; exit 1; fi
 	@mv $$@.part $$@
 endef

@@ -1,4 +1,4 @@
-set label "$::env(DESIGN) $::env(CORNER)"
+set label "[expr {[info exists ::env(LABEL)] ? $::env(LABEL) : $::env(DESIGN)}] $::env(CORNER)"
 
 proc fail {message} {
   puts "error: $message"

@@ -1,4 +1,4 @@
-set label "$::env(DESIGN) $::env(MODE)"
+set label "[expr {[info exists ::env(LABEL)] ? $::env(LABEL) : $::env(DESIGN)}] $::env(MODE)"
 
 proc fail {message} {
   puts "error: $message"

@@ -16,24 +16,27 @@ views-readback: $(READBACK_RESULTS)
 # constraints, with the kit's buffers for their driving cell. The top's shift clock is free in that mode.
 READBACK_FREE_pfp_slice =
 READBACK_FREE_pfp_top = scan_clk
+READBACK_FREE_pfp_top_hash = scan_clk
 READBACK_MACRO_LIBS_pfp_slice = $(MACRO_LIBS)
 READBACK_MACRO_LIBS_pfp_top =
+READBACK_MACRO_LIBS_pfp_top_hash =
 KIT_CORNER_ss = SS
 KIT_CORNER_tt = TT
 KIT_CORNER_ff = FF
 readback_driver_lib = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _INVBUF_RVT_$(1)_,$(lib)),$(lib)))
 
 # $(call lef_liberty_readback,WORK,LEVEL,CORNER,VIEW_LIB,SDC): one session of a level at a corner
-lef_liberty_readback = mkdir -p $(1) && DESIGN=$(2) CORNER=$(3) TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS)/$(2)/$(2).lef \
+lef_liberty_readback = mkdir -p $(1) && DESIGN=$(VIEW_CELL_$(2)) LABEL=$(2) CORNER=$(3) TECH_LEF=$(TECH_LEF) \
+  VIEW_LEF=$(call view_prefix,$(2)).lef \
   VIEW_LIB=$(4) LIB_FILES="$(call readback_driver_lib,$(KIT_CORNER_$(3))) $(READBACK_MACRO_LIBS_$(2))" SDC=$(5) \
   WORK=$(1) FREE_PORTS="$(READBACK_FREE_$(2))" RESULT=$(1)/lef_liberty.$(3).txt \
   $(VIEW_TIMER) checks/views_readback/lef_liberty.tcl > $(1)/lef_liberty.$(3).log 2>&1 || \
   { tail -3 $(1)/lef_liberty.$(3).log; exit 1; }
 
 define lef_liberty_rule
-$(READBACK)/$(1)/lef_liberty.$(2).txt: $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1)_$(2).lib \
-  $(VIEW_SDC_DIR_$(1))/$(1).func.sdc checks/views_readback/lef_liberty.tcl
-	@$$(call lef_liberty_readback,$(READBACK)/$(1),$(1),$(2),$(VIEWS)/$(1)/$(1)_$(2).lib,$(VIEW_SDC_DIR_$(1))/$(1).func.sdc)
+$(READBACK)/$(1)/lef_liberty.$(2).txt: $(call view_prefix,$(1)).lef $(call view_prefix,$(1))_$(2).lib \
+  $(VIEW_SDC_DIR_$(1))/$(VIEW_CELL_$(1)).func.sdc checks/views_readback/lef_liberty.tcl
+	@$$(call lef_liberty_readback,$(READBACK)/$(1),$(1),$(2),$(call view_prefix,$(1))_$(2).lib,$(VIEW_SDC_DIR_$(1))/$(VIEW_CELL_$(1)).func.sdc)
 endef
 $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call lef_liberty_rule,$(level),$(corner)))))
 
@@ -43,18 +46,23 @@ $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call le
 # on the falling edge and ends at a flop on the rising one, and on that pair of edges the router's timer credits
 # 49 ps of reconvergence pessimism at SS where OpenSTA credits 71 ps, so that mode is held to 25 ps.
 READBACK_TOLERANCE_pfp_top_shift = 25
+READBACK_TOLERANCE_pfp_top_hash_shift = 25
+
+# the flow's report that each level's written constraints must give again: the routed stage's, and for the top with
+# the stream-hash change the change's own timing on its extracted wires
+readback_flow_report = $(if $(filter pfp_top_hash,$(1)),$(HASH)/reports/eco.$(2).txt,build/$(1)/reports/route.$(2).txt)
 
 # $(call sdc_readback,WORK,LEVEL,MODE,SDC): one session of a level in a mode
-sdc_readback = mkdir -p $(1) && $(call view_timing_env,$(2)) MODE=$(3) SDC=$(4) \
-  FLOW_REPORT=build/$(2)/reports/route.$(3).txt RESULT=$(1)/sdc.$(3).txt \
+sdc_readback = mkdir -p $(1) && $(call view_timing_env,$(2)) LABEL=$(2) MODE=$(3) SDC=$(4) \
+  FLOW_REPORT=$(call readback_flow_report,$(2),$(3)) RESULT=$(1)/sdc.$(3).txt \
   TOLERANCE=$(or $(READBACK_TOLERANCE_$(2)_$(3)),$(READBACK_TOLERANCE)) \
   $(READBACK_TIMER) checks/views_readback/sdc.tcl > $(1)/sdc.$(3).log 2>&1 || { tail -3 $(1)/sdc.$(3).log; exit 1; }
 
 define sdc_rule
-$(READBACK)/$(1)/sdc.$(2).txt: $(VIEWS)/$(1)/$(1).$(2).sdc $(VIEWS)/$(1)/$(1).v \
-  $(foreach corner,$(VIEW_REPORT_CORNERS),$(VIEW_LIBS_$(1)_$(corner)) $(VIEWS)/$(1)/$(1)_$(call lower,$(corner)).spef) \
-  build/$(1)/reports/route.$(2).txt checks/views_readback/sdc.tcl
-	@$$(call sdc_readback,$(READBACK)/$(1),$(1),$(2),$(VIEWS)/$(1)/$(1).$(2).sdc)
+$(READBACK)/$(1)/sdc.$(2).txt: $(call view_prefix,$(1)).$(2).sdc $(call view_prefix,$(1)).v \
+  $(foreach corner,$(VIEW_REPORT_CORNERS),$(VIEW_LIBS_$(1)_$(corner)) $(call view_prefix,$(1))_$(call lower,$(corner)).spef) \
+  $(call readback_flow_report,$(1),$(2)) checks/views_readback/sdc.tcl
+	@$$(call sdc_readback,$(READBACK)/$(1),$(1),$(2),$(call view_prefix,$(1)).$(2).sdc)
 endef
 $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call sdc_rule,$(level),$(mode)))))
 

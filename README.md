@@ -233,8 +233,10 @@ simulations and flat timing, is
 
 ## Hand-off views
 
-`make views` writes the views of both levels under `build/views/pfp_slice`
-and `build/views/pfp_top` from the final databases, and reads each back once:
+`make views` writes the release's views from the final databases, the base's
+slice under `build/views/pfp_slice` and the top with release 1.2's stream hash
+under `build/views/pfp_top_hash` (cell `pfp_top`), and reads each back once
+(`VIEW_LEVELS="pfp_slice pfp_top"` writes the base's top instead):
 
 | View | Files |
 |---|---|
@@ -277,7 +279,7 @@ Other targets:
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, through routing and GDS, and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make place-top`, `make route-top` | the top through placement, and through its clock tree, routing, ECO, fill and GDS |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the memory-test IR variant of each, and the own checks, the top's floorplan check self-test, four-state reset and flat timing on the final layouts; then the hash change, its own sign-off, the own checks on the changed top and the mask count |
-| `make views` | the hand-off views of both levels under build/views, each read back once, with its self-test `views-readback-selftest` |
+| `make views` | the release's hand-off views under build/views (the base's slice and the top with the stream-hash change), each read back once, with its self-test `views-readback-selftest` |
 | `make flat-timing` | the routed top timed flat with its eight routed slices in every mode, with its self-test `flat-timing-selftest` |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make four-state-reset` | the four-state reset check, with its self-test `four-state-reset-selftest` |
