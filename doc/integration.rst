@@ -8,8 +8,11 @@ document gives what chip integration needs beyond the interface
 specification.
 
 The tables of pins, supply straps, port budgets, collars and chains are
-generated from the final layouts, netlists and constraints of runs
-slice-route-3 and top-route-6 (see Generated tables).
+generated from the final layouts, netlists and constraints of the base in run
+make-signoff-4, release 1.2's sign-off (see Generated tables). The stream-hash
+change keeps the top's pins, supply straps, cells and scan chains as they
+are (its sign-off's frozen check), so the tables hold for the shipped top
+too.
 
 Hand-off
 --------
