@@ -512,6 +512,16 @@ design follow the table.
      - none: only the 72 changed nets routed
      - 0
      - 5,201.0
+   * - make-signoff-4
+     - 8a859a9
+     - both, change
+     - make signoff on a fresh clone with an empty build folder, the only command: SIGNOFF PASS for pfp_slice (29 checks), pfp_top (30) and pfp_top_hash (31; 0 cells added, removed, resized or moved, 72 nets rerouted), own checks, flat timing and mask count pass; make views passes; release runs SIGNOFF PASS on the slice and the change (runs/make_signoff_4.rst)
+     - slice +27.7, top +30.9, changed top +31.0, flat +38.0 / +38.3
+     - 0
+     - slice +10.9, top +3.7, changed top +3.6, flat +3.7 / +3.6 (FF)
+     - slice 45, top 18 gcell edges at global route
+     - 0
+     - slice 2,963.3, top 5,200.9
 
 Records
 -------
@@ -537,6 +547,9 @@ Records
   and the base's sign-off against make-signoff-3.
 * runs/hash_eco.rst: the stream hash as a metal-only change of the base's
   final top, and its sign-off.
+* runs/make_signoff_4.rst: the make signoff of release 1.2, the base at both
+  levels and the stream-hash change signed off, with the frozen figures, the
+  mask count, the views and the release runs.
 * runs/top_ir.rst: the sign-off's drop at one node per slice, the top's drop
   to the slices' supply connections that stood in for it in release 1.0, and
   the supply grid across the levels of release 1.1 with its judging runs.
