@@ -13,68 +13,69 @@ chains.
 
 ![The routed top: eight slices in a row under the north strip](runs/pictures/pfp_top_routed.png)
 
-**Release 1.1 is signed off.** One `make signoff` on a fresh clone with an
-empty build folder at 086b16b (run make-signoff-3 in
-[runs/README.rst](runs/README.rst)) gives SIGNOFF PASS for the slice (29
-checks) and for the top (30 checks), with every own check and flat timing
-passing, and `signoff run --release` passes at both levels on its layouts.
-Release 1.0 is commit 1859488 (section Releases).
-
-**Release 1.2 is built, not yet signed off by one closing run.** It adds
-spare cells to both levels as a new base and ships a new stream hash, made as
-a metal-only change of that base (section Release 1.2). The base's slice and
-top and the change each passed a whole sign-off run of their own
-(slice-record-4, top-record-7, hash-eco-2), with every own check; the closing
-`make signoff` from a fresh clone (make-signoff-4), `make views` of the base's
-slice and the changed top, and the release runs are still to be run. rtl/ and
-tb/ hold the base, release 1.1's function; the change's RTL and testbench are
-the patch eco/stream_hash.patch, which `make eco-copy` applies to a copy.
+**Release 1.2 is signed off** at commit 8a859a9 (run make-signoff-4 in
+[runs/README.rst](runs/README.rst)). One `make signoff` on a fresh clone with
+an empty build folder gives SIGNOFF PASS for the slice (29 checks), for the
+base's top (30 checks) and for the top with the stream-hash change
+(pfp_top_hash, 31 checks, with `frozen` showing a metal-only change), with
+every own check and flat timing passing; `make views` passes, and `signoff
+run --release` passes on the slice and on the change's configuration. The
+release ships a new stream hash (section Release 1.2), made as a metal-only
+change of a base that adds spare cells to both levels. rtl/ and tb/ hold the
+base, release 1.1's function; the shipped RTL and testbench are the patch
+eco/stream_hash.patch, which `make eco-copy` applies to a copy. Releases 1.0
+(1859488) and 1.1 (086b16b) stay named and buildable from their commits
+(section Releases).
 
 ## Targets and measured results
 
 Slack is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold
-at FF with 10 ps. Every figure is from run make-signoff-3 at 086b16b.
+at FF with 10 ps. Every figure is from run make-signoff-4 at 8a859a9: the
+slice, the top as shipped (with the stream-hash change), and the base's top
+in parentheses where it differs.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup, all three modes | 1.111 ns | slice +6.1 ps, top +25.1 ps; flat across both levels +30.0 ps |
-| Hold, all three modes | 0 ps | slice +12.4 ps, top +4.0 ps; flat +3.9 ps |
-| Flat timing with extracted parasitics, three modes | no negative slack | passes in func, memtest and shift at SS and FF |
-| SLVT share of cells | at most 32% | slice 8.8%, top 11.5% |
+| Core clock, setup, all three modes | 1.111 ns | slice +27.7 ps, top +31.0 ps (base +30.9); flat across both levels +38.3 ps (base +38.0) |
+| Hold, all three modes | 0 ps | slice +10.9 ps, top +3.6 ps (base +3.7); flat +3.6 ps (base +3.7) |
+| Flat timing with extracted parasitics, three modes | no negative slack | passes in func, memtest and shift at SS and FF, on the changed top and on the base |
+| SLVT share of cells | at most 32% | slice 12.5%, top 10.7% |
 | Slice starting utilization | 54% | 53.8% |
 | Outline | slice at most 6,887 um2, top at most 83,219 um2 | slice 63.288 x 108.54 um (6,869 um2), die 613.818 x 135.54 um (83,197 um2) |
 | Channels between slices, die shape | at most 12 um, about 5:1 | 11.88 um, 4.53:1 |
 | Routing layers | slice M1 to M5; top to M7, M8 and M9 power | held by the floorplan check and sign-off's routing check |
-| Static IR drop, functional and memory test | 1.0% slice, 2.0% top, 3% together | slice 0.82% VDD, 0.82% VSS, fed at its supply crossings; top 1.14% VDD, 1.01% VSS (memory test 0.99% and 0.96%), fed along its M9 pins with each slice's power at the crossings; 1.96% and 1.84% (memory test 1.81% and 1.78%) together |
+| Static IR drop, functional and memory test | 1.0% slice, 2.0% top, 3% together | slice 0.82% VDD, 0.82% VSS (memory test 0.82% and 0.82%), fed at its supply crossings; top 1.08% VDD, 0.97% VSS (memory test 0.93% and 1.10%), fed along its M9 pins with each slice's power at the crossings; summed, 1.90% and 1.80% (memory test 1.76% and 1.92%) |
 | Descriptor to tag grant | at most 10 cycles | 9 |
 | Last ack to flush completion | at most 14 cycles | 11 |
 | Sustained write rate | at least 1.99 a cycle | 2.0001 |
 | One stream | half a write a cycle | 0.500 |
 | March C- over all 40 macros | at most 4,000 cycles | 1,451 |
-| Collar delay into a macro pin (design review R9) | at most 35 ps | 33.9 ps worst, 32.1 ps median, 0 of 410 pins over |
-| Scan chains | 36, lengths within 10% per level | 32 of 922 or 923, 4 of 1,351 or 1,352; all 36 shift on the final netlists |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.7% |
-| Mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 18 of 20, top 26 of 30 and 14 of 20 |
-| DRC, LVS | clean | clean at both levels (DRC on the windows that the sign-off draws: 36 of 77 at the slice, 174 of 868 at the top) |
-| Power | none | slice 38.8 mW, top 325.8 mW (workload run, typical corner) |
+| Collar delay into a macro pin (design review R9) | at most 35 ps | 33.8 ps worst, 32.1 ps median, 0 of 410 pins over |
+| Scan chains | 36, lengths within 10% per level | 32 of 922 or 923, 4 of 1,351 or 1,352; all 36 shift on the final netlists, the changed top's too |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.7% (the patched copy's bench on the changed top too) |
+| Mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 18 of 20, top 26 of 30 and 14 of 20 (the same on the patched copy) |
+| DRC, LVS | clean | clean at both levels and on the changed top (DRC on the windows that the sign-off draws: 36 of 77 at the slice, 174 of 868 at the top) |
+| Power | none | slice 38.9 mW, top 326.5 mW (workload run, typical corner) |
 
 ## Cells against the estimate
 
-Standard cells without fill and taps, with `FLUSH_QUEUE_DEPTH` at 64. The
-figures are release 1.1's (make-signoff-3); the base of release 1.2 adds
-spare cells, counted apart in the last row, and its design cells are those of
-runs slice-record-4 and top-record-7:
+Standard cells without fill and taps, with `FLUSH_QUEUE_DEPTH` at 64, from
+run make-signoff-4 (release 1.2). Spare cells are counted apart in the last
+row; the stream-hash change adds, removes and resizes no cell, so the shipped
+top has the base's cells:
 
 | Level | Planned | At synthesis | Placed | Routed |
 |---|---|---|---|---|
-| Slice, each | 24,000 | 18,836 | 21,510 | 21,926 |
-| Top | 14,000 | 19,294 | 34,551 | 36,644 |
-| Block: eight slices and the top | about 206,000 | 169,982 | 206,631 | 212,052 |
-| Release 1.2 base, design cells: slice / top | | 18,836 / 19,237 | | 21,950 / 36,883 |
-| Release 1.2 base, spare cells: slice / top | | | 686 / 1,776 | 686 / 1,776 |
+| Slice, each | 24,000 | 18,836 | 21,507 | 21,950 |
+| Top | 14,000 | 19,237 | 35,058 | 36,883 |
+| Block: eight slices and the top | about 206,000 | 169,925 | 207,114 | 212,483 |
+| Spare cells: slice / top / block | | | 686 / 1,776 / 7,264 | 686 / 1,776 / 7,264 |
+
+Release 1.1 (make-signoff-3) had 21,926 routed cells in a slice and 36,644
+in the top, 212,052 in the block.
 
 The top holds more cells than planned because timing repair buffers its
-buses, which cross the die (17,273 of its routed cells are buffers); the
+buses, which cross the die (17,632 of its routed design cells are buffers); the
 slice fewer, since the depth of 64 is the top of its range (doc/plan.rst,
 section Sizing parameter).
 
@@ -101,12 +102,13 @@ Closed:
 - every own check on the final layouts: scan shift through all 36 chains,
   SLVT share, collar delay, outline, the top's floorplan check with its
   self-test, the four-state reset check and flat timing in every mode;
-- the hand-off views of both levels (`make views`), read back on
-  make-signoff-3's layouts, and the integration reference with its generated
+- the hand-off views (`make views`), the base's slice and the changed top,
+  read back on make-signoff-4's layouts, and the integration reference with its generated
   pin, supply, drop, collar and chain tables (doc/integration.rst).
 
-Closed for release 1.2, each in a whole sign-off run of its own at the commits
-named in section Release 1.2:
+Closed for release 1.2, first each in a whole sign-off run of its own at the
+commits named in section Release 1.2, then all together in make-signoff-4 at
+8a859a9, with `make views` and the release runs:
 
 - spare cells at both levels, placed after global placement by a stage of
   their own, with the own check `spare-cells` on both final layouts; the base
@@ -121,19 +123,19 @@ named in section Release 1.2:
   SLVT share, outline, spare cells, the four-state reset check and flat
   timing on the changed top; the mask count with its self-test.
 
-Open: the closing `make signoff` of release 1.2 from a fresh clone
-(make-signoff-4), `make views` of the base's slice and the changed top, and
-`signoff run --release` on the slice and on the change's configuration. The
-views target still writes the base's top; a view of the changed top has not
-been written. signoff/pending holds no row.
+Open: nothing that the release needs. signoff/pending holds no row, and no
+item stands on an own check in place of the sign-off.
 
 Thin margins and weaknesses, not open items: hold at the top is +3.7 ps at FF
-in sign-off (+3.6 ps on the changed top, flat), near the 3 ps to which the ECO
+in sign-off on the base and +3.6 ps on the changed top (the same flat), under
+release 1.1's +4.0 ps and near the 3 ps to which the ECO
 pads hold on the extracted wires; the change cuts 13 masks, M1 to M7 and V1 to
 V6, because two of its nets run on M7 in the base and the router rips up
 every net that it has to extend (doc/plan.rst, section Metal-only changes);
-the set with one endpoint per root port reaches 1.6144 to 1.6400 writes a
-cycle over seven seeds against its target of 1.60.
+the set with one endpoint per root port reaches 1.618 writes a cycle in
+make-signoff-4 and 1.6144 to 1.6400 over seven seeds, against its target of
+1.600; the sign-off's DRC runs on the windows that it draws, 36 of the
+slice's 77 and 174 of the top's 868.
 
 ## Release 1.2
 
@@ -155,16 +157,18 @@ spare XNOR2 cells (doc/plan.rst, sections Spare cells and Metal-only changes).
 | Hash properties over all 65,536 requester IDs | the four of the specification | all four (the stream hash check) |
 | Cells added, removed, resized, moved by the change | 0 | 0, 0, 0, 0; 72 nets routed again (sign-off `frozen`) |
 | Masks that the change cuts | as few as the change allows | 13 of the 51 layers of the GDS: M1 to M7 and V1 to V6 |
-| Setup / hold of the changed top, sign-off, three modes | 0 | +31.0 ps at SS / +3.6 ps at FF; SIGNOFF PASS pfp_top_hash, 30 checks |
+| Setup / hold of the changed top, sign-off, three modes | 0 | +31.0 ps at SS / +3.6 ps at FF; SIGNOFF PASS pfp_top_hash, 31 checks |
 | Flat timing of the changed top with the base's slices | no negative slack | +38.3 ps setup, +3.6 ps hold, every mode |
 
 The throughput figures are from the patched workload run at fdc7ee8, release
 1.1's in parentheses from the same bench on the base RTL with `+hash=base`
-(runs/stream_hash.rst). The change's own figures are from run hash-eco-2 at
-182f5c3.
+(runs/stream_hash.rst); the patched workload run in make-signoff-4, on the
+changed top's bench, gave the same four figures. The change's own figures are
+from make-signoff-4 at 8a859a9, and equal those of run hash-eco-2 at 182f5c3.
 
 The base's figures against release 1.1 (runs/spare_cells.rst, runs
-slice-record-4 and top-record-7 on the layouts of bef9f4e):
+slice-record-4 and top-record-7 on the layouts of bef9f4e; make-signoff-4
+rebuilt the same figures at 8a859a9):
 
 | | Release 1.1 (make-signoff-3) | Base of release 1.2 |
 |---|---|---|
@@ -231,6 +235,20 @@ time: SIGNOFF PASS for the slice (29 checks, 19.3 minutes) and for the top
 simulations and flat timing, is
 [runs/make_signoff_3.rst](runs/make_signoff_3.rst).
 
+Release 1.2 is commit 8a859a9, the commit of make-signoff-4. It adds spare
+cells to both levels as a new base (rtl/ and tb/ unchanged, release 1.1's
+function) and ships the new stream hash as a metal-only change of the base's
+final top, whose RTL and testbench are eco/stream_hash.patch (section
+Release 1.2). On the fresh clone at 8a859a9, `make signoff` ran whole as the
+only command, exit 0, in 88.2 minutes, and `make views THREADS=8` then
+passed in 8.3 minutes (exit 0). The release runs followed on the same
+layouts: SIGNOFF PASS for the slice (29 checks, 10.9 minutes, beside the
+views) and then for the change's configuration pfp_top_hash (31 checks, 33.5
+minutes).
+The record, with the frozen figures, the mask count, the own checks and
+flat timing of the base and of the changed top, is
+[runs/make_signoff_4.rst](runs/make_signoff_4.rst).
+
 ## Hand-off views
 
 `make views` writes the release's views from the final databases, the base's
@@ -266,11 +284,10 @@ lock, design, bench, coverage and mutant checks on both levels and on the top
 with the new hash (signoff/pfp_top_hash.toml), side by side with the slice
 through placement, spare cells included, with its equivalence proof and
 floorplan check, the slice's routing and views, the top's synthesis, and the
-early constraint checks of both levels. A clean clone at 6e7a514 passed
-`.ci/run` in 25.7 minutes (exit 0) while the hash change's whole sign-off ran
-beside it on 8 threads; an earlier clean clone at aba84a3 took 27.1 minutes
-on a machine as loaded. The commits since change documents, generated tables,
-pictures and records only.
+early constraint checks of both levels. A clean clone at 8a859a9, the
+release's commit, passed `.ci/run` in 20.6 minutes (exit 0) with an empty
+HOME, while the change's release run ran beside it on 8 threads. The commits
+since change documents, generated tables and records only.
 
 Other targets:
 
@@ -335,6 +352,7 @@ packages, compiles the protocol models.
 | [runs/spare_cells.rst](runs/spare_cells.rst) | the spare cells of release 1.2's base: trials, and the base's sign-off against make-signoff-3 |
 | [runs/stream_hash.rst](runs/stream_hash.rst) | release 1.2's stream hash: the requester sets on both hashes and the function checks of its configuration |
 | [runs/hash_eco.rst](runs/hash_eco.rst) | the stream hash as a metal-only change of the base's final top, and its sign-off |
+| [runs/make_signoff_4.rst](runs/make_signoff_4.rst) | the make signoff of release 1.2: verdicts at both levels and of the change, frozen figures, mask count, own checks, flat timing, views and release runs |
 | [runs/make_signoff_3.rst](runs/make_signoff_3.rst) | the make signoff of release 1.1: verdicts, own checks, final-netlist simulations, flat timing, views and release runs |
 | [runs/make_signoff_2.rst](runs/make_signoff_2.rst) | the earlier make signoff at a506cbc, with the top open on its DRC row, and the figures against release 1.0 |
 | [runs/extraction.rst](runs/extraction.rst) | the vias' resistance in the flow's extraction, the top's last misses and the macro pin vias |
