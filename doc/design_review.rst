@@ -222,7 +222,7 @@ the patched RTL they reach 1.62 and 2.00 (runs/stream_hash.rst).
      - Only the combinational spares and the tie cells are dont_touch. The spare flops are fixed but free, are
        connected to the core clock before the tree is built, and the tree takes them as leaves (design plan,
        section Spare cells).
-     - the base built and signed off at both levels (slice-record-4, top-record-7); the spare cell check on both
+     - the base built and signed off at both levels (slice-record-4, top-record-7, and again in make-signoff-4); the spare cell check on both
        final layouts, which holds every spare flop's clock pin on a leaf of the core clock tree; the sign-off's
        clock checks
    * - E4
@@ -233,7 +233,7 @@ the patched RTL they reach 1.62 and 2.00 (runs/stream_hash.rst).
      - The change starts from the base's final database, written after its ECO stage and fill, and the frozen
        table names that layout's DEF.
      - the change's ``frozen`` check (``base_layers``, ``placement``), with no cell added, removed, resized or
-       moved (run hash-eco-2)
+       moved (runs hash-eco-2 and make-signoff-4)
    * - E5
      - medium
      - An incremental route moves neighbouring wires and the clock trunk in the north strip, where top hold is
@@ -242,4 +242,4 @@ the patched RTL they reach 1.62 and 2.00 (runs/stream_hash.rst).
        their new wiring is spliced back. The frozen table keeps ``clock_tree`` and lists every layer that the
        change is not meant to cut.
      - the unchanged-wiring check (every other net's wiring the base's); the ``frozen`` layer items; flat hold at
-       FF in all three modes on the changed layout; the count of changed masks (run hash-eco-2)
+       FF in all three modes on the changed layout; the count of changed masks (runs hash-eco-2 and make-signoff-4)
