@@ -42,6 +42,13 @@ package pfp_agents_pkg;
       end
     endfunction
 
+    function void clear_requesters();
+      for (int port = 0; port < PORTS; port++) begin
+        requesters[port].delete();
+        writes_left[port].delete();
+      end
+    endfunction
+
     function void add_requester(int port, logic [15:0] requester);
       requesters[port].push_back(requester);
       writes_left[port].push_back(random.range(flush_gap_min, flush_gap_max));

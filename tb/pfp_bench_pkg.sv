@@ -15,6 +15,9 @@ package pfp_bench_pkg;
   // a tag can come back no earlier than its ack's trip to the update stage and a new grant's trip out
   localparam int TAG_REUSE_MIN = 10;
 
+  // a unit of a port's tag budget can be spent again this many cycles plus the ack latency after it was spent
+  localparam int TAG_BUDGET_LOOP = 16;
+
   localparam int READY_AFTER_RESET_MIN = 130;
 
   localparam logic [31:0] ID_VALUE = 32'h5046_5001;
@@ -49,9 +52,17 @@ package pfp_bench_pkg;
     KIND_MALFORMED
   } request_kind_t;
 
+  // release 1.1's hash, which the base RTL holds (+hash=base)
+  bit base_hash = 1'b0;
+
   function automatic logic [11:0] stream_of(logic [15:0] requester);
     logic [11:0] stream;
-    stream[11:8] = requester[15:12] ^ requester[3:0];
+    if (base_hash) begin
+      stream[11:8] = requester[15:12] ^ requester[3:0];
+    end else begin
+      stream[11:9] = requester[10:8] ^ requester[5:3] ^ requester[2:0];
+      stream[8] = requester[12] ^ requester[0];
+    end
     stream[7:0] = requester[7:0] ^ requester[15:8];
     return stream;
   endfunction
@@ -62,19 +73,42 @@ package pfp_bench_pkg;
     return int'(stream[11:9]);
   endfunction
 
-  // moves a requester ID to the given slice by flipping bits 11:9
+  // moves a requester ID to the given slice by flipping the bus bits that reach stream bits 11:9
   function automatic logic [15:0] requester_in_slice(logic [15:0] requester, int slice);
     logic [11:0] stream;
-    logic [2:0] target;
+    logic [2:0] flip;
     stream = stream_of(requester);
-    target = 3'(slice);
-    requester[15:13] = requester[15:13] ^ stream[11:9] ^ target;
+    flip = stream[11:9] ^ 3'(slice);
+    if (base_hash) begin
+      requester[15:13] = requester[15:13] ^ flip;
+    end else begin
+      requester[10:8] = requester[10:8] ^ flip;
+    end
     return requester;
   endfunction
 
-  // another requester ID with the same stream, flipping both inputs of each xor pair by one mask
+  // another requester ID with the same stream: the mask picks one of the IDs that hash to stream 0
   function automatic logic [15:0] alias_of(logic [15:0] requester, logic [3:0] mask);
-    return requester ^ {mask, mask, mask, mask};
+    logic [7:0] half;
+    if (base_hash) begin
+      return requester ^ {mask, mask, mask, mask};
+    end
+    half = {mask[3:2], 3'b000, mask[1:0], 1'b0};
+    return requester ^ {half, half};
+  endfunction
+
+  // another requester ID of the same slice and stream bit 8, whose stream differs in every one of bits 7:0
+  function automatic logic [15:0] opposite_of(logic [15:0] requester);
+    return requester ^ (base_hash ? 16'h0ff0 : 16'h01fe);
+  endfunction
+
+  function automatic logic [15:0] routing_id(int bus, int device, int function_number);
+    return {8'(bus), 5'(device), 3'(function_number)};
+  endfunction
+
+  // alternative routing-ID interpretation: the function number takes bits 7:0
+  function automatic logic [15:0] ari_routing_id(int bus, int function_number);
+    return {8'(bus), 8'(function_number)};
   endfunction
 
   function automatic logic [63:0] make_descriptor(logic [3:0] opcode, logic [11:0] handle, logic [15:0] requester, logic [31:0] reserved);

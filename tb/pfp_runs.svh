@@ -221,7 +221,7 @@
 
   task automatic run_workload();
     real rate;
-    watchdog_edges = 16000;
+    watchdog_edges = 32000;
     scoreboard.grant_limit = 2000;
     scoreboard.flush_limit = 2000;
     idle_noise = 1'b0;
@@ -256,6 +256,92 @@
     end
     check_register("STATUS", REG_STATUS, status_value(1, 0, 0, 0, 0));
     check_error_registers();
+    $display("FIGURE power_end_ns %0.1f", $realtime);
+    measure_requester_sets();
+  endtask
+
+  // requester sets of common topologies, on the workload's traffic and ack latencies
+
+  localparam int SET_WARMUP = 500;
+  localparam int SET_WINDOW = 2500;
+
+  task automatic measure_set(input string name, input real target);
+    real rate;
+    string spread;
+    int slices_used;
+    window_grants = 0;
+    window_edges = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_window_grants[slice] = 0;
+    end
+    traffic.enabled = 1'b1;
+    wait_edges(SET_WARMUP);
+    window_on = 1'b1;
+    wait_edges(SET_WINDOW);
+    window_on = 1'b0;
+    traffic.enabled = 1'b0;
+    wait_quiet(4000);
+    rate = real'(window_grants) / real'(window_edges);
+    spread = "";
+    slices_used = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      spread = {spread, $sformatf(" %0.3f", real'(slice_window_grants[slice]) / real'(window_edges))};
+      slices_used += slice_window_grants[slice] > 0;
+    end
+    $display("%s: %0d slices, writes per cycle in slices 0 to 7:%s", name, slices_used, spread);
+    $display("FIGURE %s %0.4f", name, rate);
+    if (base_hash) begin
+      $display("%s: target %0.4f not applied to release 1.1's hash", name, target);
+    end else if (rate < target) begin
+      fail($sformatf("%s: %0.4f writes granted per cycle, the target is %0.4f", name, rate, target));
+    end
+  endtask
+
+  task automatic measure_requester_sets();
+    real latency;
+    real flush_gap;
+    real bound;
+    latency = real'(fabric.latency_min + fabric.latency_max) / 2.0;
+    flush_gap = real'(traffic.flush_gap_min + traffic.flush_gap_max) / 2.0;
+
+    // one single-function endpoint per root port, each in a slice of its own, bounded by the tag budgets
+    bound = real'(PORTS * TAGS_PER_PORT) / (real'(TAG_BUDGET_LOOP) + latency);
+    if (real'(PORTS) / (2.0 + 1.0 / flush_gap) < bound) begin
+      bound = real'(PORTS) / (2.0 + 1.0 / flush_gap);
+    end
+    $display("FIGURE root_port_endpoints_bound %0.4f", bound);
+    traffic.clear_requesters();
+    for (int port = 0; port < PORTS; port++) begin
+      traffic.add_requester(port, routing_id(1 + port, 0, 0));
+    end
+    measure_set("root_port_endpoints_rate", 0.95 * bound);
+
+    // eight functions of one endpoint per root port
+    traffic.clear_requesters();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int function_number = 0; function_number < 8; function_number++) begin
+        traffic.add_requester(port, routing_id(1 + port, 0, function_number));
+      end
+    end
+    measure_set("endpoint_functions_rate", 1.99);
+
+    // a switch below each root port, which owns buses 16p + 2 to 16p + 17, with endpoints on the first eight
+    traffic.clear_requesters();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int bus = 16 * port + 2; bus < 16 * port + 10; bus++) begin
+        traffic.add_requester(port, routing_id(bus, 0, 0));
+      end
+    end
+    measure_set("switch_endpoints_rate", 1.99);
+
+    // 64 functions of one endpoint per root port, with alternative routing-ID interpretation
+    traffic.clear_requesters();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int function_number = 0; function_number < 64; function_number++) begin
+        traffic.add_requester(port, ari_routing_id(1 + port, function_number));
+      end
+    end
+    measure_set("ari_functions_rate", 1.99);
   endtask
 
   // exact uncontended latencies
@@ -642,7 +728,7 @@
       for (int slice = 0; slice < SLICES; slice++) begin
         port = (slice + lane) % PORTS;
         first[slice] = new_requester(slice);
-        second[slice] = first[slice] ^ 16'h0ff0;
+        second[slice] = opposite_of(first[slice]);
         for (int index = 0; index < 4; index++) begin
           held.push_back(send(port, OPCODE_WRITE, index == lane ? first[slice] : new_requester(slice)));
         end
@@ -1266,6 +1352,9 @@
     apb_write(REG_MBIST_TIMEOUT, MBIST_TIMEOUT_RESET);
     check_register("MBIST_TIMEOUT", REG_MBIST_TIMEOUT, MBIST_TIMEOUT_RESET);
     check_error_registers();
+
+    // the power window of the memory-test activity ends with the run
+    $display("FIGURE power_end_ns %0.1f", $realtime);
   endtask
 
   // stuck cells in single macros

@@ -713,6 +713,7 @@ module pfp_tb;
     if (!$value$plusargs("watchdog=%d", watchdog_edges)) begin
       watchdog_edges = 60000;
     end
+    pfp_bench_pkg::base_hash = $test$plusargs("hash=base");
     random = new(seed);
     scoreboard = new();
     fabric = new(random);

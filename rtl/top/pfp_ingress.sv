@@ -71,7 +71,8 @@ module pfp_ingress
   // hash and decode
   assign opcode = pin_data_q[3:0];
   assign requester = pin_data_q[31:16];
-  assign stream[11:8] = requester[15:12] ^ requester[3:0];
+  assign stream[11:9] = requester[10:8] ^ requester[5:3] ^ requester[2:0];
+  assign stream[8] = requester[12] ^ requester[0];
   assign stream[7:0] = requester[7:0] ^ requester[15:8];
   assign malformed = !(opcode inside {OPCODE_WRITE, OPCODE_ZERO_LENGTH_READ, OPCODE_FLUSH}) | (|pin_data_q[63:32]);
 
