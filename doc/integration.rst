@@ -137,21 +137,8 @@ Both resets are active low and asynchronous at their pins, and each is
 synchronised in its own domain. Either may be asserted alone at any time, and
 is then held low for at least 8 cycles of its own clock. A core reset takes
 effect within 8 cycles of the pin's fall and ends within 8 cycles of its
-rise.
-
-.. list-table:: Resets
-   :header-rows: 1
-   :widths: 16 44 40
-
-   * - Reset alone
-     - Cleared
-     - Kept
-   * - ``rst_n``
-     - all tracking (counts, tags, flush queues, grants and completions in flight), every register of the register map, and the memory-test state and results. The tables are initialised again, and ``rpN_desc_ready`` rises at the earliest 130 core cycles after the release.
-     - an APB access in progress, which completes with correct data once the reset has ended and is served once
-   * - ``preset_n``
-     - the APB bridge, whose access in progress is abandoned
-     - every register and all tracking
+rise. What each reset clears and keeps, and when the descriptor ports open
+again, is given in the interface specification, section Resets.
 
 ``rst_n`` may be asserted alone only together with the root ports' own reset
 and when the fabric can no longer return an ack for a tag granted before it
@@ -313,11 +300,11 @@ The accesses below follow in order.
    * - 1
      - write ``MBIST_TIMEOUT`` (optional)
      - 0x00C
-     - core cycles allowed to reach idle, 1,024 after reset
+     - time-out of the wait for idle (interface specification, section Registers), 1,024 after reset
    * - 2
      - write ``CONTROL``
      - 0x004
-     - 0x0000_0001 (``MBIST_START``), and ``rpN_desc_ready`` falls on all four ports
+     - 0x0000_0001 (``MBIST_START``), which closes the descriptor ports (interface specification, section Memory test)
    * - 3
      - read ``STATUS`` until bit 2 or bit 4 is 1
      - 0x008
@@ -329,7 +316,7 @@ The accesses below follow in order.
    * - 5
      - read ``MBIST_CYCLES``
      - 0x010
-     - core cycles from the start write to ``MBIST_DONE``
+     - length of the test in core cycles (interface specification, section Memory test)
    * - 6
      - read ``MBIST_FAIL[s]`` for ``s`` 0 to 7
      - 0x020 + 4s
@@ -349,7 +336,7 @@ needs every granted write to be acked. If that does not happen within
 macro is touched. Otherwise the march takes 1,280 cycles, and the slices then
 initialise their tables again in 128 cycles before ready rises. The whole
 test took 1,451 core cycles in the testbench, about 1.6 us at 900 MHz,
-against a limit of 4,000.
+within the limit given in the interface specification, section Memory test.
 
 The results are valid once ``MBIST_DONE`` is 1 and stay until the next start
 or a core reset. A macro that passed reads a failing address of 0. The first

@@ -10,8 +10,9 @@ given here once.
 All ports other than APB, the clocks, the resets and the test pins are
 synchronous to the rising edge of ``clk`` (SDC clock ``core_clk``). A
 transfer on a valid/ready port happens at a rising edge at which both valid
-and ready are 1. Tag grants, completions and acks have no ready: the receiver
-takes one of each per cycle.
+and ready are 1. A root port may lower valid, or change the descriptor,
+before the edge at which the descriptor is taken. Tag grants, completions and
+acks have no ready: the receiver takes one of each per cycle.
 
 Top ports
 ---------
@@ -268,8 +269,9 @@ slice, bits 7:6 the root port number ``N`` and bits 5:0 an index. Each root
 port therefore owns 64 tags in every slice, 512 in all. A tag is free again
 once the fabric's ack for it has been applied. It can then be granted again.
 
-Grants of one requester leave in the order of its descriptors. Grants of
-requesters that map to different slices can leave in any order.
+Grants of one requester leave in the order of its descriptors. Grants of one
+port to one slice also leave in the order of that port's descriptors. Grants
+of requesters that map to different slices can leave in any order.
 
 Root-port rules
 ~~~~~~~~~~~~~~~
@@ -308,11 +310,11 @@ Every other ack is dropped and logged in ``ACK_ERROR``:
 * an ack in any cycle before the tables are initialised, which includes the
   first cycles after every core reset and after every memory test.
 
-A tag counts as granted from the update of its write inside the slice, at
-most four cycles before the grant reaches the root port. An ack for it in
-that window is accepted as the ack of that write. A duplicate ack is dropped
-only while its tag has not been granted again, so the fabric must never
-repeat an ack that may already have been applied.
+An ack sampled up to 5 cycles before the edge at which ``rpN_tag_valid``
+grants a write's tag is applied to that write. One sampled 6 or more cycles
+before that edge is dropped as an ack for a tag that was never granted. A
+duplicate ack is dropped only while its tag has not been granted again, so
+the fabric must never repeat an ack that may already have been applied.
 
 Acks that arrive while ``rst_n`` is asserted, and those of the 8 cycles
 after its release, may be dropped without a log entry; later dropped acks are
@@ -355,9 +357,9 @@ or flush-queue entry. It holds one only while its grant or completion path
 to the top has no room, which clears within a few cycles because root ports
 take every grant and completion at once.
 
-``rpN_desc_ready`` is 0 while ``rst_n`` is asserted, until every slice has
-initialised its tables, while a memory test is starting or running, and while
-the port's ingress queue is nearly full.
+``rpN_desc_ready`` is 0 at every ``clk`` edge at which ``rst_n`` is low,
+until every slice has initialised its tables, while a memory test is starting
+or running, and while the port's ingress queue is nearly full.
 
 Throughput
 ~~~~~~~~~~
@@ -431,6 +433,10 @@ cycles and no other request to the slice on the path:
      - edge that samples the last needed ack
      - edge at which ``rpN_cpl_valid`` is 1
      - 11 (limit 14)
+   * - Flush with no outstanding write on its stream
+     - edge that accepts the flush
+     - edge at which ``rpN_cpl_valid`` is 1
+     - 11
 
 Where requests meet
 -------------------
@@ -478,15 +484,17 @@ takes effect in the logic within 8 cycles of the pin's fall and ends within
      - Kept
    * - ``rst_n`` alone
      - all tracking: counts, tags, flush queues, grants and completions in flight, every register in the register map, the memory-test state and results; tables are initialised again before ``rpN_desc_ready`` rises
-     - an APB access in progress: it completes with correct data once the reset has ended, and is served exactly once
+     - an APB access in progress, which is served exactly once and ends only after the reset has ended. An access that the core served before the reset took effect keeps what it was served. The value of a write is then cleared by the reset with the other registers, and a read returns the value from before the reset. An access not yet served is served after the reset has ended.
    * - ``preset_n`` alone
-     - the APB bridge; an access in progress is abandoned
+     - the APB bridge. An access in progress is abandoned, and one that the core has not served when ``preset_n`` falls is never served.
      - every register and all tracking
 
+``rpN_desc_ready``, ``rpN_tag_valid`` and ``rpN_cpl_valid`` are 0 on all four
+ports at every ``clk`` edge at which ``rst_n`` is low. Descriptor ready rises
+on all four ports in the same cycle, 130 to 140 core cycles after ``rst_n`` is
+released (136 as built), once all slices have initialised their tables.
 After either reset the first access is served normally, including an access
-in the first cycle after the reset ends. Descriptor ready rises at the
-earliest 130 core cycles after ``rst_n`` is released, once all slices have
-initialised their tables.
+in the first cycle after the reset ends.
 
 Modes
 -----
@@ -524,7 +532,8 @@ Memory test
 A memory test is started by writing 1 to ``CONTROL.MBIST_START``. The block
 then:
 
-1. lowers ``rpN_desc_ready`` on all four ports;
+1. lowers ``rpN_desc_ready``, which is 0 on all four ports by the end of the
+   write of ``MBIST_START``;
 2. waits until ready is low at every port and the whole block is idle (no
    descriptor in any ingress stage, every budget returned, no granted tag,
    every slice queue empty), continuously for 16 cycles, which is longer
@@ -540,7 +549,8 @@ then:
 
 Acks received during the test are dropped and logged. ``MBIST_CYCLES`` gives
 the core cycles from the write of ``MBIST_START`` to the setting of
-``STATUS.MBIST_DONE``; the limit is 4,000.
+``STATUS.MBIST_DONE``, including the wait for idle. The limit is 4,000 for a
+test started on an idle block.
 
 Macro numbers within a slice: 0 to 3 are the stream-table banks (stream bits
 8:7), 4 is the tag table. A macro's first failing address is the row of the
@@ -550,10 +560,13 @@ rows stuck at 1 it is the lower one, found by the first ascending element.
 Registers
 ---------
 
-Registers are 32 bits wide and live in the core domain. An access takes a
-few ``pclk`` cycles of wait states while it crosses. An access to an address
-not listed ends with ``apb_pslverr`` 1 and read data 0. Unlisted bits read 0
-and ignore writes.
+Registers are 32 bits wide and live in the core domain. An access takes at
+most 4 ``pclk`` cycles of wait states while it crosses, at the rated clocks
+and away from resets. The first access after every APB reset may take up to
+6 cycles of wait states, and an access that meets a core reset waits until
+the reset has ended. An access to an address not listed ends with
+``apb_pslverr`` 1 and read data 0. A write to a read-only register is ignored
+and ends without an error. Unlisted bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -578,11 +591,11 @@ and ignore writes.
    * - 0x00C
      - ``MBIST_TIMEOUT``
      - RW
-     - bits 15:0, cycles allowed to reach idle; reset value 1,024
+     - bits 15:0, core cycles from the start within which the block must have been idle for 16 cycles; reset value 1,024
    * - 0x010
      - ``MBIST_CYCLES``
      - RO
-     - bits 15:0, cycles of the last completed test
+     - bits 15:0, cycles of the last completed test, saturating at 65,535
    * - 0x014
      - ``ACK_ERROR``
      - RO
@@ -590,7 +603,7 @@ and ignore writes.
    * - 0x018
      - ``DESC_ERROR``
      - RO
-     - bit 31 a malformed descriptor was seen; bits 17:16 the port and bits 15:4 the handle of the first one; bits 27:20 number seen, saturating at 255
+     - bit 31 a malformed descriptor was seen; bits 17:16 the port and bits 15:4 the handle of the first one; bits 27:20 number seen, saturating at 255. Of two malformed descriptors in one cycle, the first is the lower port's.
    * - 0x020 + 4s
      - ``MBIST_FAIL[s]``
      - RO
@@ -609,6 +622,9 @@ address is 0 for a macro that passed.
 
 APB transfers follow the AMBA APB protocol with wait states. ``apb_pready``
 is 0 while ``preset_n`` is asserted and while the core domain is in reset.
+It does not rise from the point at which a core reset takes effect until the
+reset has ended, and an access whose ``apb_pready`` rose before that point
+ends at the next ``pclk`` edge.
 ``apb_pslverr`` and ``apb_prdata`` are 0 after an APB reset and change only
 at the end of an access.
 
