@@ -2,7 +2,6 @@
   "top": "pfp_slice",
   "files": [
     "rtl/common/pfp_pkg.sv",
-    "rtl/common/pfp_clock_gate.sv",
     "rtl/common/pfp_clock_mux.sv",
     "rtl/common/pfp_reset_sync.sv",
     "rtl/common/pfp_sync.sv",

@@ -59,7 +59,7 @@ First review
      - high
      - A write increment and an ack decrement to one stream on consecutive cycles, draining two epochs in one update. The one-cycle loop around the macros was estimated at 1,245 ps with RVT and 1,051 ps with LVT cells against 1,111 ps.
      - Written stage budget, LVT and SLVT cells in the loop, collar output hold folded into the bank select, one-hot head and thermometer closed count, counts computed ahead of the late select.
-     - placed timing of the loop at SS with scan, clock gates, OCV and uncertainty, recorded in runs/
+     - placed timing of the loop at SS with scan, OCV and uncertainty, recorded in runs/
    * - R9
      - medium
      - The collar mux drives the macro's 5 fF input. An AO22 adds 53 ps (RVT) or 42 ps (LVT) against the limit of 35 ps, and hold repair on the pin net adds more.

@@ -248,8 +248,8 @@ prefix AND over four slots and a rotate. Stage budget at SS, 0.63 V, 100 C:
    * - total
      - 795
 
-Flops, clock gates and clock buffers share one threshold, RVT, and the logic
-of the loop between them uses LVT and SLVT cells. The loop stays within one
+Flops and clock buffers share one threshold, RVT, and the logic of the
+loop between them uses LVT and SLVT cells. The loop stays within one
 period with about 300 ps to spare on the estimate. The placed figure is
 recorded in runs/.
 

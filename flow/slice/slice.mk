@@ -6,8 +6,7 @@ SLICE_ENV = DESIGN=pfp_slice SDC=constraints/pfp_slice.func.sdc DONT_USE="$(SLIC
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(SLICE_TOP_LAYER) $(KIT_ENV)
 SLICE_TOP_LAYER = M5
 
-# flops come in one threshold, that of the clock gates that the RTL instantiates; DFFHQx4 and DFFLQx4 have no
-# scan twin
+# flops come in one threshold, RVT, that of the clock buffers; DFFHQx4 and DFFLQx4 have no scan twin
 SLICE_DONT_USE = *DFFHQx4_* *DFFLQx4_* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL DHL* DLL*
 
 # synthesis, which leaves scan flops to the layout
