@@ -433,6 +433,18 @@ asynchronous reset: one register stage in the west column and one above each
 slice, which drives the slice's ``rst_n`` pin, registered again inside. With
 ``test_mode`` 1 the synchronizers are bypassed and the pins drive the resets.
 
+The tree reaches the port registers two edges after the pin falls, so the
+core synchronizer's output, which falls with the pin, gates
+``rpN_desc_ready``, ``rpN_tag_valid`` and ``rpN_cpl_valid`` at the ports.
+The APB bridge takes each reset into the other domain by a synchronizer of
+its own from the pin, also with asynchronous assertion: ``rst_n`` in the APB
+domain holds back ``apb_pready`` from the moment the pin falls, and
+``preset_n`` in the core domain stops the core side from serving an access
+that the APB reset has abandoned. A synchronizer of the core reset alone
+would tell the other side two or three of its cycles late. The release still
+passes through the two-flop synchronizers of the handshake, so an access
+completes only once both sides have left reset.
+
 Scan
 ----
 

@@ -48,7 +48,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "preset_n"]
-reason = "asynchronous resets at the pins, each synchronised in its own domain"
+reason = "asynchronous resets at the pins, each synchronised with asynchronous assertion in both domains"
 
 # the APB bridge's four-phase handshake: the request and the acknowledge are each synchronised into the other
 # domain, and the address, write data and read data are held still while the synchronised request or acknowledge

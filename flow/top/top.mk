@@ -67,7 +67,8 @@ TOP_FENCES_ENV = INPUT_DB=$(TOP)/scan/pfp_top.odb OUTPUT=$(TOP)/fences/pfp_top M
   NORTH_FENCE_DEPTH=4 SOUTH_FENCE_DEPTH=2.7 ACK_FENCE_WIDTH=40 PORT_GROUP_SLICES="$(TOP_PORT_GROUP_SLICES)" \
   NORTH_STRIP_UNITS="u_request_stage u_return_stage" SOUTH_STRIP_UNITS=u_south_stage \
   PORT_UNITS="u_ingress u_grant_arbiter u_cpl_arbiter" ACK_PIN_UNITS="ack_valid_q ack_tag_q" \
-  WEST_COLUMN_UNITS="u_apb_bridge u_registers u_mbist_controller u_core_clock_mux u_apb_clock_mux u_core_reset_sync u_apb_reset_sync core_rst_n"
+  WEST_COLUMN_UNITS="u_apb_bridge u_registers u_mbist_controller u_core_clock_mux u_apb_clock_mux u_core_reset_sync u_apb_reset_sync \
+  u_apb_core_reset_sync u_core_apb_reset_sync core_rst_n"
 
 # global placement and scan stitching
 # a chain may not end on a synchronizer's first stage, whose output is not settled. The top's four chains each take

@@ -11,6 +11,8 @@ module pfp_apb_bridge (
   output logic        pslverr,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        apb_core_rst_n,
+  input  logic        core_apb_rst_n,
   output logic        access,
   output logic        access_write,
   output logic [9:0]  access_word,
@@ -51,7 +53,7 @@ module pfp_apb_bridge (
   );
 
   assign start = psel & ~request_q & ~ack_seen;
-  assign finish = psel & penable & request_q & ack_seen & core_ready;
+  assign finish = psel & penable & request_q & ack_seen & core_ready & apb_core_rst_n;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -98,7 +100,7 @@ module pfp_apb_bridge (
     .q     (request_seen)
   );
 
-  assign access = core_rst_n & request_seen & ~ack_q;
+  assign access = core_rst_n & core_apb_rst_n & request_seen & ~ack_q;
 
   always_ff @(posedge core_clk) begin
     if (access) begin

@@ -68,6 +68,8 @@ module pfp_top
   logic core_rst_n_sync;
   logic core_rst_n;
   logic apb_rst_n;
+  logic apb_core_rst_n;
+  logic core_apb_rst_n;
 
   logic [PORTS-1:0]                        desc_valid;
   logic [PORTS-1:0]                        desc_ready;
@@ -203,6 +205,22 @@ module pfp_top
     .rst_n       (apb_rst_n)
   );
 
+  // the APB bridge learns of the other domain's reset from its pin, asserted at once, so that neither side acts on an
+  // access once that reset has begun
+  pfp_reset_sync u_apb_core_reset_sync (
+    .clk         (apb_clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (apb_core_rst_n)
+  );
+
+  pfp_reset_sync u_core_apb_reset_sync (
+    .clk         (core_clk),
+    .async_rst_n (preset_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_apb_rst_n)
+  );
+
   always_ff @(posedge core_clk) begin
     core_rst_n <= core_rst_n_sync;
   end
@@ -211,35 +229,38 @@ module pfp_top
   assign desc_valid = {rp3_desc_valid, rp2_desc_valid, rp1_desc_valid, rp0_desc_valid};
   assign desc_data = {rp3_desc_data, rp2_desc_data, rp1_desc_data, rp0_desc_data};
 
-  assign rp0_desc_ready = desc_ready[0];
-  assign rp0_tag_valid = tag_valid[0];
+  // ready and the valids are held low from the reset pin's fall, since the reset tree reaches their registers only
+  // two edges later
+
+  assign rp0_desc_ready = desc_ready[0] & core_rst_n_sync;
+  assign rp0_tag_valid = tag_valid[0] & core_rst_n_sync;
   assign rp0_tag = tag_data[0][22:12];
   assign rp0_tag_handle = tag_data[0][11:0];
-  assign rp0_cpl_valid = cpl_valid[0];
+  assign rp0_cpl_valid = cpl_valid[0] & core_rst_n_sync;
   assign rp0_cpl_handle = cpl_data[0][11:0];
   assign rp0_cpl_status = cpl_data[0][13:12];
 
-  assign rp1_desc_ready = desc_ready[1];
-  assign rp1_tag_valid = tag_valid[1];
+  assign rp1_desc_ready = desc_ready[1] & core_rst_n_sync;
+  assign rp1_tag_valid = tag_valid[1] & core_rst_n_sync;
   assign rp1_tag = tag_data[1][22:12];
   assign rp1_tag_handle = tag_data[1][11:0];
-  assign rp1_cpl_valid = cpl_valid[1];
+  assign rp1_cpl_valid = cpl_valid[1] & core_rst_n_sync;
   assign rp1_cpl_handle = cpl_data[1][11:0];
   assign rp1_cpl_status = cpl_data[1][13:12];
 
-  assign rp2_desc_ready = desc_ready[2];
-  assign rp2_tag_valid = tag_valid[2];
+  assign rp2_desc_ready = desc_ready[2] & core_rst_n_sync;
+  assign rp2_tag_valid = tag_valid[2] & core_rst_n_sync;
   assign rp2_tag = tag_data[2][22:12];
   assign rp2_tag_handle = tag_data[2][11:0];
-  assign rp2_cpl_valid = cpl_valid[2];
+  assign rp2_cpl_valid = cpl_valid[2] & core_rst_n_sync;
   assign rp2_cpl_handle = cpl_data[2][11:0];
   assign rp2_cpl_status = cpl_data[2][13:12];
 
-  assign rp3_desc_ready = desc_ready[3];
-  assign rp3_tag_valid = tag_valid[3];
+  assign rp3_desc_ready = desc_ready[3] & core_rst_n_sync;
+  assign rp3_tag_valid = tag_valid[3] & core_rst_n_sync;
   assign rp3_tag = tag_data[3][22:12];
   assign rp3_tag_handle = tag_data[3][11:0];
-  assign rp3_cpl_valid = cpl_valid[3];
+  assign rp3_cpl_valid = cpl_valid[3] & core_rst_n_sync;
   assign rp3_cpl_handle = cpl_data[3][11:0];
   assign rp3_cpl_status = cpl_data[3][13:12];
 
@@ -961,6 +982,8 @@ module pfp_top
     .pslverr      (apb_pslverr),
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .apb_core_rst_n (apb_core_rst_n),
+    .core_apb_rst_n (core_apb_rst_n),
     .access       (access),
     .access_write (access_write),
     .access_word  (access_word),
