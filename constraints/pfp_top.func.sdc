@@ -43,11 +43,14 @@ set_output_delay {*}$outside -min 0 [get_ports {rp*_desc_ready rp*_tag* rp*_cpl*
 set_input_delay {*}$outside -max 555 [get_ports {ack*_valid ack*_tag*}]
 set_input_delay {*}$outside -min 0 [get_ports {ack*_valid ack*_tag*}]
 
-# scan chains, which carry no functional data; they get the budget of an outside register half a period away
-set_input_delay {*}$outside -max 500 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan chains
+# scan_en holds every chain still in the functional modes, so no register reads a scan input (the equivalence check
+# proves it with scan_en at 0) and the tester samples no scan output. They have no setup check here and are timed in
+# the shift mode; the hold check at the pins stays, against an outside register at the pin.
+set_input_delay {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # APB
 set apb_outside [at_mean_arrival apb_clk]

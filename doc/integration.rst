@@ -199,11 +199,9 @@ Pins
 The north edge carries the root-port groups 0, 1, 2 and 3 from west to east,
 over slices 2 to 5, each in the order descriptors, tags, completions, with
 every bus in bit order. The ack ports sit in the middle of the south edge.
-APB, then clocks and resets, then ``test_mode``, ``scan_en`` and the top's
-own scan pins ``scan_in[35:32]`` and ``scan_out[35:32]`` run along the west
-edge from north to south. Each slice's scan pins, ``scan_in[4s+3:4s]`` then
-``scan_out[4s+3:4s]``, stand on the north edge over the channel east of slice
-``s``.
+APB, then clocks and resets, then ``test_mode``, ``scan_en``,
+``scan_in[35:0]`` and ``scan_out[35:0]`` run along the west edge from north
+to south.
 
 Each slice has its descriptor, credit, grant, completion, status, clock,
 reset and test pins on its north edge, and its memory-test and ack pins on

@@ -455,14 +455,14 @@ by scan flops after the floorplan and stitched by location after a first
 global placement, with chain lengths at each level within 10% of each other.
 No chain ends on a synchronizer's first stage.
 
-Each slice's scan pins stand at the top's north edge over the channel east of
-the slice, beside the slice's own scan pins, because in the functional modes
-they keep a port's budget. The top's four chains each take a quarter of its
-flops by height and run east and back west as a loop, so that both ends lie
-at the west edge beside their pins. A chain's APB flops follow its first
-flop, and a lockup latch stands at each change between the core and the APB
-clock, so that the skew between the two trees cannot break hold while
-shifting.
+All 72 scan pins stand on the top's west edge with the other test pins. They
+are timed in the shift mode, at 100 MHz, and have no setup check in the
+functional modes, where ``scan_en`` holds every chain still. The top's four
+chains each take a quarter of its flops by height and run east and back west
+as a loop, so that both ends lie at the west edge beside their pins. A
+chain's APB flops follow its first flop, and a lockup latch stands at each
+change between the core and the APB clock, so that the skew between the two
+trees cannot break hold while shifting.
 
 Floorplan
 ---------

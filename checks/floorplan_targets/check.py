@@ -16,7 +16,7 @@ LEVELS = {
         "supply_top_layer": 5,
     },
     "top": {
-        "north": ["rp*", "scan_in", "scan_out"],
+        "north": ["rp*"],
         "south": ["ack*"],
         "west": ["apb_*", "clk", "pclk", "scan_clk", "rst_n", "preset_n", "test_mode", "scan_en", "scan_in", "scan_out"],
         "east": [],

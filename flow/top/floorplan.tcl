@@ -92,30 +92,11 @@ set span [expr {$::env(ACK_PIN_SPAN) / 2.0}]
 set acks [ports_in_order $block {ack0_valid ack0_tag ack1_valid ack1_tag}]
 place_along $acks $north_layer 0 [expr {$middle - $span}] [expr {$middle + $span}]
 
-# slice chains
-# each slice's scan ports stand on the north edge over the channel east of the slice, beside the slice's own scan
-# pins, since in the functional modes they keep the budget of a port
-set slice_chains [llength [lsearch -all -glob [lmap mterm [$master getMTerms] {$mterm getName}] {scan_in*}]]
-set placed {}
-for {set index 0} {$index < [llength $slices]} {incr index} {
-  set names {}
-  foreach direction {in out} {
-    for {set chain 0} {$chain < $slice_chains} {incr chain} {
-      lappend names "scan_${direction}\[[expr {$index * $slice_chains + $chain}]\]"
-    }
-  }
-  set east [expr {double([[[lindex $slices $index] getBBox] xMax]) / $dbu}]
-  place_along $names $north_layer $die_height [expr {$east + 0.5}] [expr {$east + 3.5}]
-  lappend placed {*}$names
-}
-
 # west edge, with APB at the north end, then clocks and resets, then test
 set west_layer $::env(PIN_LAYER_HORIZONTAL)
 set apb [ports_in_order $block {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}]
 set clocks [ports_in_order $block {clk pclk scan_clk rst_n preset_n}]
-set tests [lmap name [ports_in_order $block {test_mode scan_en scan_in scan_out}] {
-  expr {$name in $placed ? [continue] : $name}
-}]
+set tests [ports_in_order $block {test_mode scan_en scan_in scan_out}]
 set step [expr {($die_height - 2 * $margin) / ([llength $apb] + [llength $clocks] + [llength $tests])}]
 set top [expr {$die_height - $margin}]
 set bottom [expr {$top - [llength $apb] * $step}]

@@ -185,7 +185,7 @@ $(TOP)/reports/floorplan_targets.txt: $(TOP)/place/pfp_top.odb checks/floorplan_
 	@cat $@
 
 # the check must fail on a placed top whose lowest VDD row over the slices lands no via and whose south strip lost
-# its M6 rows
+# its M6 rows, and on one with a scan pin on the north edge
 .PHONY: floorplan-targets-top-selftest
 floorplan-targets-top-selftest: $(TOP)/place/pfp_top.odb checks/floorplan_targets/break_grid.py
 	python3 checks/floorplan_targets/break_grid.py $(TOP)/place/pfp_top.def $(TOP)/reports/broken_grid.def 5.13
@@ -196,6 +196,11 @@ floorplan-targets-top-selftest: $(TOP)/place/pfp_top.odb checks/floorplan_target
 	grep -q "miss: the south strip keeps no M6 row of VSS" $(TOP)/reports/broken_grid.txt
 	@grep "misses$$" $(TOP)/reports/broken_grid.txt
 	@echo "the floorplan check failed the broken grid, as it should"
+	python3 checks/floorplan_targets/move_pin.py $(TOP)/place/pfp_top.def $(TOP)/reports/north_scan_pin.def "scan_in[0]"
+	if $(TOP_TARGETS) --placed $(TOP)/reports/north_scan_pin.def > $(TOP)/reports/north_scan_pin.txt; then \
+	  echo "the floorplan check passed a scan pin on the north edge"; exit 1; fi
+	grep "miss: pin scan_in\[0\] is on the north edge, not the west" $(TOP)/reports/north_scan_pin.txt
+	@echo "the floorplan check failed the scan pin on the north edge, as it should"
 
 # back end
 # from the clock tree on, each stage times the slow and the fast corner together, each with the slice's timing view
