@@ -507,15 +507,11 @@ south strip of 5.13 um and a north strip of 21.8 um give a die of
 613.98 x 135.54 um, an aspect ratio of 4.53. These figures were fixed at
 RTL freeze.
 
-The collar change after the freeze (section RTL freeze) took 14 um2 of
-standard cells out of the slice at the floorplan, which sizes the core for
-54%, so the slice is now 63.288 x 108.54 um at 53.8%. The pitch of
-75.168 um, the strips and the west column stay, so the channels are
-11.88 um and the die is 613.818 x 135.54 um, within the outline goals of
-6,887 um2 for the slice and 83,219 um2 for the top (run make-signoff-1).
-
-The floorplan check holds the starting utilisation to 54% within one
-point, channels to at most 12 um and the die's aspect ratio to 5 within 0.5.
+The flow sets both dies to these outlines, and the top's floorplan stops if
+the slice row that it computes from the slice's abstract needs another die.
+The floorplan check holds each die to its outline within 0.005 um, the
+starting utilisation to 54% within one point, channels to at most 12 um and
+the die's aspect ratio to 5 within 0.5.
 
 Slices route on M1 to M5, with supply pins on M5. The top routes signals up
 to M7 and uses M8 and M9 for power only. The top's long buses run over the

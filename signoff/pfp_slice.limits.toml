@@ -28,3 +28,14 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 6887.0
+
+# the outline fixed at RTL freeze (design plan, Outline at RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 63.445
+max = 63.455
+
+[[goal]]
+figure = "die_height_um"
+min = 108.535
+max = 108.545

@@ -63,3 +63,14 @@ max = 4000
 [[goal]]
 figure = "die_area_um2"
 max = 83219.0
+
+# the outline fixed at RTL freeze (design plan, Outline at RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 613.975
+max = 613.985
+
+[[goal]]
+figure = "die_height_um"
+min = 135.535
+max = 135.545

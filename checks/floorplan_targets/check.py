@@ -12,6 +12,7 @@ LEVELS = {
         "chains": 4,
         "first_chain": 0,
         "starting_utilization": True,
+        "outline": (63.45, 108.54),
         "signal_top_layer": 5,
         "supply_top_layer": 5,
     },
@@ -23,6 +24,7 @@ LEVELS = {
         "chains": 4,
         "first_chain": 32,
         "starting_utilization": False,
+        "outline": (613.98, 135.54),
         "signal_top_layer": 7,
         "supply_top_layer": 9,
     },
@@ -334,6 +336,14 @@ def main():
     die = placed["die"]
     misses = []
     lines = []
+
+    # outline, fixed at RTL freeze
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    wanted_width, wanted_height = level["outline"]
+    lines.append(f"die {width:.3f} x {height:.3f} um (frozen {wanted_width:g} x {wanted_height:g})")
+    if abs(width - wanted_width) > 0.005 or abs(height - wanted_height) > 0.005:
+        misses.append(f"die {width:.3f} x {height:.3f} um is not the frozen {wanted_width:g} x {wanted_height:g} um")
 
     # utilization
     cells, macros = cell_area(floorplan, masters)

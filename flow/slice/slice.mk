@@ -14,11 +14,13 @@ SLICE_SYNTH_ENV = $(SLICE_ENV) DONT_USE="$(SLICE_DONT_USE) SDF*" RTL_FILES="$(SL
   SYNTH_NETLIST=$(SLICE)/synth/pfp_slice.v SYNTH_STAGES=$(SLICE)/synth/stages SYNTH_REPORTS=$(SLICE)/synth/reports
 
 # floorplan
+# the die is the outline fixed at RTL freeze, 1,175 sites by 402 rows
+SLICE_DIE_AREA = 0 0 63.450 108.540
 SLICE_MACRO_HALO = 2
 SLICE_FLOORPLAN_ENV = NETLIST=$(SLICE)/synth/pfp_slice.v OUTPUT=$(SLICE)/floorplan/pfp_slice \
-  LEVEL_FLOORPLAN_TCL=flow/slice/floorplan.tcl CORE_UTILIZATION=54 CORE_ASPECT_RATIO=1.71 \
+  LEVEL_FLOORPLAN_TCL=flow/slice/floorplan.tcl DIE_AREA="$(SLICE_DIE_AREA)" \
   MACRO_HALO=$(SLICE_MACRO_HALO) MACRO_ROWS_HALO=2 MACRO_Y_PITCH=0.048 PIN_LAYER_VERTICAL=M5 PIN_CORNER_MARGIN=2 ACK_PIN_SPAN=10 \
-  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 DONT_TOUCH_CELLS="u_collar_*.u_leg AOI22* u_collar_*.u_pin INV* * ICG*"
+  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25 DONT_TOUCH_CELLS="u_collar_*.u_leg AOI22* u_collar_*.u_pin INV*"
 
 # power grid
 # the M5 straps are 0.312 um wide: fed at the supply crossings, 0.12 um straps read 1.33% of drop at the tag table's
@@ -134,7 +136,8 @@ $(SLICE)/reports/floorplan_targets.txt: $(SLICE)/place/pfp_slice.odb checks/floo
 	@$(SLICE_TARGETS) --placed $(SLICE)/place/pfp_slice.def > $@ || { cat $@; exit 1; }
 	@cat $@
 
-# the check must fail on a layout whose west bank is turned a quarter
+# the check must fail on a layout whose west bank is turned a quarter, and on one whose die is narrower than the
+# frozen outline
 .PHONY: floorplan-targets-selftest
 floorplan-targets-selftest: $(SLICE)/place/pfp_slice.odb
 	sed -E '/^ *- u_collar_0\.\S* fakeregfile_/ s/\) F?N /) W /' $(SLICE)/place/pfp_slice.def > $(SLICE)/reports/rotated.def
@@ -143,6 +146,12 @@ floorplan-targets-selftest: $(SLICE)/place/pfp_slice.odb
 	  echo "the floorplan check passed a rotated macro"; exit 1; fi
 	grep "miss: macro u_collar_0" $(SLICE)/reports/rotated.txt
 	@echo "the floorplan check failed the rotated macro, as it should"
+	awk '/^DIEAREA/ { $$7 = $$7 - 324 } { print }' $(SLICE)/place/pfp_slice.def > $(SLICE)/reports/outline.def
+	! cmp -s $(SLICE)/place/pfp_slice.def $(SLICE)/reports/outline.def
+	if $(SLICE_TARGETS) --placed $(SLICE)/reports/outline.def > $(SLICE)/reports/outline.txt; then \
+	  echo "the floorplan check passed a die off the frozen outline"; exit 1; fi
+	grep "miss: die .* is not the frozen" $(SLICE)/reports/outline.txt
+	@echo "the floorplan check failed the die off the frozen outline, as it should"
 
 # equivalence of the placed netlist with the RTL, scan shift held off
 .PHONY: equivalence-slice

@@ -28,11 +28,12 @@ TOP_SYNTH_ENV = $(TOP_ENV) THREADS=$(THREADS) RTL_FILES="$(TOP_RTL)" BLACKBOXES=
   SYNTH_NETLIST=$(TOP)/synth/pfp_top.v SYNTH_STAGES=$(TOP)/synth/stages SYNTH_REPORTS=$(TOP)/synth/reports
 
 # floorplan
-# the die follows from the slice's size in flow/top/outline.tcl. The north strip is 21.8 um high, the most that the
-# aspect ratio of 5 within 0.5 allows. The port units, the bus stages and the repeaters of the buses take about
+# the die is the outline fixed at RTL freeze, which flow/top/outline.tcl must find again from the slice's size. The
+# north strip is 21.8 um high, the most that the aspect ratio of 5 within 0.5 allows. The port units, the bus stages and the repeaters of the buses take about
 # 4,000 um2 there, which a 10 um strip cannot hold near the port groups, and the buses that cross the slices need the
 # strip's horizontal tracks beside M6: with a 14 um strip the global route overflowed by some thousand tracks around
 # the port groups.
+TOP_DIE_AREA = 0 0 613.980 135.540
 TOP_OUTLINE_ENV = SLICE_COUNT=8 WEST_COLUMN=20 CHANNEL=12 EAST_MARGIN=4 SOUTH_STRIP=5 NORTH_STRIP=21.8
 TOP_MACRO_HALO = 1
 TOP_PORT_GROUP_SLICES = 2 3 4 5
@@ -111,11 +112,13 @@ $(TOP)/synth/pfp_top.v: $(TOP)/synth/inputs.sha
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/pfp_top.v FORCE
 	$(call content_stamp,$< $(SLICE_LEF) $(TOP_OPEN) flow/common/floorplan.tcl flow/top/outline.tcl flow/top/floorplan.tcl,\
-	  $(TOP_ENV) $(TOP_FLOORPLAN_ENV) $(TOOL_VERSIONS))
+	  $(TOP_ENV) $(TOP_FLOORPLAN_ENV) $(TOP_DIE_AREA) $(TOOL_VERSIONS))
 
 $(TOP)/floorplan/pfp_top.odb: $(TOP)/floorplan/inputs.sha
 	@echo "$@"
-	@$(TOP_ENV) $(TOP_FLOORPLAN_ENV) DIE_AREA="$$(env $(TOP_OUTLINE_ENV) tclsh flow/top/outline.tcl $(SLICE_LEF))" \
+	@row=$$(env $(TOP_OUTLINE_ENV) tclsh flow/top/outline.tcl $(SLICE_LEF)); if [ "$$row" != "$(TOP_DIE_AREA)" ]; then \
+	  echo "the slice row needs a die of $$row, not the frozen $(TOP_DIE_AREA)"; exit 1; fi
+	@$(TOP_ENV) $(TOP_FLOORPLAN_ENV) DIE_AREA="$(TOP_DIE_AREA)" \
 	  $(call lay_out,flow/common/floorplan.tcl,$(TOP)/floorplan/floorplan.log)
 	$(call check_constraints_log,$(TOP)/floorplan/floorplan.log)
 
