@@ -86,7 +86,7 @@ reason = "held by the core side from before the acknowledge rises until the requ
 # timing view has no arc for that pin and the pin looks asynchronous
 [[crossing]]
 scheme = "static"
-from = ["u_slice_*.cpl_status"]
+from = ["u_slice_*.cpl_status[1]"]
 reason = "a constant 0 from every slice, with no arc in the slice's timing view"
 
 [[allow]]
