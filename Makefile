@@ -21,13 +21,7 @@ help:
 	@echo "signoff          both levels rebuilt to GDS, the sign-off command on each, and the own checks on the final layouts"
 	@echo "ci               what CI runs at every landing"
 	@echo "integration-tables   the pin, supply, budget, collar and chain tables of doc/integration.rst"
-	@echo "stream-hash      release 1.2's stream hash checked over every requester ID, with stream-hash-selftest"
-	@echo "eco-copy         rtl/, tb/ and design.json copied to build/eco/hash with eco/stream_hash.patch applied"
-	@echo "synth-top-hash   the top synthesized from the patched copy, the reference of the hash change"
-	@echo "eco-top-hash     the hash change on the base's final top in metal alone, with its GDS, wiring check and timing"
-	@echo "masks-top-hash   the layers on which the changed top's GDS differs from the base's"
-	@echo "eco-derive-selftest, eco-wiring-selftest, masks-selftest   the change's own checks seen to fail"
-	@echo "hash-sets, hash-sets-base   the patched workload run's requester sets on the patched RTL, and on the base RTL"
+	@echo "stream-hash      the stream hash checked over every requester ID, with stream-hash-selftest"
 	@echo "THREADS=$(THREADS) sets the threads of each run"
 
 include tools/tools.mk
@@ -36,40 +30,32 @@ include flow/slice/slice.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/top/top.mk
--include flow/eco/eco.mk
--include checks/masks/masks.mk
 -include checks/checks.mk
 include doc/generate/integration.mk
 include flow/views.mk
 include checks/views_readback/views_readback.mk
 include checks/stream_hash/stream_hash.mk
-include eco/eco.mk
 
 clean-slice:
 	rm -rf build/pfp_slice/synth build/pfp_slice/floorplan build/pfp_slice/pdn build/pfp_slice/scan \
 	  build/pfp_slice/place build/pfp_slice/reports build/pfp_slice/pictures build/pfp_slice/equivalence
 
 # what CI runs at every landing: the sign-off tool's function checks on both levels with coverage and the mutant
-# draws, the same on the top with release 1.2's stream hash patched in, the stream hash check with its self-test,
-# the slice through placement with its equivalence proof, the early constraint checks of both levels and the
-# floorplan check's self-test; the top's early check reads the slice's routed views, so the slice is routed too.
-# The two mutant draws of the top are the longest steps, so they run side by side on 5 threads each, beside the
-# slice's function checks followed by the flow on the other 5.
-CI_THREADS = 5
+# draws, the stream hash check with its self-test, the slice through placement with its equivalence proof, the early
+# constraint checks of both levels and the floorplan check's self-test; the top's early check reads the slice's
+# routed views, so the slice is routed too. The top's mutant draw is the longest step, so it runs on 7 threads
+# beside the slice's function checks followed by the flow on the other 7.
+CI_THREADS = 7
 SIGNOFF_RUN = signoff run -j $(CI_THREADS)
 
-.PHONY: ci ci-top-function ci-hash-function ci-slice ci-slice-function ci-flow
+.PHONY: ci ci-top-function ci-slice ci-slice-function ci-flow
 ci:
 	signoff lock
-	$(MAKE) --no-print-directory eco-copy stream-hash stream-hash-selftest
-	$(MAKE) --no-print-directory -j 3 ci-top-function ci-hash-function ci-slice
+	$(MAKE) --no-print-directory stream-hash stream-hash-selftest
+	$(MAKE) --no-print-directory -j 2 ci-top-function ci-slice
 
 ci-top-function:
 	$(SIGNOFF_RUN) signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/pfp_top.function
-
-ci-hash-function:
-	$(SIGNOFF_RUN) signoff/pfp_top_hash.toml --only lock,design,bench,coverage,mutants \
-	  --out build/ci/pfp_top_hash.function
 
 ci-slice:
 	$(MAKE) --no-print-directory ci-slice-function
@@ -86,8 +72,7 @@ ci-flow:
 
 # sign-off: both levels rebuilt to GDS, the sign-off command on each with the functional workload and, for the
 # drop, the memory-test workload, then the project's own checks on the final layouts. The slice's sign-off runs
-# beside the top's build, on 7 threads against 8, and the hash change follows the base. Every step runs, and the
-# target fails if any of them failed.
+# beside the top's build, on 7 threads against 8. Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS = 8
 SIGNOFF_SIDE_THREADS = 7
 SIGNOFF_SLICE_STEPS = "signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/pfp_slice.toml" \
@@ -103,26 +88,18 @@ SIGNOFF_TOP_STEPS = "signoff run -j $(SIGNOFF_THREADS) signoff/pfp_top.toml" \
   "$(MAKE) four-state-reset THREADS=$(SIGNOFF_THREADS)" \
   "$(MAKE) flat-timing THREADS=$(SIGNOFF_THREADS)"
 
-# release 1.2's stream hash as a metal-only change of the base's final top, its own sign-off, the own checks on
-# the changed top and the count of the masks that it cuts, with that count's self-test
-SIGNOFF_HASH_STEPS = "$(MAKE) eco-top-hash THREADS=$(SIGNOFF_THREADS)" \
-  "signoff run -j $(SIGNOFF_THREADS) signoff/pfp_top_hash.toml" \
-  "$(MAKE) own-checks-top-hash THREADS=$(SIGNOFF_THREADS)" \
-  "$(MAKE) masks-top-hash masks-selftest THREADS=$(SIGNOFF_THREADS)"
-
 # $(call run_steps,STEPS): every step runs, and the recipe fails if any failed
 run_steps = status=0; for step in $(1); do \
   echo "== $$step"; if ! bash -c "$$step"; then echo "== failed: $$step"; status=1; fi; \
   done; exit $$status
 
-.PHONY: signoff signoff-slice-steps signoff-top-steps signoff-hash-steps
+.PHONY: signoff signoff-slice-steps signoff-top-steps
 signoff:
 	$(MAKE) route-slice views-slice THREADS=$(SIGNOFF_THREADS)
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-slice-steps route-top THREADS=$(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-top-steps || status=1; \
-	$(MAKE) --no-print-directory signoff-hash-steps || status=1; \
 	exit $$status
 
 signoff-slice-steps:
@@ -130,9 +107,6 @@ signoff-slice-steps:
 
 signoff-top-steps:
 	@$(call run_steps,$(SIGNOFF_TOP_STEPS))
-
-signoff-hash-steps:
-	@$(call run_steps,$(SIGNOFF_HASH_STEPS))
 
 # the small pictures under runs/, which are committed: the slice routed and the top placed and routed
 .PHONY: runs-pictures

@@ -170,19 +170,3 @@ spare-cells-selftest: $(SPARE_DEF) $(SPARE_NETLIST) $(SPARE_PLAN_FILE)
 	@grep -q 'stands at' $(CHECK_BROKEN)/spare_cells.out
 	@grep -q 'not on a spare tie cell' $(CHECK_BROKEN)/spare_cells.out
 	@echo "the spare cell check failed the moved and the untied spare, as it should"
-
-# the own checks on the top with release 1.2's stream hash: the changed top's chains, thresholds, outline and
-# spares (the spares that the change took, from its list), the four-state reset check on the patched copy's RTL,
-# and flat timing of the changed top with the base's slices
-HASH_TOP = build/pfp_top_hash
-HASH_CHECKS = CHECK_LEVEL=top CHECK_STAGE=final CHECK_LAYOUT=$(HASH_TOP)/final/pfp_top CHECK_WORK=build/own_checks/top_hash \
-  SCAN_SHIFT_WORK=build/own_checks/top_hash/scan_shift SPARE_USED=$(HASH_TOP)/final/used_spares.txt
-
-.PHONY: own-checks-top-hash
-own-checks-top-hash:
-	@status=0; for check in scan-shift vt-share outline spare-cells; do \
-	  $(CHECK_MAKE) $$check $(HASH_CHECKS) || status=1; done; \
-	test -n "$(FOUR_STATE_SIM)" && FOUR_STATE_SIM="$(FOUR_STATE_SIM)" checks/four_state_reset/run.sh build/eco/hash \
-	  build/own_checks/top_hash/four_state_reset || status=1; \
-	$(CHECK_MAKE) flat-timing FLAT_LEVEL=$(HASH_TOP) || status=1; \
-	exit $$status

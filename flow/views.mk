@@ -1,12 +1,10 @@
 # hand-off views
 # each level's views are written from its final stage outputs into a folder of their own, the slice's by copying
-# what its flow writes for the top. The release's views are the base's slice and the top with the stream-hash change
-# (pfp_top_hash, whose cell is pfp_top); VIEW_LEVELS="pfp_slice pfp_top" writes the base's top instead.
+# what its flow writes for the top
 VIEWS = build/views
-VIEW_LEVELS ?= pfp_slice pfp_top_hash
+VIEW_LEVELS ?= pfp_slice pfp_top
 VIEW_CELL_pfp_slice = pfp_slice
 VIEW_CELL_pfp_top = pfp_top
-VIEW_CELL_pfp_top_hash = pfp_top
 # $(call view_prefix,LEVEL): the folder and file prefix of a level's views
 view_prefix = $(VIEWS)/$(1)/$(VIEW_CELL_$(1))
 VIEW_CORNERS = ss tt ff
@@ -50,37 +48,6 @@ $(VIEWS)/pfp_top/pfp_top.v: $(TOP)/final/pfp_top.odb
 	@mkdir -p $(@D)
 	@cp $(TOP)/final/pfp_top.v $@
 
-# top with the stream-hash change: its final layout's GDS and netlist, and an abstract, timing models and parasitics
-# written from it as the base top's are
-$(VIEWS)/pfp_top_hash/pfp_top.gds: $(HASH)/final/pfp_top.gds
-	@mkdir -p $(@D)
-	@cp $< $@
-
-$(VIEWS)/pfp_top_hash/pfp_top.v: $(HASH)/final/pfp_top.odb
-	@mkdir -p $(@D)
-	@cp $(HASH)/final/pfp_top.v $@
-
-$(VIEWS)/pfp_top_hash/pfp_top.lef: $(HASH)/final/pfp_top.odb flow/common/abstract.tcl flow/common/clip_abstract.py $(TOP_OPEN)
-	@echo "$@"
-	@mkdir -p $(@D) $(HASH)/views
-	@$(TOP_ENV) INPUT_DB=$< CLOCK_TREE_BUILT=1 VIEW_LEF=$(HASH)/views/pfp_top.unclipped.lef SUPPLY_PIN_LAYER=M9 \
-	  $(call lay_out,flow/common/abstract.tcl,$(HASH)/views/pfp_top.lef.log)
-	@python3 flow/common/clip_abstract.py $(HASH)/views/pfp_top.unclipped.lef $@
-
-define hash_timing_view
-$(VIEWS)/pfp_top_hash/pfp_top_$(1).lib $(VIEWS)/pfp_top_hash/pfp_top_$(1).spef &: $(HASH)/final/pfp_top.odb \
-  $(HASH)/final/pfp_top.spef $(TOP)/views/pfp_top.sdc $(SLICE_VIEWS_FINAL)_$(1).lib flow/common/timing_view.tcl $(TOP_OPEN)
-	@echo "$(VIEWS)/pfp_top_hash/pfp_top_$(1).lib"
-	@mkdir -p $(VIEWS)/pfp_top_hash $(HASH)/views
-	@$$(TOP_ENV) LIB_FILES="$$(TOP_VIEW_LIBS_$(1)) $(SLICE_VIEWS_FINAL)_$(1).lib" MACRO_LIB_FILES= INPUT_DB=$$< \
-	  SDC=$(TOP)/views/pfp_top.sdc CLOCK_TREE_BUILT=1 FINAL_SPEF=$(HASH)/final/pfp_top.spef \
-	  VIEW_SPEF=$(VIEWS)/pfp_top_hash/pfp_top_$(1).spef \
-	  VIEW_LIB=$(VIEWS)/pfp_top_hash/pfp_top_$(1).lib VIEW_LIBRARY=pfp_top_$(1) \
-	  $$(call lay_out,flow/common/timing_view.tcl,$(HASH)/views/pfp_top_$(1).log)
-	@$$(call check_constraints_log,$(HASH)/views/pfp_top_$(1).log)
-endef
-$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call hash_timing_view,$(corner))))
-
 # constraints
 # each mode's constraints are read on the final netlist with the tree built and written out resolved, so that the
 # port budgets name the register nearest the mean clock arrival and the file needs no script to read. They are read
@@ -88,16 +55,12 @@ $(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call hash_timing_view,$(corner))))
 VIEW_REPORT_CORNERS = SS FF
 VIEW_LEFS_pfp_slice = $(CELL_LEFS) $(MACRO_LEFS)
 VIEW_LEFS_pfp_top = $(CELL_LEFS) $(VIEWS)/pfp_slice/pfp_slice.lef
-VIEW_LEFS_pfp_top_hash = $(VIEW_LEFS_pfp_top)
 VIEW_LIBS_pfp_slice_SS = $(SLOW_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_pfp_slice_FF = $(FAST_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_pfp_top_SS = $(SLOW_LIBS) $(VIEWS)/pfp_slice/pfp_slice_ss.lib
 VIEW_LIBS_pfp_top_FF = $(FAST_LIBS) $(VIEWS)/pfp_slice/pfp_slice_ff.lib
-VIEW_LIBS_pfp_top_hash_SS = $(VIEW_LIBS_pfp_top_SS)
-VIEW_LIBS_pfp_top_hash_FF = $(VIEW_LIBS_pfp_top_FF)
 VIEW_SDC_DIR_pfp_slice = constraints
 VIEW_SDC_DIR_pfp_top = $(TOP_SDC_DIR)
-VIEW_SDC_DIR_pfp_top_hash = $(TOP_SDC_DIR)
 
 # $(call view_timing_env,LEVEL): the level's netlist, libraries and parasitics at the corners of the flow's reports
 view_timing_env = DESIGN=$(VIEW_CELL_$(1)) NETLIST=$(call view_prefix,$(1)).v CORNERS="$(VIEW_REPORT_CORNERS)" \

@@ -1,3 +1,5 @@
+# release 1.2's stream hash as a metal-only change of the base signed off at 8a859a9, which runs at that commit
+# only: the base laid out since carries the hash in its RTL
 include = "signoff/pfp_top.limits.toml"
 design = "build/eco/hash/design.json"
 patience = 12

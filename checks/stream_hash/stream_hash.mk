@@ -1,19 +1,23 @@
 STREAM_HASH_WORK = build/stream_hash
-STREAM_HASH_INGRESS = $(ECO_HASH)/rtl/top/pfp_ingress.sv
+STREAM_HASH_INGRESS = rtl/top/pfp_ingress.sv
 
 .PHONY: stream-hash stream-hash-selftest
 
-# the four properties of release 1.2's hash over every requester ID, read from the patched ingress
-stream-hash: eco-copy
+# the four properties of release 1.2's hash over every requester ID, read from the ingress
+stream-hash:
 	@mkdir -p $(STREAM_HASH_WORK)
 	@python3 checks/stream_hash/check.py --ingress $(STREAM_HASH_INGRESS) --name "stream_hash release 1.2" \
 	  > $(STREAM_HASH_WORK)/result.txt; status=$$?; cat $(STREAM_HASH_WORK)/result.txt; exit $$status
 
-# release 1.1's hash, read from the base RTL, must break properties 2 and 3 and keep 1 and 4. Release 1.2's hash
-# with bus bit 3 added to slice bit 2 must break property 2 alone.
-stream-hash-selftest: eco-copy
+# release 1.1's hash, put back into a copy of the ingress, must break properties 2 and 3 and keep 1 and 4. Release
+# 1.2's hash with bus bit 3 added to slice bit 2 must break property 2 alone.
+stream-hash-selftest:
 	@mkdir -p $(STREAM_HASH_WORK)
-	@if python3 checks/stream_hash/check.py --ingress rtl/top/pfp_ingress.sv --name "stream_hash release 1.1" \
+	@sed -E -e 's/^( *)assign stream\[11:9\] = .*;/\1assign stream[11:8] = requester[15:12] ^ requester[3:0];/' \
+	  -e '/^ *assign stream\[8\] = /d' $(STREAM_HASH_INGRESS) > $(STREAM_HASH_WORK)/release_1_1.sv
+	@grep -q 'assign stream\[11:8\] = requester\[15:12\] ^ requester\[3:0\];' $(STREAM_HASH_WORK)/release_1_1.sv
+	@! grep -q 'assign stream\[8\] = ' $(STREAM_HASH_WORK)/release_1_1.sv
+	@if python3 checks/stream_hash/check.py --ingress $(STREAM_HASH_WORK)/release_1_1.sv --name "stream_hash release 1.1" \
 	  > $(STREAM_HASH_WORK)/selftest_base.txt; then \
 	  cat $(STREAM_HASH_WORK)/selftest_base.txt; echo "the hash check passed release 1.1's hash"; exit 1; fi
 	@grep -E '^(property|stream_hash)' $(STREAM_HASH_WORK)/selftest_base.txt

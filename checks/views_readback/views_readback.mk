@@ -16,10 +16,8 @@ views-readback: $(READBACK_RESULTS)
 # constraints, with the kit's buffers for their driving cell. The top's shift clock is free in that mode.
 READBACK_FREE_pfp_slice =
 READBACK_FREE_pfp_top = scan_clk
-READBACK_FREE_pfp_top_hash = scan_clk
 READBACK_MACRO_LIBS_pfp_slice = $(MACRO_LIBS)
 READBACK_MACRO_LIBS_pfp_top =
-READBACK_MACRO_LIBS_pfp_top_hash =
 KIT_CORNER_ss = SS
 KIT_CORNER_tt = TT
 KIT_CORNER_ff = FF
@@ -46,11 +44,9 @@ $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call le
 # on the falling edge and ends at a flop on the rising one, and on that pair of edges the router's timer credits
 # 49 ps of reconvergence pessimism at SS where OpenSTA credits 71 ps, so that mode is held to 25 ps.
 READBACK_TOLERANCE_pfp_top_shift = 25
-READBACK_TOLERANCE_pfp_top_hash_shift = 25
 
-# the flow's report that each level's written constraints must give again: the routed stage's, and for the top with
-# the stream-hash change the change's own timing on its extracted wires
-readback_flow_report = $(if $(filter pfp_top_hash,$(1)),$(HASH)/reports/eco.$(2).txt,build/$(1)/reports/route.$(2).txt)
+# the flow's report that each level's written constraints must give again: the routed stage's
+readback_flow_report = build/$(1)/reports/route.$(2).txt
 
 # $(call sdc_readback,WORK,LEVEL,MODE,SDC): one session of a level in a mode
 sdc_readback = mkdir -p $(1) && $(call view_timing_env,$(2)) LABEL=$(2) MODE=$(3) SDC=$(4) \
