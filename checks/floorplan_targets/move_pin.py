@@ -18,7 +18,7 @@ def main(arguments):
     # DEF may write a bus bit with its brackets escaped
     spellings = {pin, pin.replace("[", "\\[").replace("]", "\\]")}
     names = "|".join(re.escape(spelling) for spelling in spellings)
-    pattern = re.compile(r"(^\s*- (?:" + names + r") .*?\+ PLACED \( )\S+ \S+( \) )\S+", re.M | re.S)
+    pattern = re.compile(r"(^\s*- (?:" + names + r") .*?\+ (?:PLACED|FIXED) \( )\S+ \S+( \) )\S+", re.M | re.S)
     moved, count = pattern.subn(lambda match: f"{match.group(1)}{(x0 + x1) // 2} {y1}{match.group(2)}S", text, count=1)
     if count != 1:
         raise SystemExit(f"no placed pin {pin}")
