@@ -100,16 +100,11 @@ reason = "no register has a writable bit above bit 15: MBIST_TIMEOUT holds bits 
 [vars]
 activity = "workload"
 
+# the workload run measures its requester sets after its own traffic, so its power window ends where that
+# traffic ends; the memory-test run prints the same figure at its end
 [power]
 workload = "test=$activity"
-
-# the scan ports carry nothing in the functional modes, where an outside register half a period away drives and
-# takes them
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "memtest"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+to_ns = "power_end_ns"
 
 # every port while shifting, at 40% of the scan clock's period on either side, which leaves 2 ns to the paths that
 # test mode opens straight from a pin to a pin, such as preset_n through the reset bypass to apb_pready
@@ -118,3 +113,20 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# the requester sets of the workload run (design plan, section Stream hash)
+[[goal]]
+figure = "bench_root_port_endpoints_rate"
+min = 1.60
+
+[[goal]]
+figure = "bench_endpoint_functions_rate"
+min = 1.99
+
+[[goal]]
+figure = "bench_switch_endpoints_rate"
+min = 1.99
+
+[[goal]]
+figure = "bench_ari_functions_rate"
+min = 1.99
