@@ -62,5 +62,8 @@ reason = "completion status 2 and 3 are never sent, so the upper status bit is a
 [vars]
 activity = "workload"
 
+# the workload run measures its requester sets after its own traffic, so its power window ends where that
+# traffic ends; the memory-test run prints the same figure at its end
 [power]
 workload = "test=$activity"
+to_ns = "power_end_ns"
