@@ -1023,6 +1023,104 @@
 
   // core reset alone in mid-traffic
 
+  // resets falling anywhere inside a cycle with grants and completions in flight, descriptors offered through them
+  task automatic resets_in_traffic(input int count);
+    int picoseconds;
+    picoseconds = int'(clk_period * 1000.0);
+    offer_in_reset = 1'b1;
+    for (int round = 0; round < count; round++) begin
+      traffic.enabled = 1'b1;
+      wait_edges(random.range(100, 200));
+      if (scoreboard.pending_grants == 0 || scoreboard.open_flushes == 0) begin
+        fail("bench: no grant or completion in flight before the core reset");
+      end
+      assert_core_reset_after(real'(random.range(10, picoseconds - 10)) / 1000.0);
+      traffic.enabled = 1'b0;
+      wait_edges(random.range(7, 19));
+      release_core_reset();
+      wait_until_ready(READY_AFTER_RESET_MAX + 50);
+    end
+    offer_in_reset = 1'b0;
+  endtask
+
+  // an access with rst_n falling some core cycles after its setup phase began and held low for 60, and a read
+  // of MBIST_TIMEOUT right behind it
+  task automatic access_across_core_reset(input bit write, input int offset);
+    pfp_apb_access access;
+    pfp_apb_access next_access;
+    realtime hold_start;
+    realtime hold_end;
+    bit fallen;
+    bit released;
+    bit ready_at_hold;
+    bit checked_edge;
+    int ends;
+    string kind;
+    kind = write ? "write" : "read";
+    access = new(write, write ? REG_MBIST_TIMEOUT : REG_ID, 32'h0000_0567);
+    next_access = new(1'b0, REG_MBIST_TIMEOUT, 32'd0);
+    fallen = 1'b0;
+    released = 1'b0;
+    ready_at_hold = 1'b0;
+    checked_edge = 1'b0;
+    ends = 0;
+
+    // pready held low from 8 cycles after the fall to 8 after the rise, but an access whose pready rose before
+    // the reset took effect may end at the next edge
+    steps.queue.push_back(access);
+    steps.queue.push_back(next_access);
+    fork
+      while (!next_access.done) begin
+        @(posedge pclk);
+        if (apb_psel && apb_penable && apb_pready === 1'b1 && !access.done) begin
+          ends++;
+        end
+        if (fallen && $realtime >= hold_start && (!released || $realtime <= hold_end)) begin
+          if (apb_pready !== 1'b0 && !(ready_at_hold && !checked_edge)) begin
+            fail($sformatf("apb_pready %b at %0.3f ns, %0.1f core cycles into a core reset of 60 with the %s falling %0d cycles after its setup",
+                           apb_pready, $realtime, ($realtime - hold_start) / clk_period + RESET_GRACE, kind, offset));
+          end
+          checked_edge = 1'b1;
+        end
+      end
+    join_none
+
+    wait (apb_psel === 1'b1);
+    wait_edges(offset - 1);
+    assert_core_reset();
+    hold_start = $realtime + RESET_GRACE * clk_period;
+    fallen = 1'b1;
+    fork
+      begin
+        #(RESET_GRACE * clk_period);
+        ready_at_hold = apb_pready === 1'b1;
+      end
+    join_none
+    wait_edges(59);
+    release_core_reset();
+    hold_end = $realtime + RESET_EXIT * clk_period;
+    released = 1'b1;
+    wait (next_access.done);
+    @(posedge pclk);
+
+    if (access.abandoned || ends != 1) begin
+      fail($sformatf("%s across a core reset, %0d cycles after its setup: abandoned %b, ended at %0d edges",
+                     kind, offset, access.abandoned, ends));
+    end
+    if (!write && (access.read_data !== ID_VALUE || access.error)) begin
+      fail($sformatf("ID read across a core reset, %0d cycles after its setup: 0x%08h, error %b",
+                     offset, access.read_data, access.error));
+    end
+    if (write && access.end_edge < release_edge) begin
+      fail($sformatf("write across a core reset, %0d cycles after its setup, ended at edge %0d, the reset at %0d",
+                     offset, access.end_edge, release_edge));
+    end
+    if (next_access.read_data !== MBIST_TIMEOUT_RESET || next_access.error) begin
+      fail($sformatf("MBIST_TIMEOUT reads 0x%08h, error %b, right after a %s across a core reset",
+                     next_access.read_data, next_access.error, kind));
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
     logic [10:0] late[$];
@@ -1033,6 +1131,7 @@
     bit write_done;
     longint write_setup;
     longint write_end;
+    int reset_offsets[$] = '{2, 6, 10, 14, 18, 22, 26, 29, 30, 31, 32, 33, 34, 35, 38, 42};
     watchdog_edges = 16000;
     scoreboard.grant_limit = 1000;
     scoreboard.flush_limit = 1000;
@@ -1127,6 +1226,20 @@
     check_register("MBIST_CYCLES", REG_MBIST_CYCLES, 32'd0);
     check_error_registers();
 
+    // APB reads cut by a core reset, before and after the core served them; the offsets close up around 32
+    // cycles, where the pready of an access that nothing delays rises
+    foreach (reset_offsets[position]) begin
+      access_across_core_reset(1'b0, reset_offsets[position]);
+    end
+
+    // 20 cycles in, the core has served the write and pready has not risen: the reset clears the value written
+    access_across_core_reset(1'b1, 20);
+    wait_until_ready(READY_AFTER_RESET_MAX + 50);
+
+    // ready and valid low at every edge of short resets
+    resets_in_traffic(8);
+    check_error_registers();
+
     // tracking starts clean
     traffic_burst(800, 400);
     check_error_registers();
@@ -1137,6 +1250,28 @@
   task automatic preset_pulse(input int cycles);
     preset_n = 1'b0;
     repeat (cycles) @(negedge pclk);
+  endtask
+
+  // a write cut by preset_n before the core can have served it is never served
+  task automatic write_cut_by_preset(input realtime delay, input logic [31:0] old_value);
+    apb_write(REG_MBIST_TIMEOUT, old_value);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_MBIST_TIMEOUT;
+    apb_pwdata = old_value ^ 32'h0000_0ff0;
+    @(posedge pclk);
+    #(delay);
+    preset_n = 1'b0;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_pwrite = 1'b0;
+    preset_pulse(9);
+    preset_n = 1'b1;
+    wait_edges(40);
+    check_register($sformatf("MBIST_TIMEOUT, after a write cut by preset_n %0.3f ns after its setup edge,", delay),
+                   REG_MBIST_TIMEOUT, old_value);
   endtask
 
   task automatic run_apb_reset();
@@ -1264,6 +1399,11 @@
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
     check_register("MBIST_TIMEOUT", REG_MBIST_TIMEOUT, 32'h0000_0789);
+
+    // writes cut from half a core cycle to one and a half after the first edge that sees psel
+    write_cut_by_preset(1.0, 32'h0000_0789);
+    write_cut_by_preset(0.5 * clk_period, 32'h0000_0789);
+    write_cut_by_preset(1.5 * clk_period, 32'h0000_0789);
 
     // an idle reset
     @(negedge pclk);

@@ -159,6 +159,9 @@ module pfp_tb;
   // descriptor data stays still between descriptors in the workload, for a true activity figure
   bit idle_noise = 1'b1;
 
+  // descriptors offered while rst_n is low, with ready and valid checked at every rising edge of the reset
+  bit offer_in_reset = 1'b0;
+
   // clocks
 
   realtime clk_period = 1.111;
@@ -221,8 +224,10 @@ module pfp_tb;
     logic [10:0] tags[2];
     if (!rst_n) begin
       for (int port = 0; port < PORTS; port++) begin
-        desc_valid[port] = 1'b0;
-        if (idle_noise) begin
+        desc_valid[port] = offer_in_reset;
+        if (offer_in_reset) begin
+          desc_data[port] = reset_descriptor();
+        end else if (idle_noise) begin
           desc_data[port] = {random.next(), random.next()};
         end
       end
@@ -417,6 +422,18 @@ module pfp_tb;
 
   always @(posedge clk) begin
     -> core_edge;
+  end
+
+  // rising edges inside a core reset, the first of which may follow the pin by a fraction of a cycle
+  always @(posedge clk) begin
+    if (started && !finishing && offer_in_reset && rst_n === 1'b0) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (desc_ready[port] !== 1'b0 || tag_valid[port] !== 1'b0 || cpl_valid[port] !== 1'b0) begin
+          fail($sformatf("rising edge %0d with rst_n low, port %0d: ready %b, tag valid %b, completion valid %b",
+                         edge_index, port, desc_ready[port], tag_valid[port], cpl_valid[port]));
+        end
+      end
+    end
   end
 
   always @(posedge pclk) begin
@@ -633,6 +650,24 @@ module pfp_tb;
     #(0.2);
     rst_n = 1'b0;
   endtask
+
+  // a reset falling the given time after a rising edge of clk; the descriptors go on the pins with it, because
+  // the first rising edge of the reset can come before the next falling edge drives them
+  task automatic assert_core_reset_after(input realtime delay);
+    @(posedge clk);
+    #(delay);
+    rst_n = 1'b0;
+    if (offer_in_reset) begin
+      for (int port = 0; port < PORTS; port++) begin
+        desc_valid[port] = 1'b1;
+        desc_data[port] = reset_descriptor();
+      end
+    end
+  endtask
+
+  function automatic logic [63:0] reset_descriptor();
+    return make_descriptor(OPCODE_WRITE, 12'(random.next()), 16'(random.next()), 32'd0);
+  endfunction
 
   task automatic release_core_reset();
     @(posedge clk);
