@@ -73,6 +73,14 @@ scheme = "qualified"
 from = ["u_apb_bridge.rdata_q", "u_apb_bridge.error_q"]
 reason = "held by the core side from before the acknowledge rises until the request falls"
 
+# the scan inputs have no setup check in the functional modes, so they count as asynchronous there, but scan_en
+# holds every chain still and each slice's first scan flops take their functional input
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+reason = "with scan_en at 0 no register takes a scan input in the functional modes, as the slice's equivalence check proves"
+
 # the slice drives bit 1 of each completion status as a constant 0, since status 2 and 3 are never sent, so its
 # timing view has no arc for that pin and the pin looks asynchronous
 [[crossing]]
