@@ -177,14 +177,16 @@ slice 0, so one endpoint per root port on buses 1 to 4 is retired at half a
 write per cycle instead of two, and the functions of one device, the devices
 of one bus or the endpoints below a switch use one to four slices. The workload run picks its
 requesters slice by slice and never met such a set. Release 1.2's hash
-(interface specification, section Stream hash) is applied as a metal-only
-change (design plan, section Stream hash change). The findings below concern
-that change.
+(interface specification, section Stream hash) was first applied as a
+metal-only change of release 1.1's layouts (design plan, section Metal-only
+changes), signed off at 8a859a9, and the layouts since carry it in their RTL.
+The findings below concern that change.
 
-The weakness itself is covered by the workload run of the patched testbench on
-both hashes: with ``+hash=base`` on the base RTL, one endpoint per root port
-reaches 0.48 writes per cycle in one slice and the switch set 0.96 in two; on
-the patched RTL they reach 1.62 and 2.00 (runs/stream_hash.rst).
+The weakness itself is covered by the workload run of the testbench on both
+hashes at 8a859a9: with ``+hash=base`` on release 1.1's RTL, one endpoint per
+root port reaches 0.48 writes per cycle in one slice and the switch set 0.96
+in two; with release 1.2's hash they reach 1.62 and 2.00
+(runs/stream_hash.rst).
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +206,8 @@ the patched RTL they reach 1.62 and 2.00 (runs/stream_hash.rst).
        stays as it was, in windows of 2,500 cycles. The power window ends where the workload's own traffic ends
        (``FIGURE power_end_ns``). Release 1.1's figures come from the same testbench on the base RTL with
        ``+hash=base``, outside the configuration's runs, where the targets are only printed.
-     - sign-off design and bench checks of the change's configuration (twelve runs); ``make hash-sets-base`` and
-       ``make hash-sets`` (runs/stream_hash.rst)
+     - sign-off design, bench and goals checks of the top's configuration (twelve runs); ``make hash-sets-base``
+       and ``make hash-sets`` at 8a859a9 (runs/stream_hash.rst)
    * - E2
      - medium
      - A hash with bus bit 3 in the slice bits has rank 12 and spreads the functions of a device and devices 0 to

@@ -1,54 +1,48 @@
 Integration
 ===========
 
-Gembloux-PFP is delivered as one hard block, ``pfp_top``, of 613.818 by
+Gembloux-PFP is delivered as one hard block, ``pfp_top``, of 613.98 by
 135.54 um, with eight copies of the hardened slice ``pfp_slice`` in one row.
 Two copies sit on the I/O die, one beside each 64-lane root complex. This
 document gives what chip integration needs beyond the interface
 specification.
 
 The tables of pins, supply straps, port budgets, collars and chains are
-generated from the final layouts, netlists and constraints of the base in run
-make-signoff-4, release 1.2's sign-off (see Generated tables). The stream-hash
-change keeps the top's pins, supply straps, cells and scan chains as they
-are (its sign-off's frozen check), so the tables hold for the shipped top
-too.
+generated from the final layouts, netlists and constraints of the release's
+sign-off run (see Generated tables).
 
 Hand-off
 --------
 
 ``make views`` writes the hand-off views of the release from the final
-layouts into ``build/views``: the base's slice, and the top with release
-1.2's stream hash (the metal-only change, section Stream hash), whose cell is
-``pfp_top`` as before. It runs the layout stages and the change first where
-their outputs are missing or out of date, and reads every view back once.
-``make views VIEW_LEVELS="pfp_slice pfp_top"`` writes the base's top in
-``build/views/pfp_top`` instead. The views are built, not committed.
+layouts of the slice and the top into ``build/views``. It runs the layout
+stages first where their outputs are missing or out of date, and reads every
+view back once. The views are built, not committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Slice
-     - Top (release 1.2)
+     - Top
    * - GDS
      - ``build/views/pfp_slice/pfp_slice.gds``
-     - ``build/views/pfp_top_hash/pfp_top.gds``
+     - ``build/views/pfp_top/pfp_top.gds``
    * - Abstract (LEF)
      - ``build/views/pfp_slice/pfp_slice.lef``
-     - ``build/views/pfp_top_hash/pfp_top.lef``
+     - ``build/views/pfp_top/pfp_top.lef``
    * - Timing views (Liberty, SS, TT and FF)
      - ``build/views/pfp_slice/pfp_slice_{ss,tt,ff}.lib``
-     - ``build/views/pfp_top_hash/pfp_top_{ss,tt,ff}.lib``
+     - ``build/views/pfp_top/pfp_top_{ss,tt,ff}.lib``
    * - Netlist
      - ``build/views/pfp_slice/pfp_slice.v``
-     - ``build/views/pfp_top_hash/pfp_top.v``
+     - ``build/views/pfp_top/pfp_top.v``
    * - Parasitics (SPEF, SS, TT and FF)
      - ``build/views/pfp_slice/pfp_slice_{ss,tt,ff}.spef``
-     - ``build/views/pfp_top_hash/pfp_top_{ss,tt,ff}.spef``
+     - ``build/views/pfp_top/pfp_top_{ss,tt,ff}.spef``
    * - Constraints (SDC, by mode)
      - ``build/views/pfp_slice/pfp_slice.{func,memtest,shift}.sdc``
-     - ``build/views/pfp_top_hash/pfp_top.{func,memtest,shift}.sdc``
+     - ``build/views/pfp_top/pfp_top.{func,memtest,shift}.sdc``
 
 The top's GDS already holds the slices' layouts. Each abstract shows the
 signal pins as drawn. The slice's supply pins are the M5 rectangles at its
@@ -106,9 +100,7 @@ For each level and mode, OpenSTA reads the written netlist, the SS and FF
 parasitics and the written constraints alone. It fails on any warning while
 these are read, such as an object that is not found, and when the worst setup
 or hold slack at SS or FF differs from the flow's final stage report by more
-than 5 ps; the changed top's are compared with the change's timing report on
-its extracted wires (``build/pfp_top_hash/reports/eco.MODE.txt``), the
-base's levels with their routed stage's. The top's shift mode is held to
+than 5 ps. The top's shift mode is held to
 25 ps, because its worst path runs
 from a lockup latch on the falling edge to a flop, and on that pair of edges
 OpenSTA credits 71 ps of clock reconvergence pessimism at SS where the
@@ -412,8 +404,7 @@ function 2:0) into its stream as
 * stream bits 7:0: r[7:0] ^ r[15:8],
 
 a linear map onto all 4,096 streams (interface specification, section Stream
-hash). Release 1.1, whose function rtl/ still holds, took the slice from
-r[15:13] ^ r[3:1]. An enumerated system's requesters reach these slices:
+hash). Release 1.1 took the slice from r[15:13] ^ r[3:1]. An enumerated system's requesters reach these slices:
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +465,9 @@ Each level's plan is ``build/LEVEL/place/spares.csv``, a line for each cell
 with its name, master, place in um, orientation and group. The top holds 132
 groups, 60 of them with a flop, and the slice 49.
 
-A change is made on the level's signed-off final database, as the stream hash
-change of release 1.2 is (design plan, section Metal-only changes):
+A change is made on the level's signed-off final database, as release 1.2's
+stream hash first was on release 1.1's layouts (design plan, section
+Metal-only changes):
 
 #. Change a copy of the RTL, never ``rtl/`` itself, and synthesize it with
    the level's own settings, as ``make synth-top-hash`` does for the top.
@@ -502,10 +494,14 @@ change of release 1.2 is (design plan, section Metal-only changes):
    the change off with its own configuration: equivalence against the new
    synthesis, and the frozen checks with the base's final layout as start.
 
-``make eco-top-hash`` runs these steps for the top, and ``make
-masks-top-hash`` names the layers on which its GDS differs from the base's.
-For another change of the top, point ``HASH_COPY`` at the changed copy; a
-change of the slice needs the same scripts with the slice's files.
+The scripts of these steps stand in ``flow/eco``, ``eco`` and
+``checks/masks``, outside the build, since the layouts now carry the hash in
+their RTL. At commit 8a859a9 the build includes them: there ``make
+eco-top-hash`` runs the steps for the top, and ``make masks-top-hash`` names
+the layers on which its GDS differs from the base's. A later change of the
+top includes ``flow/eco/eco.mk``, ``eco/eco.mk`` and ``checks/masks/masks.mk``
+again and points ``HASH_COPY`` at its changed copy; a change of the slice
+needs the same scripts with the slice's files.
 
 Generated tables
 ----------------

@@ -224,8 +224,7 @@ Stream bits 8:0 are the same in both. Release 1.1's slice is
 ``rid[15:13] ^ rid[3:1]``, so single-function endpoints on buses 0 to 31 all
 use slice 0, the eight functions of one device use slices 0, 0, 1, 1, 2, 2,
 3, 3, and devices 0 to 7 of one bus use two slices; only the 256 functions of
-one bus spread evenly, 32 to each slice. Release 1.2 is the base with the
-metal-only change of the design plan, section Stream hash change.
+one bus spread evenly, 32 to each slice.
 
 Completion status
 ~~~~~~~~~~~~~~~~~

@@ -217,8 +217,7 @@ nets' south rows.
 Stream hash
 -----------
 
-``make stream-hash`` makes the patched copy (``make eco-copy``) and reads the
-hash out of its ingress: the ``assign`` lines of ``stream``, whose terms must
+``make stream-hash`` reads the hash out of the ingress RTL: the ``assign`` lines of ``stream``, whose terms must
 be requester bit ranges, concatenations of them with zeros, and XORs of those,
 together with the lines that take the requester ID from descriptor bits 31:16
 and the slice from stream bits 11:9. Any other assignment to ``stream``, a bit
@@ -243,9 +242,9 @@ computes the stream of every one of the 65,536 requester IDs and tests:
 
 It prints the hash it read, the requester bits that reach the slice, one line
 per property and a result line, and exits non-zero when a property fails or
-the hash cannot be read. The self-test ``stream-hash-selftest`` runs it on the
-base RTL's ingress, which holds release 1.1's hash and must break properties
-2 and 3 alone, and on the copy's ingress with bus bit 3 added to slice bit 2,
+the hash cannot be read. The self-test ``stream-hash-selftest`` runs it on a
+copy of the ingress with release 1.1's hash put back, which must break
+properties 2 and 3 alone, and on a copy with bus bit 3 added to slice bit 2,
 which must break property 2 alone. It passes only when both fail that way.
 
 Macro pin markers, retired

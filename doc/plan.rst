@@ -723,7 +723,9 @@ Stream hash change
 ------------------
 
 Release 1.2 changes the ingress hash (interface specification, section Stream
-hash) as a metal-only change of the release 1.1 layouts. Release 1.1's hash
+hash). It was first made as a metal-only change of the release 1.1 layouts
+(section Metal-only changes), and the layouts since are built from RTL that
+carries it. Release 1.1's hash
 puts every single-function endpoint on buses 0 to 31 into slice 0, so one
 endpoint per root port on buses 1 to 4 is retired at half a write per cycle
 instead of two. The workload run picks its requesters slice by slice and
@@ -731,20 +733,12 @@ never met such a set. The hash only decides which requesters share an epoch
 ring, so correctness does not depend on it.
 
 Only the three slice bits change. Each is now a three-input XOR of requester
-bits 10:8, 5:3 and 2:0 where it was a two-input XOR of bits 15:13 and 3:1, so
-in each of the four ingress copies the gates of the old slice bits are
-reconnected and one spare XNOR cell per slice bit is added, twelve in all.
-Stream bits 8:0 keep their gates and nets, and the slices, the crossbar's
-stream bus and everything below it see nothing new.
-
-The base design keeps release 1.1's hash in its RTL and is built from it. The
-change is held as a patch of the RTL and the testbench under ``eco/``;
-``make eco-copy`` applies it to a copy in ``build/eco/hash``, with a design
-description that points into the copy, and the copy has its own sign-off
-configuration, ``signoff/pfp_top_hash.toml``. An exhaustive check
-(``make stream-hash``) reads the hash from the copy's ingress and confirms
-every property of the interface specification's section Stream hash over all
-65,536 requester IDs.
+bits 10:8, 5:3 and 2:0 where it was a two-input XOR of bits 15:13 and 3:1.
+Stream bits 8:0 are unchanged, and the slices, the crossbar's stream bus and
+everything below it see nothing new. An exhaustive check (``make
+stream-hash``) reads the hash from the ingress and confirms every property of
+the interface specification's section Stream hash over all 65,536 requester
+IDs.
 
 The testbench's workload run measures four requester sets after its own
 window, each with the workload's mix of writes, flushes and reads and its ack
@@ -775,11 +769,11 @@ latencies:
      - 1.99
 
 The workload's own traffic ends before the sets start, at the time that the
-run prints as ``power_end_ns``, and the change's sign-off configuration ends
-its power window there. The run fails when a set misses its target. With ``+hash=base`` the
-testbench's reference model and requester functions use release 1.1's hash, so
-that the same testbench measures the sets on the base RTL; the targets are
-then printed and not enforced.
+run prints as ``power_end_ns``, and both levels' sign-off configurations end
+their power windows there. The run fails when a set misses its target. With
+``+hash=base`` the testbench's reference model and requester functions use
+release 1.1's hash, so that the same testbench measures the sets on release
+1.1's RTL (at 8a859a9); the targets are then printed and not enforced.
 
 Metal-only changes
 ------------------
@@ -788,8 +782,14 @@ A change of function after the base is signed off is made on the top's final
 database as a metal-only change: no cell is added, removed, resized or moved,
 fill and taps included. The changed logic goes onto gates that stay in place
 and onto spare cells, and only the nets whose pins change are routed again.
-Release 1.2's stream hash is built so by ``make eco-top-hash`` into
-``build/pfp_top_hash``.
+Release 1.2's stream hash was built so on release 1.1's layouts, by ``make
+eco-top-hash`` into ``build/pfp_top_hash`` at 8a859a9, where the hash was a
+patch of the RTL and the testbench (``eco/stream_hash.patch``) and the
+changed top had its own sign-off configuration
+(``signoff/pfp_top_hash.toml``). The scripts stay in ``flow/eco``, ``eco``
+and ``checks/masks``, outside the build. In each of the four ingress copies
+the gates of the old slice bits were reconnected and one spare XNOR cell per
+slice bit added, twelve in all.
 
 *Derivation.* The changed RTL is synthesized with the top's own settings, and
 that netlist is the reference of the change's equivalence check. Both
