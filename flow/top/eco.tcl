@@ -120,12 +120,18 @@ foreach net $nets {
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
     set master [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || ![regexp {^([A-Z]+[0-9]*?[A-Z]*[0-9]*)(x[p0-9]\w*)_(ASAP7_75t_\w+)$} $master -> family size library]} {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
       continue
     }
+
+    # a master whose name gives no family, such as O2A1O1Ixp5, keeps its size and gets the buffer below
     set strongest $master
     set strongest_area [[$inst getMaster] getWidth]
-    foreach candidate [get_lib_cells */${family}x*_$library] {
+    set candidates {}
+    if {[regexp {^([A-Z]+[0-9]*?[A-Z]*[0-9]*)(x[p0-9]\w*)_(ASAP7_75t_\w+)$} $master -> family size library]} {
+      set candidates [get_lib_cells */${family}x*_$library]
+    }
+    foreach candidate $candidates {
       set candidate_name [get_name $candidate]
       set candidate_master [[ord::get_db] findMaster $candidate_name]
       set banned 0
