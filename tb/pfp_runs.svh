@@ -1416,6 +1416,24 @@
     check_register("STATUS", REG_STATUS, status_value(1, 0, 0, 0, 0));
     check_error_registers();
     apb_write(REG_MBIST_TIMEOUT, MBIST_TIMEOUT_RESET);
+
+    // capture mode, where scan_clk runs both domains and each reset pin reaches its domains past the synchronizers
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    wait_edges(20);
+    test_mode = 1'b1;
+    wait_edges(100);
+    @(negedge pclk);
+    preset_n = 1'b1;
+    rst_n = 1'b1;
+    check_register("ID in capture mode", REG_ID, ID_VALUE);
+    check_register("STATUS in capture mode", REG_STATUS, status_value(0, 0, 0, 0, 0));
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    wait_edges(20);
+    test_mode = 1'b0;
+    wait_edges(100);
+    power_on(1'b1);
   endtask
 
   // memory test, clean, under traffic and abandoned
