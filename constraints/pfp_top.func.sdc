@@ -59,8 +59,9 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {apb_psel apb_penable apb_pwri
 set_output_delay {*}$apb_outside -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# the resets are asynchronous at their pins and synchronised in their own domains, so each is bounded by one period
-# of its domain and has no hold check
+# the resets are asynchronous at their pins and synchronised in both domains, so each is bounded by one period of
+# its own domain and has no hold check; preset_n's release reaches the core domain's synchronizer late by up to
+# nine core periods, which only delays the core side's first access after an APB reset
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports preset_n]

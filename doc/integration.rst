@@ -125,8 +125,9 @@ slices. ``pclk`` and ``scan_clk`` enter at the west edge too. The clocks of
 each mode are listed in the tables of Port budgets. ``clk`` and ``pclk`` are
 asynchronous to each other, and ``scan_clk`` to both.
 
-Both resets are active low and asynchronous at their pins, and each is
-synchronised in its own domain. Either may be asserted alone at any time, and
+Both resets are active low and asynchronous at their pins. Each is
+synchronised in its own domain, and into the other domain for the APB
+bridge, always with asynchronous assertion. Either may be asserted alone at any time, and
 is then held low for at least 8 cycles of its own clock. A core reset takes
 effect within 8 cycles of the pin's fall and ends within 8 cycles of its
 rise. What each reset clears and keeps, and when the descriptor ports open
@@ -177,8 +178,9 @@ command's ``at_mean_arrival``, so they hold once the clock tree is built.
 Each entry gives the max and the min delay in ps against the named clock.
 The slice's 800 ps is the top's share of each port path, derived in the
 document Slice port budgets. The top's resets have no port delay. Each is
-bounded from its pin by one period of the domain that synchronises it, or by
-one scan period while shifting, and has no hold check. The slice's ``rst_n``
+bounded from its pin to every synchronizer by one period of its own domain,
+``rst_n`` by 1111 ps and ``preset_n`` by 10000 ps, or by one scan period
+while shifting, and has no hold check. The slice's ``rst_n``
 is synchronous and is timed like its other ports. The memory-test
 constraints read the functional ones unchanged, so the two modes share a
 column.
@@ -386,7 +388,7 @@ order.
 
 After a shift the scan flops hold the pattern shifted in, each bit inverted
 once for every inverting stage between ``scan_in`` and its flop. The four
-flops of the two reset synchronizers are not on a chain. The macros are not
+flops of the four reset synchronizers are not on a chain. The macros are not
 written while ``test_mode`` is 1, so they keep their contents through the
 shift. Leaving test mode needs both resets, and these clear every register of
 the register map, all tracking and the memory-test results. The core reset

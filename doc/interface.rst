@@ -469,7 +469,8 @@ Resets
 ------
 
 ``rst_n`` and ``preset_n`` are independent. Each is asynchronous at its pin
-and is synchronised in its own domain. Each may be asserted alone at any
+and is synchronised in its own domain, and also in the other domain for the
+APB bridge. Each may be asserted alone at any
 time, and is held low for at least 8 cycles of its own clock. A core reset
 takes effect in the logic within 8 cycles of the pin's fall and ends within
 8 cycles of its rise.
