@@ -46,6 +46,12 @@ Checks
      - setup and hold of the routed top with the eight routed slices in place, in every mode at SS and FF
      - no negative slack, and parasitics on every net that has a load
      - ``flat-timing``
+   * - Floorplan
+     - on the placed level, the die against the outline fixed at RTL freeze, each pin's edge, the macros' places,
+       keep-outs and orientation, the routing layers and the scan chains' lengths
+     - die within 0.005 um of 63.45 x 108.54 um (slice) or 613.98 x 135.54 um (top); pins on the edges of the
+       design plan, scan pins on the top's west edge
+     - ``place-slice``, ``place-top`` (report ``floorplan_targets.txt``)
    * - Supply crossings
      - on the placed top, the distance from each end of every M5 strap of every slice to the nearest M5 to M6 via
        of its net, and the top's M6 rows in the south and north strips (part of the floorplan check of the placed
@@ -54,7 +60,7 @@ Checks
      - ``place-top`` (report ``floorplan_targets.txt``)
 
    * - Stream hash
-     - release 1.2's stream hash, read from the patched ingress, over all 65,536 requester IDs (interface
+     - release 1.2's stream hash, read from the ingress RTL, over all 65,536 requester IDs (interface
        specification, section Stream hash)
      - the four properties of that section
      - ``stream-hash``
@@ -212,7 +218,11 @@ The self-test ``floorplan-targets-top-selftest`` writes a copy of the placed
 DEF (``checks/floorplan_targets/break_grid.py``) without the VDD vias of the
 lowest row over the slices and without the M6 rows of the south strip, and
 passes only when the check misses the south ends of the VDD straps and both
-nets' south rows.
+nets' south rows. It then moves ``scan_in[0]`` to the north edge in another
+copy (``checks/floorplan_targets/move_pin.py``), which the check must fail on
+that pin's edge. The slice's self-test ``floorplan-targets-selftest`` turns a
+west-bank macro a quarter, and narrows the die by 0.324 um in another copy,
+which the check must fail on the outline.
 
 Stream hash
 -----------
