@@ -522,6 +522,26 @@ design follow the table.
      - slice 45, top 18 gcell edges at global route
      - 0
      - slice 2,963.3, top 5,200.9
+   * - reset-bench-1
+     - 0c90d96
+     - testbench
+     - the core_reset and apb_reset runs with the reset entry's new tests, on the RTL before the mend (rtl/top of b087aed): both fail, ready or a valid at 1 at 15 edges with rst_n low, apb_pready 19.5 to 27.5 core cycles into a core reset, a write cut by preset_n applied; on 0c90d96's RTL all twelve runs pass (runs/reset_entry.rst)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - top-route-8
+     - 650f8da
+     - top
+     - the top laid out again with the reset entry's gates, all scan pins on the west edge and the frozen die of 613.98 x 135.54 um; a trial sign-off failed electrical at two pins of a driver that the ECO skipped, mended in 6981ad2 (runs/reset_entry.rst)
+     - +46.1 (flow)
+     - 0
+     - +4.8 (FF, flow)
+     - 66 gcell edges at global route, by 2 tracks
+     - 0
+     - 5,520.7
 
 Records
 -------
@@ -550,6 +570,9 @@ Records
 * runs/make_signoff_4.rst: the make signoff of release 1.2, the base at both
   levels and the stream-hash change signed off, with the frozen figures, the
   mask count, the views and the release runs.
+* runs/reset_entry.rst: the core reset entry's faults, their tests before and
+  after the mend, and the scan pins, outline and crossing entry that were
+  laid out with them.
 * runs/top_ir.rst: the sign-off's drop at one node per slice, the top's drop
   to the slices' supply connections that stood in for it in release 1.0, and
   the supply grid across the levels of release 1.1 with its judging runs.

@@ -110,3 +110,31 @@ the run without a mutant except where the table says so.
        two ``pclk`` edges later. In simulation that only removes wait states
        after an APB reset, which the interface specification does not bound.
        The apb-reset run ended 54 core cycles sooner and passed.
+
+The RTL of the core reset entry's mend (0c90d96) moved the top's general
+draw: one of its 30 mutants now sits in the new synchronizer of ``preset_n``
+in the core domain. In the first whole sign-off of that RTL the draw caught
+25 of 30 (bar 26), control 14 of 20. Four survivors are those of the table
+above: the picker compare of slice 1, the ingress idle flag of port 1, bit 10
+of slot 2's count in slice 1, and the tag table's clearing data in slice 6.
+The fifth was new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run saw it, and what takes it
+   * - ``pfp_reset_sync.sv:27``, the test bypass input of
+       ``u_core_apb_reset_sync`` (``preset_n`` into the core domain) stuck at
+       0
+     - In test mode the core side then never serves an APB access; no run
+       used test mode. The apb-reset run now ends with an access in capture
+       mode, where ``scan_clk`` runs both domains and the pins drive the
+       resets: with the mutant in a copy of the RTL the read of ``ID`` is not
+       ended after 40 wait states.
+
+With that run (0031e07's testbench) ``signoff run signoff/pfp_top.toml --only
+design,bench,coverage,mutants`` caught 26 of 30, control 14 of 20, and the
+slice's whole sign-off 26 of 30 and 18 of 20. The other four survivors stand
+as the table above gives them.
