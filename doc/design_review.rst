@@ -224,7 +224,7 @@ in two; with release 1.2's hash they reach 1.62 and 2.00
      - Only the combinational spares and the tie cells are dont_touch. The spare flops are fixed but free, are
        connected to the core clock before the tree is built, and the tree takes them as leaves (design plan,
        section Spare cells).
-     - the base built and signed off at both levels (slice-record-4, top-record-7, and again in make-signoff-4); the spare cell check on both
+     - the base built and signed off at both levels (slice-record-4, top-record-7, and again in make-signoff-4; the layouts of release 1.3 in make-signoff-5); the spare cell check on both
        final layouts, which holds every spare flop's clock pin on a leaf of the core clock tree; the sign-off's
        clock checks
    * - E4

@@ -710,14 +710,20 @@ and each reset synchronizer's test bypass kept as one cell. The outline above
 is fixed with it. From here an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI at every landing.
 
-One change was made after the freeze, for the collar delay check's report
-(design review R9): the NAND2 pair of each collar multiplexer read 45.2 ps at
+Three changes were made after the freeze. The first was for the collar delay
+check's report (design review R9): the NAND2 pair of each collar multiplexer read 45.2 ps at
 worst on the routed slice against 35 ps, and its pin gate alone took 24 to
 32 ps into the macro pin. The collar is now an AOI22 and an inverter, with its
 feeds held as built and repeaters ahead of distant feeds (runs/collar_delay.rst).
 It computes the same function from the same inputs; the testbench passes on
 it unchanged, and the equivalence proof holds between the new RTL and the
 rebuilt slice (run make-signoff-1).
+
+The second is release 1.2's stream hash (section Stream hash change). The
+third mends the entry of a core reset, for failing tests of the interface
+specification's section Resets: the port gates of ready and the valids, and
+the bridge's synchronizers of each reset in the other domain (section Clocks,
+resets and modes; runs/reset_entry.rst). The outline stays as fixed at the freeze.
 
 Stream hash change
 ------------------

@@ -542,6 +542,26 @@ design follow the table.
      - 66 gcell edges at global route, by 2 tracks
      - 0
      - 5,520.7
+   * - slice-record-5
+     - 0031e07
+     - slice
+     - the slice on the frozen die of 63.45 x 108.54 um: whole sign-off with --record, SIGNOFF PASS, 28 checks; mutants 26 of 30 and 18 of 20
+     - +43.7
+     - 0
+     - +11.3 (FF)
+     - 61 gcell edges at global route
+     - 0
+     - 2,989.0
+   * - top-record-8
+     - 650f8da
+     - top
+     - the new top: whole sign-off with --record, 28 checks passed, failed mutants (25 of 30, bar 26), which 0031e07's capture-mode test took (26 of 30, 14 of 20 with --record --only design,bench,coverage,mutants at 0031e07; runs/mutants.rst)
+     - +46.1
+     - 0
+     - +4.9 (FF)
+     - 66 gcell edges at global route, by 2 tracks
+     - 0
+     - 5,520.7
 
 Records
 -------
