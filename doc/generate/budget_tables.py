@@ -166,6 +166,11 @@ def read_sdc(path, constraints):
                     values[word[1:]] = float(words[index + 1])
                     index += 2
                     continue
+                # a delay with neither -max nor -min sets both
+                if re.fullmatch(r"-?\d+(\.\d+)?", word):
+                    values["max"] = values["min"] = float(word)
+                    index += 1
+                    continue
                 item = constraints.value(word, where)
                 if isinstance(item, tuple) and item[0] == "clock":
                     clock = item[1]
@@ -190,7 +195,7 @@ def read_sdc(path, constraints):
             target = constraints.value(found["-to"], where) if "-to" in found else None
             constraints.exceptions.append({
                 "kind": command, "value": float(rest[0]) if command == "set_max_delay" else None,
-                "from": source, "to": target, "hold": "-hold" in found})
+                "from": source, "to": target, "hold": "-hold" in found, "setup": "-setup" in found})
         else:
             raise InputError(f"{where}: cannot read the command {command}")
 
@@ -218,11 +223,16 @@ def describe(constraints, port):
             parts.append(f"{int(entry.get('max', 0))} / {int(entry.get('min', 0))} on {literal(entry['clock'])}")
     for exception in constraints.exceptions:
         source = exception["from"]
+        target = exception["to"]
         if source and source[0] == "ports" and port in source[1]:
             if exception["kind"] == "set_max_delay":
                 parts.append(f"at most {int(exception['value'])} from the pin")
             elif exception["hold"]:
                 parts.append("no hold check")
+            elif exception["setup"]:
+                parts.append("no setup check")
+        elif target and target[0] == "ports" and port in target[1] and exception["setup"]:
+            parts.append("no setup check")
     for name, (clock_port, period) in constraints.clocks.items():
         if clock_port == port:
             parts.append(f"clock {literal(name)}")
