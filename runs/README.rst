@@ -562,6 +562,16 @@ design follow the table.
      - 66 gcell edges at global route, by 2 tracks
      - 0
      - 5,520.7
+   * - make-signoff-5
+     - cbf76c2
+     - both
+     - make signoff on a fresh clone with an empty build folder, the only command: SIGNOFF PASS for pfp_slice (29 checks) and pfp_top (30), own checks and flat timing pass; make views passes; release runs SIGNOFF PASS on both levels (runs/make_signoff_5.rst)
+     - slice +43.7, top +46.1, flat +43.5
+     - 0
+     - slice +11.3, top +4.9, flat +4.8 (FF)
+     - slice 61, top 66 gcell edges at global route
+     - 0
+     - slice 2,989.0, top 5,520.7
 
 Records
 -------
@@ -590,6 +600,9 @@ Records
 * runs/make_signoff_4.rst: the make signoff of release 1.2, the base at both
   levels and the stream-hash change signed off, with the frozen figures, the
   mask count, the views and the release runs.
+* runs/make_signoff_5.rst: the make signoff of release 1.3, both levels laid
+  out again with the mended reset entry and signed off, with the views and the
+  release runs.
 * runs/reset_entry.rst: the core reset entry's faults, their tests before and
   after the mend, and the scan pins, outline and crossing entry that were
   laid out with them.

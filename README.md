@@ -13,71 +13,66 @@ chains.
 
 ![The routed top: eight slices in a row under the north strip](runs/pictures/pfp_top_routed.png)
 
-**Release 1.2 is signed off** at commit 8a859a9 (run make-signoff-4 in
+**Release 1.3 is signed off** at commit cbf76c2 (run make-signoff-5 in
 [runs/README.rst](runs/README.rst)). One `make signoff` on a fresh clone with
-an empty build folder gives SIGNOFF PASS for the slice (29 checks), for the
-base's top (30 checks) and for the top with the stream-hash change
-(pfp_top_hash, 31 checks, with `frozen` showing a metal-only change), with
-every own check and flat timing passing; `make views` passes, and `signoff
-run --release` passes on the slice and on the change's configuration. The
-release ships a new stream hash (section Release 1.2), made as a metal-only
-change of a base that adds spare cells to both levels. rtl/ and tb/ hold the
-base, release 1.1's function; the shipped RTL and testbench are the patch
-eco/stream_hash.patch, which `make eco-copy` applies to a copy. Releases 1.0
-(1859488) and 1.1 (086b16b) stay named and buildable from their commits
-(section Releases).
+an empty build folder gives SIGNOFF PASS for the slice (29 checks) and the
+top (30 checks), with every own check and flat timing passing; `make views`
+passes, and `signoff run --release` passes on both levels. Release 1.3 is
+release 1.2's function with the entry of a core reset mended: descriptor
+ready and the valids are low at every edge with `rst_n` low, and the APB
+bridge neither ends an access inside a core reset nor serves one that an APB
+reset abandoned. Both levels were laid out again from synthesis, with all
+scan pins on the west edge and both dies at the outline fixed at RTL freeze
+(section Release 1.3). The RTL carries release 1.2's stream hash, so the
+layouts need no metal-only change.
 
 ## Targets and measured results
 
 Slack is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold
-at FF with 10 ps. Every figure is from run make-signoff-4 at 8a859a9: the
-slice, the top as shipped (with the stream-hash change), and the base's top
-in parentheses where it differs.
+at FF with 10 ps. Every figure is from run make-signoff-5 at cbf76c2.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup, all three modes | 1.111 ns | slice +27.7 ps, top +31.0 ps (base +30.9); flat across both levels +38.3 ps (base +38.0) |
-| Hold, all three modes | 0 ps | slice +10.9 ps, top +3.6 ps (base +3.7); flat +3.6 ps (base +3.7) |
-| Flat timing with extracted parasitics, three modes | no negative slack | passes in func, memtest and shift at SS and FF, on the changed top and on the base |
-| SLVT share of cells | at most 32% | slice 12.5%, top 10.7% |
-| Slice starting utilization | 54% | 53.8% |
-| Outline | slice at most 6,887 um2, top at most 83,219 um2 | slice 63.288 x 108.54 um (6,869 um2), die 613.818 x 135.54 um (83,197 um2) |
-| Channels between slices, die shape | at most 12 um, about 5:1 | 11.88 um, 4.53:1 |
+| Core clock, setup, all three modes | 1.111 ns | slice +43.7 ps, top +46.1 ps; flat across both levels +43.5 ps |
+| Hold, all three modes | 0 ps | slice +11.3 ps, top +4.9 ps; flat +4.8 ps |
+| Flat timing with extracted parasitics, three modes | no negative slack | passes in func, memtest and shift at SS and FF |
+| SLVT share of cells | at most 32% | slice 8.4%, top 14.0% |
+| Slice starting utilization | 54% | 53.7% |
+| Outline, fixed at RTL freeze | slice 63.45 x 108.54 um, top 613.98 x 135.54 um, each within 0.005 um | slice 63.45 x 108.54 um (6,886.9 um2), die 613.98 x 135.54 um (83,218.8 um2) |
+| Channels between slices, die shape | at most 12 um, about 5:1 | 11.718 um, 4.53:1 |
+| Pins | root-port groups on the north edge, acks on the south edge, APB, clocks, resets and test pins on the west edge | as planned, all 72 scan pins on the west edge (floorplan check) |
 | Routing layers | slice M1 to M5; top to M7, M8 and M9 power | held by the floorplan check and sign-off's routing check |
-| Static IR drop, functional and memory test | 1.0% slice, 2.0% top, 3% together | slice 0.82% VDD, 0.82% VSS (memory test 0.82% and 0.82%), fed at its supply crossings; top 1.08% VDD, 0.97% VSS (memory test 0.93% and 1.10%), fed along its M9 pins with each slice's power at the crossings; summed, 1.90% and 1.80% (memory test 1.76% and 1.92%) |
+| Static IR drop, functional and memory test | 1.0% slice, 2.0% top, 3% together | slice 0.82% VDD, 0.82% VSS (memory test 0.82% and 0.82%), fed at its supply crossings; top 1.10% VDD, 0.97% VSS (memory test 0.96% and 0.87%), fed along its M9 pins with each slice's power at the crossings; summed, 1.92% and 1.79% (memory test 1.78% and 1.69%) |
 | Descriptor to tag grant | at most 10 cycles | 9 |
 | Last ack to flush completion | at most 14 cycles | 11 |
 | Sustained write rate | at least 1.99 a cycle | 2.0001 |
+| Requester sets of the stream hash | 95% of 1.6842 for one endpoint per root port, 1.99 for the others | 1.618, 2.0004, 1.9992, 1.9992 |
 | One stream | half a write a cycle | 0.500 |
 | March C- over all 40 macros | at most 4,000 cycles | 1,451 |
-| Collar delay into a macro pin (design review R9) | at most 35 ps | 33.8 ps worst, 32.1 ps median, 0 of 410 pins over |
-| Scan chains | 36, lengths within 10% per level | 32 of 922 or 923, 4 of 1,351 or 1,352; all 36 shift on the final netlists, the changed top's too |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.7% (the patched copy's bench on the changed top too) |
-| Mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 18 of 20, top 26 of 30 and 14 of 20 (the same on the patched copy) |
-| DRC, LVS | clean | clean at both levels and on the changed top (DRC on the windows that the sign-off draws: 36 of 77 at the slice, 174 of 868 at the top) |
-| Power | none | slice 38.9 mW, top 326.5 mW (workload run, typical corner) |
+| Collar delay into a macro pin (design review R9) | at most 35 ps | 33.8 ps worst, 32.0 ps median, 0 of 410 pins over |
+| Scan chains | 36, lengths within 10% per level | 32 of 922 or 923, 4 of 1,351 or 1,352; all 36 shift on the final netlists |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.7% |
+| Mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 18 of 20, top 26 of 30 and 14 of 20 |
+| DRC, LVS | clean | clean at both levels (DRC on the windows that the sign-off draws: 36 of 77 at the slice, 174 of 868 at the top) |
+| Power | none | slice 38.9 mW, top 327.5 mW (workload run, typical corner) |
 
 ## Cells against the estimate
 
 Standard cells without fill and taps, with `FLUSH_QUEUE_DEPTH` at 64, from
-run make-signoff-4 (release 1.2). Spare cells are counted apart in the last
-row; the stream-hash change adds, removes and resizes no cell, so the shipped
-top has the base's cells:
+run make-signoff-5. Spare cells are counted apart in the last row:
 
 | Level | Planned | At synthesis | Placed | Routed |
 |---|---|---|---|---|
-| Slice, each | 24,000 | 18,836 | 21,507 | 21,950 |
-| Top | 14,000 | 19,237 | 35,058 | 36,883 |
-| Block: eight slices and the top | about 206,000 | 169,925 | 207,114 | 212,483 |
-| Spare cells: slice / top / block | | | 686 / 1,776 / 7,264 | 686 / 1,776 / 7,264 |
+| Slice, each | 24,000 | 18,836 | 21,544 | 22,011 |
+| Top | 14,000 | 19,400 | 36,015 | 38,059 |
+| Block: eight slices and the top | about 206,000 | 170,088 | 208,367 | 214,147 |
+| Spare cells: slice / top / block | | | 686 / 1,791 / 7,279 | 686 / 1,791 / 7,279 |
 
-Release 1.1 (make-signoff-3) had 21,926 routed cells in a slice and 36,644
-in the top, 212,052 in the block.
-
-The top holds more cells than planned because timing repair buffers its
-buses, which cross the die (17,632 of its routed design cells are buffers); the
-slice fewer, since the depth of 64 is the top of its range (doc/plan.rst,
-section Sizing parameter).
+Release 1.2 (make-signoff-4) had 21,950 routed cells in a slice and 36,883
+in the top, 212,483 in the block. The top holds more cells than planned
+because timing repair buffers its buses, which cross the die (18,570 of its
+routed cells, spares included, are buffers); the slice fewer, since the
+depth of 64 is the top of its range (doc/plan.rst, section Sizing parameter).
 
 ## Status
 
@@ -85,57 +80,57 @@ Closed:
 
 - the specification, interface, review tables and protocol models (both
   models pass; eight rejected variants still give their counterexamples);
-- the RTL of both levels at full size, frozen as of f1fc417 with one later
-  change, the collar multiplexer, made for the collar delay check's report
-  (doc/plan.rst, section RTL freeze), and the testbench's twelve runs, which
-  pass on the RTL and on the synthesized and final netlists of both levels;
+- the RTL of both levels at full size, with release 1.2's stream hash and the
+  mended reset entry (doc/plan.rst, sections Clocks, resets and modes, and Stream hash change),
+  and the testbench's twelve runs, which pass on the RTL and on the
+  synthesized and final netlists of both levels; the reset entry's tests
+  fail on the RTL before the mend (runs/reset_entry.rst);
 - the supply grid across both levels (doc/plan.rst, sections Power and
-  Supply crossings; design review P1 to P3): the slice's drop is measured fed
-  at the 132 crossings per net where the top's M6 rows land on its 0.312 um
-  M5 straps, its abstract gives those crossings as its supply pins, and the
-  top is fed along its M9 pins with each slice's power drawn at its vias
-  (runs/top_ir.rst);
-- the slice from RTL to GDS: SIGNOFF PASS, with the collar delay of design
-  review R9 met (runs/collar_delay.rst);
-- the top from RTL to GDS: SIGNOFF PASS, its static drop and DRC among the
-  checks, in the sign-off's own analyses;
+  Supply crossings; design review P1 to P3);
+- the slice and the top from RTL to GDS, each SIGNOFF PASS, with the collar
+  delay of design review R9 met and the outline of RTL freeze held in the
+  flow, the floorplan check and the locked limits;
 - every own check on the final layouts: scan shift through all 36 chains,
-  SLVT share, collar delay, outline, the top's floorplan check with its
-  self-test, the four-state reset check and flat timing in every mode;
-- the hand-off views (`make views`), the base's slice and the changed top,
-  read back on make-signoff-4's layouts, and the integration reference with its generated
-  pin, supply, drop, collar and chain tables (doc/integration.rst).
-
-Closed for release 1.2, first each in a whole sign-off run of its own at the
-commits named in section Release 1.2, then all together in make-signoff-4 at
-8a859a9, with `make views` and the release runs:
-
-- spare cells at both levels, placed after global placement by a stage of
-  their own, with the own check `spare-cells` on both final layouts; the base
-  rebuilt and signed off at both levels, runs/signoff.csv renewed by
-  `--record`;
-- the new hash's specification, its exhaustive check with a self-test on
-  release 1.1's hash, the patch, and the four requester sets in the workload
-  run, each at its target (runs/stream_hash.rst); the testbench's runs,
-  coverage and mutant draw pass on the patched copy at the same bars;
-- the metal-only change on the base's final top, with its own sign-off
-  configuration (signoff/pfp_top_hash.toml) and a frozen table; scan shift,
-  SLVT share, outline, spare cells, the four-state reset check and flat
-  timing on the changed top; the mask count with its self-test.
+  SLVT share, collar delay, outline, spare cells, the floorplan checks with
+  their self-tests, the four-state reset check and flat timing in every mode;
+- the hand-off views (`make views`) read back on make-signoff-5's layouts,
+  and the integration reference with its generated pin, supply, drop, collar
+  and chain tables (doc/integration.rst).
 
 Open: nothing that the release needs. signoff/pending holds no row, and no
 item stands on an own check in place of the sign-off.
 
-Thin margins and weaknesses, not open items: hold at the top is +3.7 ps at FF
-in sign-off on the base and +3.6 ps on the changed top (the same flat), under
-release 1.1's +4.0 ps and near the 3 ps to which the ECO
-pads hold on the extracted wires; the change cuts 13 masks, M1 to M7 and V1 to
-V6, because two of its nets run on M7 in the base and the router rips up
-every net that it has to extend (doc/plan.rst, section Metal-only changes);
-the set with one endpoint per root port reaches 1.618 writes a cycle in
-make-signoff-4 and 1.6144 to 1.6400 over seven seeds, against its target of
-1.600; the sign-off's DRC runs on the windows that it draws, 36 of the
-slice's 77 and 174 of the top's 868.
+Thin margins and weaknesses, not open items: hold at the top is +4.9 ps at
+FF in sign-off, near the 3 ps to which the top's ECO pads hold on the
+extracted wires; the slice's die area is 6,886.9 um2 against its goal of
+6,887 and the top's 83,218.8 against 83,219, both fixed by the outline of
+RTL freeze; the set with one endpoint per root port reaches 1.618 writes a
+cycle against its target of 1.600 (1.6144 to 1.6400 over seven seeds,
+runs/stream_hash.rst); four of the top's mutants survive, each explained in
+runs/mutants.rst; the scan inputs' path into the slices is listed as a
+crossing on its reason alone, since the functional modes do not time it; the
+sign-off's DRC runs on the windows that it draws.
+
+## Release 1.3
+
+| Change | Before (release 1.2) | Release 1.3 |
+|---|---|---|
+| `rpN_desc_ready`, `rpN_tag_valid`, `rpN_cpl_valid` at `clk` edges with `rst_n` low | ready 1 at the first two edges after the fall, valids likewise | 0 at every such edge: the core reset synchronizer's output, which falls with the pin, gates them at the ports |
+| `apb_pready` in a core reset | rose 19.5 to 27.5 core cycles into it for an access that the core had served | never from the reset's effect to its end: a synchronizer of `rst_n` in the APB domain holds back the finish |
+| Access cut by `preset_n` before the core served it | served up to two core cycles after the fall | never served: a synchronizer of `preset_n` in the core domain gates the core side |
+| Scan pins of the slices | north edge, in the channels east of the slices, with a 500 ps functional budget | west edge with the other test pins; no setup check in the functional modes, timed in shift |
+| Outline | slice 63.288 x 108.54 um, die 613.818 x 135.54 um, from the synthesized area | 63.45 x 108.54 um and 613.98 x 135.54 um, set in the flow and held by the floorplan check and the limits |
+| Crossing entry of the slices' `cpl_status` | both bits static | bit 1 alone |
+| Stream hash | a metal-only change of the base | in the RTL |
+| Slice setup / hold | +27.7 / +10.9 ps | +43.7 / +11.3 ps |
+| Top setup / hold | +31.0 / +3.6 ps (changed top) | +46.1 / +4.9 ps |
+| Flat setup / hold | +38.3 / +3.6 ps | +43.5 / +4.8 ps |
+| Routed cells, slice / top | 21,950 / 36,883 | 22,011 / 38,059 |
+| Power, slice / top | 38.9 / 326.5 mW | 38.9 / 327.5 mW |
+
+The faults, their tests before and after the mend, and the layout changes
+that came with them are recorded in
+[runs/reset_entry.rst](runs/reset_entry.rst).
 
 ## Release 1.2
 
@@ -144,9 +139,11 @@ four single-function endpoints, one per root port on buses 1 to 4, all fall in
 slice 0, and the block retires about half a write per cycle instead of two.
 Release 1.2's hash takes the slice from bus bits 2:0, device bits 2:0 and
 function bits 2:0 (doc/interface.rst, section Stream hash); stream bits 8:0
-stay as they were, so the slices see nothing new. The change is made on the
-base's final top by re-wiring the three hash gates of each ingress and twelve
-spare XNOR2 cells (doc/plan.rst, sections Spare cells and Metal-only changes).
+stay as they were, so the slices see nothing new. Release 1.2 made the change
+on the base's final top by re-wiring the three hash gates of each ingress and
+twelve spare XNOR2 cells (doc/plan.rst, sections Spare cells and Metal-only
+changes); release 1.3 carries the hash in its RTL. The figures of this
+section are release 1.2's.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -247,14 +244,27 @@ views) and then for the change's configuration pfp_top_hash (31 checks, 33.5
 minutes).
 The record, with the frozen figures, the mask count, the own checks and
 flat timing of the base and of the changed top, is
-[runs/make_signoff_4.rst](runs/make_signoff_4.rst).
+[runs/make_signoff_4.rst](runs/make_signoff_4.rst). The metal-only change's
+scripts, patch and configuration (flow/eco, eco, checks/masks and
+signoff/pfp_top_hash.toml) stay in the tree outside the build and CI, and run
+at 8a859a9, where `make eco-top-hash`, `make masks-top-hash` and `make
+own-checks-top-hash` are part of the build.
+
+Release 1.3 is commit cbf76c2, the commit of make-signoff-5 (section
+Release 1.3). On the fresh clone at cbf76c2, `make signoff` ran whole as the
+only command, exit 0, in 47.9 minutes, and `make views THREADS=8` then
+passed in 6.1 minutes (exit 0). The release runs followed on the same
+layouts: SIGNOFF PASS for the slice (29 checks, 9.4 minutes, beside the
+views) and for the top (30 checks, 24.8 minutes). Commits since cbf76c2
+change the integration tables' generator, the generated tables, documents
+and records, and no input of the layouts or the sign-off. The record is
+[runs/make_signoff_5.rst](runs/make_signoff_5.rst).
 
 ## Hand-off views
 
-`make views` writes the release's views from the final databases, the base's
-slice under `build/views/pfp_slice` and the top with release 1.2's stream hash
-under `build/views/pfp_top_hash` (cell `pfp_top`), and reads each back once
-(`VIEW_LEVELS="pfp_slice pfp_top"` writes the base's top instead):
+`make views` writes the release's views from the final databases, the
+slice's under `build/views/pfp_slice` and the top's under
+`build/views/pfp_top`, and reads each back once:
 
 | View | Files |
 |---|---|
@@ -267,10 +277,10 @@ under `build/views/pfp_top_hash` (cell `pfp_top`), and reads each back once
 
 Run it after `make signoff` with `THREADS=8`, the thread count of that
 target's builds: the top's synthesis stamp holds the thread count, so at
-another count the top is synthesized again (with the same netlist, in the
-trial above). The stage databases stay under `build/LEVEL/STAGE/`. What is read back and
-what is not is in [doc/integration.rst](doc/integration.rst), section
-Hand-off, with the pin, budget, supply, collar and chain tables.
+another count the top is synthesized again (with the same netlist). The
+stage databases stay under `build/LEVEL/STAGE/`. What is read back and what
+is not is in [doc/integration.rst](doc/integration.rst), section Hand-off,
+with the pin, budget, supply, collar and chain tables.
 
 ## Building and testing
 
@@ -278,16 +288,13 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It makes the copy with release 1.2's stream hash (`make eco-copy`) and runs
-the stream hash check with its self-test. It then runs the sign-off tool's
-lock, design, bench, coverage and mutant checks on both levels and on the top
-with the new hash (signoff/pfp_top_hash.toml), side by side with the slice
-through placement, spare cells included, with its equivalence proof and
-floorplan check, the slice's routing and views, the top's synthesis, and the
-early constraint checks of both levels. A clean clone at 8a859a9, the
-release's commit, passed `.ci/run` in 20.6 minutes (exit 0) with an empty
-HOME, while the change's release run ran beside it on 8 threads. The commits
-since change documents, generated tables and records only.
+It runs the stream hash check with its self-test, then the sign-off tool's
+lock, design, bench, coverage and mutant checks on both levels, side by side
+with the slice through placement, spare cells included, with its equivalence
+proof and floorplan check with its self-test, the slice's routing and views,
+the top's synthesis, and the early constraint checks of both levels. A clean clone at f18f93c passed `.ci/run` in 12.1 minutes (exit 0) with an
+empty HOME, while the top's release run ran beside it on 8 threads. The
+commits since change documents and records only.
 
 Other targets:
 
@@ -295,19 +302,14 @@ Other targets:
 |---|---|
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, through routing and GDS, and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make place-top`, `make route-top` | the top through placement, and through its clock tree, routing, ECO, fill and GDS |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the memory-test IR variant of each, and the own checks, the top's floorplan check self-test, four-state reset and flat timing on the final layouts; then the hash change, its own sign-off, the own checks on the changed top and the mask count |
-| `make views` | the release's hand-off views under build/views (the base's slice and the top with the stream-hash change), each read back once, with its self-test `views-readback-selftest` |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the memory-test IR variant of each, and the own checks, the top's floorplan check self-test, four-state reset and flat timing on the final layouts |
+| `make views` | the release's hand-off views under build/views, each read back once, with its self-test `views-readback-selftest` |
 | `make flat-timing` | the routed top timed flat with its eight routed slices in every mode, with its self-test `flat-timing-selftest` |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make four-state-reset` | the four-state reset check, with its self-test `four-state-reset-selftest` |
 | `make own-checks` | scan shift, SLVT share, collar delay, outline and spare cells (`CHECK_LEVEL=slice` or `top`, `CHECK_STAGE=place` or `final`), each with a self-test |
-| `make floorplan-targets-top-selftest` | the top's floorplan check, which also holds a via within 0.5 um of every slice strap end, failed on a broken grid |
-| `make eco-copy` | rtl/, tb/ and design.json copied to build/eco/hash with release 1.2's stream hash patch (eco/stream_hash.patch) applied, the input of signoff/pfp_top_hash.toml |
-| `make stream-hash` | release 1.2's stream hash checked over all 65,536 requester IDs, with its self-test `stream-hash-selftest` |
-| `make hash-sets`, `make hash-sets-base` | the patched workload run with its four requester sets, on the patched RTL and, with `+hash=base`, on the base RTL (runs/stream_hash.rst) |
-| `make eco-top-hash` | release 1.2's stream hash as a metal-only change of the base's final top, in build/pfp_top_hash: the patched copy's synthesis, the derived patch, the re-wired gates and spares, the changed nets routed alone, extraction, GDS and timing (doc/plan.rst, section Metal-only changes) |
-| `make masks-top-hash` | the layers on which the changed top's GDS differs from the base's, with its self-test `masks-selftest` |
-| `make own-checks-top-hash` | scan shift, SLVT share, outline and spare cells on the changed top, the four-state reset check on the patched copy, and flat timing of the changed top with the base's slices |
+| `make floorplan-targets-selftest`, `make floorplan-targets-top-selftest` | the floorplan check failed on a rotated macro and a narrowed die (slice), and on a broken grid and a scan pin on the north edge (top) |
+| `make stream-hash` | the stream hash checked over all 65,536 requester IDs, with its self-test `stream-hash-selftest` |
 | `make spare-cells` | the spare cell check (`CHECK_LEVEL`, `CHECK_STAGE` as for the own checks), with its self-test `spare-cells-selftest` |
 | `make model` | the two protocol models (outside CI) |
 | `make runs-pictures` | the small pictures under runs/ |
@@ -349,9 +351,12 @@ packages, compiles the protocol models.
 | [doc/integration.rst](doc/integration.rst) | hand-off views, clocks, resets and modes, port budgets, pins, supply grid, collars, chains, and how to run the memory test and a scan shift |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own checks |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
+| [runs/make_signoff_5.rst](runs/make_signoff_5.rst) | the make signoff of release 1.3: verdicts, own checks, flat timing, views and release runs |
+| [runs/reset_entry.rst](runs/reset_entry.rst) | the core reset entry's faults, their tests before and after the mend, the scan pins, the outline and the crossing entry |
+| [runs/mutants.rst](runs/mutants.rst) | the mutants that the bench does not catch, and why |
 | [runs/spare_cells.rst](runs/spare_cells.rst) | the spare cells of release 1.2's base: trials, and the base's sign-off against make-signoff-3 |
 | [runs/stream_hash.rst](runs/stream_hash.rst) | release 1.2's stream hash: the requester sets on both hashes and the function checks of its configuration |
-| [runs/hash_eco.rst](runs/hash_eco.rst) | the stream hash as a metal-only change of the base's final top, and its sign-off |
+| [runs/hash_eco.rst](runs/hash_eco.rst) | the stream hash as a metal-only change of release 1.2's base, and its sign-off |
 | [runs/make_signoff_4.rst](runs/make_signoff_4.rst) | the make signoff of release 1.2: verdicts at both levels and of the change, frozen figures, mask count, own checks, flat timing, views and release runs |
 | [runs/make_signoff_3.rst](runs/make_signoff_3.rst) | the make signoff of release 1.1: verdicts, own checks, final-netlist simulations, flat timing, views and release runs |
 | [runs/make_signoff_2.rst](runs/make_signoff_2.rst) | the earlier make signoff at a506cbc, with the top open on its DRC row, and the figures against release 1.0 |
