@@ -214,17 +214,7 @@ hash that also had bus bit 3 in slice bit 2 would keep the other rows, but
 with 16 buses per root port the endpoints on buses 18 to 25, the first eight
 of the port that owns buses 18 to 33, would use six slices.
 
-This is the hash of release 1.2. The base design, whose RTL the project
-holds and from which its layouts are built, keeps the hash of release 1.1::
-
-   stream[11:8] = rid[15:12] ^ rid[3:0]
-   stream[7:0]  = rid[7:0]   ^ rid[15:8]
-
-Stream bits 8:0 are the same in both. Release 1.1's slice is
-``rid[15:13] ^ rid[3:1]``, so single-function endpoints on buses 0 to 31 all
-use slice 0, the eight functions of one device use slices 0, 0, 1, 1, 2, 2,
-3, 3, and devices 0 to 7 of one bus use two slices; only the 256 functions of
-one bus spread evenly, 32 to each slice.
+The ingress RTL and the layouts of both levels carry this hash.
 
 Completion status
 ~~~~~~~~~~~~~~~~~
