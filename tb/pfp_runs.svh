@@ -1243,6 +1243,46 @@
     // tracking starts clean
     traffic_burst(800, 400);
     check_error_registers();
+
+    // acks taken but not yet applied when the reset falls
+    acks_cut_by_core_reset(5);
+  endtask
+
+  // a burst of acks into one slice, two a cycle where the slice applies one a cycle at most, cut by a core reset:
+  // what the slice took before the reset goes with it, so the block is idle again with every budget whole, and a
+  // memory test started then runs to its end rather than waiting for idle until it is abandoned
+  task automatic acks_cut_by_core_reset(input int slice);
+    pfp_request held[$];
+    logic [15:0] owners[PORTS];
+    longint at;
+    fabric.hold = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      owners[port] = new_requester(slice);
+    end
+    for (int index = 0; index < TAGS_PER_PORT / 2; index++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        held.push_back(send(port, OPCODE_WRITE, owners[port]));
+      end
+    end
+    wait_all_granted(held, 2000);
+    wait_edges(20);
+    at = edge_index + 2;
+    foreach (held[position]) begin
+      fabric.ack_write(held[position], position % 2, at + position / 2);
+    end
+    wait_edges(held.size() / 2 + 2);
+    assert_core_reset();
+    fabric.hold = 1'b0;
+    wait_edges(20);
+    release_core_reset();
+    wait_until_ready(READY_AFTER_RESET_MAX + 50);
+    check_error_registers();
+    memory_test(1'b0, 0);
+    if (mbist_status !== status_value(0, 0, 1, 1, 0) && mbist_status !== status_value(1, 0, 1, 1, 0)) begin
+      fail($sformatf("STATUS reads 0x%08h after a memory test started after a core reset that cut a burst of acks",
+                     mbist_status));
+    end
+    check_error_registers();
   endtask
 
   // APB reset alone in mid-access
