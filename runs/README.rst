@@ -572,6 +572,26 @@ design follow the table.
      - slice 61, top 66 gcell edges at global route
      - 0
      - slice 2,989.0, top 5,520.7
+   * - ack-reset-bench-1
+     - 1de3fe0
+     - testbench
+     - the core_reset run's burst of acks into slice 5 cut by a core reset, then a memory test: on a copy of the RTL without the reset of the tag tracker's acked set the run fails (test abandoned, STATUS 0x11); on the RTL all twelve runs pass; the CI's function checks catch 26 of 30 and 18 of 20 mutants on the slice, 26 of 30 and 14 of 20 on the top (runs/mutants.rst)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - make-signoff-6
+     - 1de3fe0
+     - both
+     - make signoff on a fresh clone with an empty build folder, the only command, with the core_reset run's cut burst of acks: SIGNOFF PASS for pfp_slice (29 checks) and pfp_top (30), own checks and flat timing pass, every figure that of make-signoff-5; 105.4 minutes (runs/make_signoff_6.rst)
+     - slice +43.7, top +46.1, flat +43.5
+     - 0
+     - slice +11.3, top +4.9, flat +4.8 (FF)
+     - slice 61, top 66 gcell edges at global route
+     - 0
+     - slice 2,989.0, top 5,520.7
 
 Records
 -------
@@ -580,7 +600,8 @@ Records
   to 39.9 ps.
 * runs/slice_signoff_1.rst: the first whole sign-off of the slice, its
   failures and their fixes.
-* runs/mutants.rst: the mutants that the bench does not catch yet.
+* runs/mutants.rst: the mutants that the bench does not catch, and the
+  faults outside the draws that it missed and the tests that take them.
 * runs/top_route.rst: the top's routes, what each found and what followed.
 * runs/top_signoff.rst: the top's whole sign-off runs.
 * runs/make_signoff.rst: the closing make signoff, its verdicts, own checks,
@@ -603,6 +624,8 @@ Records
 * runs/make_signoff_5.rst: the make signoff of release 1.3, both levels laid
   out again with the mended reset entry and signed off, with the views and the
   release runs.
+* runs/make_signoff_6.rst: make signoff again on release 1.3's RTL and
+  flow, with the core_reset run's cut burst of acks in the testbench.
 * runs/reset_entry.rst: the core reset entry's faults, their tests before and
   after the mend, and the scan pins, outline and crossing entry that were
   laid out with them.

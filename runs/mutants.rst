@@ -138,3 +138,32 @@ With that run (0031e07's testbench) ``signoff run signoff/pfp_top.toml --only
 design,bench,coverage,mutants`` caught 26 of 30, control 14 of 20, and the
 slice's whole sign-off 26 of 30 and 18 of 20. The other four survivors stand
 as the table above gives them.
+
+A lost reset of the tag tracker's acked set
+-------------------------------------------
+
+One fault outside the draws passed every run: ``pfp_tag_tracker.sv`` line
+75, the reset of ``acked`` (the tags whose ack a slice has taken and not yet
+applied) removed. The bench starts from zeros, and no run pulled ``rst_n``
+low while a slice held such a tag: a slice applies one a cycle, so it holds
+them only for a cycle or two after acks into it arrive on both ports. Read
+from the RTL, not traced: each tag that keeps its bit through the reset is
+applied after it and returns a tag credit to the top's budget for its port,
+which then stands above its full count, so the ingress is never idle again.
+
+The ``core_reset`` run now ends with such a reset (1de3fe0). It grants 128
+writes in slice 5 over the four ports, sends their acks two a cycle, pulls
+``rst_n`` low about two cycles after the last, and then starts a memory
+test, which must pass. On a copy of the RTL with the fault, built with
+``make bench``'s sources and options, the run fails: the test is abandoned,
+STATUS reading 0x11, and the ports reopen 1,033 cycles after its start, with
+``MBIST_TIMEOUT`` at 1,024. On the RTL all twelve runs pass.
+
+The four-state reset check passed on the same copy: with ``acked`` at X from
+the start, no control output was unknown in the 400 cycles that it watches,
+in which no descriptor or ack arrives.
+
+At 1de3fe0, ``signoff run --only lock,design,bench,coverage,mutants`` (the
+CI's function checks, side by side with 7 threads each) caught 26 of 30 and
+18 of 20 on the slice and 26 of 30 and 14 of 20 on the top. The four
+general survivors of each level are those named above.

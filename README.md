@@ -17,7 +17,11 @@ chains.
 [runs/README.rst](runs/README.rst)). One `make signoff` on a fresh clone with
 an empty build folder gives SIGNOFF PASS for the slice (29 checks) and the
 top (30 checks), with every own check and flat timing passing; `make views`
-passes, and `signoff run --release` passes on both levels. Release 1.3 is
+passes, and `signoff run --release` passes on both levels. The testbench
+gained a test at 1de3fe0, a burst of acks into one slice cut by a core reset
+(runs/mutants.rst); `make signoff` on a fresh clone of that commit
+(make-signoff-6) gave SIGNOFF PASS at both levels again, with the same
+figures. Release 1.3 is
 release 1.2's function with the entry of a core reset mended: descriptor
 ready and the valids are low at every edge with `rst_n` low, and the APB
 bridge neither ends an access inside a core reset nor serves one that an APB
@@ -29,7 +33,8 @@ layouts need no metal-only change.
 ## Targets and measured results
 
 Slack is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold
-at FF with 10 ps. Every figure is from run make-signoff-5 at cbf76c2.
+at FF with 10 ps. Every figure is from run make-signoff-5 at cbf76c2, and
+make-signoff-6 at 1de3fe0 gave each again.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -84,7 +89,9 @@ Closed:
   mended reset entry (doc/plan.rst, sections Clocks, resets and modes, and Stream hash change),
   and the testbench's twelve runs, which pass on the RTL and on the
   synthesized and final netlists of both levels; the reset entry's tests
-  fail on the RTL before the mend (runs/reset_entry.rst);
+  fail on the RTL before the mend (runs/reset_entry.rst), and the
+  core_reset run's burst of acks cut by a core reset fails on a copy of the
+  RTL without the reset of the tag tracker's acked set (runs/mutants.rst);
 - the supply grid across both levels (doc/plan.rst, sections Power and
   Supply crossings; design review P1 to P3);
 - the slice and the top from RTL to GDS, each SIGNOFF PASS, with the collar
@@ -109,7 +116,10 @@ cycle against its target of 1.600 (1.6144 to 1.6400 over seven seeds,
 runs/stream_hash.rst); four of the top's mutants survive, each explained in
 runs/mutants.rst; the scan inputs' path into the slices is listed as a
 crossing on its reason alone, since the functional modes do not time it; the
-sign-off's DRC runs on the windows that it draws.
+sign-off's DRC runs on the windows that it draws; the four-state reset check
+watches the block idle after its resets, so a register without reset whose
+unknown shows only under traffic passes it, as it did on a copy without the
+reset of the tag tracker's acked set (runs/mutants.rst).
 
 ## Release 1.3
 
@@ -255,10 +265,15 @@ Release 1.3). On the fresh clone at cbf76c2, `make signoff` ran whole as the
 only command, exit 0, in 47.9 minutes, and `make views THREADS=8` then
 passed in 6.1 minutes (exit 0). The release runs followed on the same
 layouts: SIGNOFF PASS for the slice (29 checks, 9.4 minutes, beside the
-views) and for the top (30 checks, 24.8 minutes). Commits since cbf76c2
-change the integration tables' generator, the generated tables, documents
-and records, and no input of the layouts or the sign-off. The record is
-[runs/make_signoff_5.rst](runs/make_signoff_5.rst).
+views) and for the top (30 checks, 24.8 minutes). The record is
+[runs/make_signoff_5.rst](runs/make_signoff_5.rst). Commits since cbf76c2
+change the integration tables' generator, the generated tables, documents,
+records and, at 1de3fe0, the testbench's core_reset run; none changes an
+input of the layouts. At 1de3fe0, `make signoff` ran whole on a fresh clone
+as the only command, exit 0, in 105.4 minutes, with SIGNOFF PASS for the
+slice (29 checks) and the top (30) and every figure of make-signoff-5
+([runs/make_signoff_6.rst](runs/make_signoff_6.rst)). The views and the
+release runs were not run again.
 
 ## Hand-off views
 
@@ -351,9 +366,10 @@ packages, compiles the protocol models.
 | [doc/integration.rst](doc/integration.rst) | hand-off views, clocks, resets and modes, port budgets, pins, supply grid, collars, chains, and how to run the memory test and a scan shift |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own checks |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
+| [runs/make_signoff_6.rst](runs/make_signoff_6.rst) | make signoff again at 1de3fe0, with the core_reset run's cut burst of acks: verdicts, mutants and figures |
 | [runs/make_signoff_5.rst](runs/make_signoff_5.rst) | the make signoff of release 1.3: verdicts, own checks, flat timing, views and release runs |
 | [runs/reset_entry.rst](runs/reset_entry.rst) | the core reset entry's faults, their tests before and after the mend, the scan pins, the outline and the crossing entry |
-| [runs/mutants.rst](runs/mutants.rst) | the mutants that the bench does not catch, and why |
+| [runs/mutants.rst](runs/mutants.rst) | the mutants that the bench does not catch, and why; the faults outside the draws that it missed, and their tests |
 | [runs/spare_cells.rst](runs/spare_cells.rst) | the spare cells of release 1.2's base: trials, and the base's sign-off against make-signoff-3 |
 | [runs/stream_hash.rst](runs/stream_hash.rst) | release 1.2's stream hash: the requester sets on both hashes and the function checks of its configuration |
 | [runs/hash_eco.rst](runs/hash_eco.rst) | the stream hash as a metal-only change of release 1.2's base, and its sign-off |
