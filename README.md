@@ -307,9 +307,11 @@ It runs the stream hash check with its self-test, then the sign-off tool's
 lock, design, bench, coverage and mutant checks on both levels, side by side
 with the slice through placement, spare cells included, with its equivalence
 proof and floorplan check with its self-test, the slice's routing and views,
-the top's synthesis, and the early constraint checks of both levels. A clean clone at f18f93c passed `.ci/run` in 12.1 minutes (exit 0) with an
-empty HOME, while the top's release run ran beside it on 8 threads. The
-commits since change documents and records only.
+the top's synthesis, and the early constraint checks of both levels. A
+clean clone at 12bbeef passed `.ci/run` in 15.2 minutes (exit 0) with an
+empty HOME and nothing beside it; the top's function checks, whose mutants
+end 15 minutes after their start, are the longest step. The commits since
+change documents only.
 
 Other targets:
 
